@@ -1,0 +1,268 @@
+Wulfenite-L1D interface
+=======================
+
+The block ``wulfenite_l1d`` is the level-one data cache of one core. It
+serves loads and committed stores from the load-store unit (LSU), takes the
+physical page of each request from the data TLB one cycle later, and fetches
+and writes back 64-byte lines over three valid/ready channels to the private
+L2. An AXI4-Lite slave on the divided clock holds the way-disable mask, the
+flush command and the event counters.
+
+A transfer on a valid/ready channel completes at a rising edge of its clock
+at which both valid and ready are high. Every ready is driven from a
+register and never depends on a valid or payload input in the same cycle.
+A sender may change or withdraw an unaccepted request on the LSU channel.
+On the L2 and AXI4-Lite channels valid and payload are held until accepted,
+as AXI requires.
+
+Parameters
+----------
+
+================= ======= =====================================================
+name              default meaning
+================= ======= =====================================================
+``LINE_BUFFERS``  4       fill buffers and victim buffers, each; 2 to 6
+``EARLY_RESTART`` 0       1 in the restart revision: a load miss can be answered
+                          with the critical word of its fill
+================= ======= =====================================================
+
+Clocks and resets
+-----------------
+
+=============== ====== ==========================================================
+port            dir    function
+=============== ====== ==========================================================
+``clk``         in     core clock, 900 MHz
+``rst_n``       in     synchronous reset of the ``clk`` domain, active low
+``clk_axi_en``  in     high in each ``clk`` cycle that ends on a rising edge of
+                       the divided AXI4-Lite clock
+``axi_aresetn`` in     synchronous reset of the ``clk_axi`` domain, active low,
+                       sampled on ``clk_axi``
+=============== ====== ==========================================================
+
+``clk_axi`` is ``clk`` gated by ``clk_axi_en`` inside the block, so each of
+its rising edges coincides with a rising edge of ``clk``. The AXI4-Lite
+master is clocked by the same divided clock and samples and drives the
+``axi_`` ports at those edges. The SoC drives ``clk_axi_en`` high in every
+second cycle, and the block works with any pattern that leaves it high at
+least once in every two cycles.
+
+Load-store unit
+---------------
+
+===================== ==== ====================================================
+port                  dir  function
+===================== ==== ====================================================
+``lsu_req_valid``     in   a request is offered
+``lsu_req_ready``     out  the cache accepts a request at this edge
+``lsu_req_store``     in   1 for a store, 0 for a load
+``lsu_req_vaddr``     in   virtual address bits 13:0
+``lsu_req_size``      in   access of 1, 2, 4 or 8 bytes (0 to 3)
+``lsu_req_signed``    in   sign-extend the loaded value; ignored for stores
+``lsu_req_wdata``     in   store data, in the low-order bytes
+``lsu_req_id``        in   tag returned with the response
+``lsu_resp_valid``    out  one response, for one cycle
+``lsu_resp_id``       out  tag of the request answered
+``lsu_resp_status``   out  outcome, below
+``lsu_resp_buffer``   out  line buffer to wait for, with status WAIT
+``lsu_resp_data``     out  load data, right-aligned and extended to 64 bits
+``lsu_wake_valid``    out  a line buffer's wake-up, for one cycle
+``lsu_wake_buffer``   out  the buffer woken
+===================== ==== ====================================================
+
+An access must be naturally aligned to its size. Bits 11:0 of the virtual
+address are also bits 11:0 of the physical address. Bits 13:12 are the
+request's page color and, with bits 11:6, select one of 256 sets.
+
+Every accepted request is answered exactly once. Responses come in the
+order in which the requests were accepted. A load or store accepted at edge
+*t* whose line hits, with no conflict or stall in between, is answered in
+the cycle after edge *t* + 3, so the load's data is used in the fifth cycle
+counting the request cycle. While ``lsu_resp_valid`` is low, every
+``lsu_resp_`` field is zero. ``lsu_resp_buffer`` is zero unless the status is
+WAIT, and ``lsu_resp_data`` is zero unless a load is answered DONE.
+
+======= ====== =================================================================
+status  name   meaning
+======= ====== =================================================================
+0       DONE   a load returns its data; a store has been written into the cache
+1       WAIT   nothing was done; issue the request again after the wake-up of
+               ``lsu_resp_buffer``
+2       RETRY  nothing was done; the request may be issued again at any time
+3       FAULT  nothing was done; the TLB reported a fault, or the access is
+               misaligned
+======= ====== =================================================================
+
+Outcomes, in order of precedence:
+
+1. A misaligned access, or one whose ``tlb_fault`` is high, is answered FAULT.
+2. A request whose ``tlb_hit`` is low is answered RETRY.
+3. A hit in an enabled way is answered DONE. A store merges its bytes into
+   the line and marks it dirty.
+4. A miss whose line is held by a fill buffer or a victim buffer is answered
+   WAIT on that buffer.
+5. A miss that cannot start now (no free fill buffer, no way that can be
+   chosen, or a hazard with a miss already in progress) is answered RETRY or
+   is stalled inside the cache, which delays its response and holds
+   ``lsu_req_ready`` low. Which of the two happens is free.
+6. Any other miss allocates a fill buffer, sends a miss request to L2 and is
+   answered WAIT on that buffer.
+
+A request answered FAULT, RETRY or WAIT changes no cache state other than
+the miss that case 6 starts: no line buffer, reverse-index entry, LRU state
+or line is changed by a faulting or untranslated request.
+
+Fill buffers are numbered 0 to ``LINE_BUFFERS`` - 1, and victim buffers 8 to
+8 + ``LINE_BUFFERS`` - 1. A fill buffer is woken once its line is written
+into the cache. A victim buffer is woken once its last eviction beat is
+accepted by L2. Every WAIT response on a buffer is followed by a wake-up of
+that buffer in the same cycle or later, and a wake-up is never sent before
+the WAIT response of any request that it serves. One wake-up can serve
+several requests. A request issued again after its wake-up can miss again,
+because the line may have been evicted in between.
+
+In the restart revision a load miss answered WAIT can later receive a second
+response with status DONE, the same ``lsu_resp_id`` and its data, before the
+buffer's wake-up. A load that gets it is complete and is not issued again.
+
+Data TLB
+--------
+
+============== ==== ===========================================================
+port           dir  function
+============== ==== ===========================================================
+``tlb_ppn``    in   physical address bits 43:12 of the request accepted at the
+                    previous edge
+``tlb_hit``    in   the translation is valid
+``tlb_fault``  in   the access faults
+============== ==== ===========================================================
+
+The TLB ports are read only in the cycle after a request is accepted and are
+ignored otherwise.
+
+L2 channels
+-----------
+
+=================== ==== ======================================================
+port                dir  function
+=================== ==== ======================================================
+``l2_miss_valid``   out  a miss request
+``l2_miss_ready``   in   L2 accepts it
+``l2_miss_addr``    out  line address, physical address bits 43:6
+``l2_miss_half``    out  the half that holds the requested word (bit 5)
+``l2_miss_buffer``  out  fill buffer that receives the line
+``l2_fill_valid``   in   a fill beat
+``l2_fill_ready``   out  the cache accepts it
+``l2_fill_buffer``  in   fill buffer of the beat
+``l2_fill_half``    in   which 32-byte half the beat carries
+``l2_fill_data``    in   32 bytes, byte 0 in bits 7:0
+``l2_evict_valid``  out  an eviction beat of a dirty line
+``l2_evict_ready``  in   L2 accepts it
+``l2_evict_addr``   out  line address, physical address bits 43:6
+``l2_evict_half``   out  0 for bytes 0 to 31, 1 for bytes 32 to 63
+``l2_evict_data``   out  32 bytes, byte 0 in bits 7:0
+=================== ==== ======================================================
+
+Each miss request is answered by exactly two fill beats for its buffer, the
+half named by ``l2_miss_half`` first. The two beats of one fill are sent one
+after the other, with no beat of another fill between them, and fills of
+different buffers may come in any order. An eviction is two beats, half 0
+then half 1, with no other eviction between them. Only dirty lines are
+written back. The last beat of a dirty line's eviction is accepted before
+any miss request for that line is made valid, so L2 can serve each miss from
+its own copy.
+
+AXI4-Lite registers
+-------------------
+
+The slave has 32-bit data and an 8-bit byte address. Address bits 1:0 are
+ignored. A write needs ``axi_awvalid`` and ``axi_wvalid`` together, and
+``axi_awready`` and ``axi_wready`` rise together. One write and one read can
+be in progress at a time. A byte whose ``axi_wstrb`` bit is low is not
+written. Unmapped addresses and writes to read-only registers are answered
+SLVERR (2), reads of unmapped addresses return zero.
+
+======= ================= ===== ==================================================
+address name              access contents
+======= ================= ===== ==================================================
+0x00    ``INFO``          RO    bits 3:0 ``LINE_BUFFERS``, bit 8 ``EARLY_RESTART``
+0x04    ``WAY_DISABLE``   RW    bits 3:0, a 1 disables that way; reset 0
+0x08    ``FLUSH``         RW    write bit 0 = 1 to start a flush; reads bit 0 flush
+                                busy, bit 1 initialization sweep busy
+0x10    ``ALIAS_MOVES``   RO    lines moved from an alias set
+0x14    ``PAIRED_EVICTS`` RO    lines evicted to free a reverse-index entry
+0x18    ``SAME_SET_STALLS`` RO  misses held by the one-cycle alias loop
+======= ================= ===== ==================================================
+
+The counters are 32 bits wide, wrap, count every event (one per ``clk``
+cycle at most), and clear on ``rst_n``. A read returns the count of the
+events before the ``clk_axi`` edge that accepts it.
+
+A write to ``WAY_DISABLE`` holds the LSU off, writes back and invalidates the
+lines of the ways being disabled, and then applies the new mask. Its write
+response is sent once the mask applies, and reads return the mask in force.
+A disabled way never hits and is never chosen for a fill. A mask of 1111 is
+refused with SLVERR and changes nothing.
+
+A flush holds ``lsu_req_ready`` low, waits until every line buffer is empty,
+writes back every dirty line, invalidates every line, and ends once the last
+eviction is accepted. Its write response is sent when the flush is accepted,
+not when it ends. A flush started while one is running joins it.
+
+Where requests meet
+-------------------
+
+============================================ ====================================
+case                                         outcome
+============================================ ====================================
+load after a store to the same bytes         the load returns the store's data
+                                             when the store was answered DONE
+two misses to one line                       both wait on one fill buffer
+miss to a line being evicted                 WAIT on the victim buffer
+miss in the cycle after a miss to the same   stalled or RETRY
+physical set
+store to a line being moved or evicted       its data is in the moved or evicted
+                                             line, or the store is not DONE
+fill beats of different buffers              any order; a fill's two beats are
+                                             consecutive
+eviction and a miss to the same line         the eviction completes first
+AXI read and write of one register together  the read returns the old value
+``WAY_DISABLE`` write during a flush         applied after the flush
+``FLUSH`` write during a flush               joins the running flush
+counter event and counter read together      the read returns the count before
+                                             the event
+============================================ ====================================
+
+Resets
+------
+
+From the first ``clk`` edge that samples ``rst_n`` low, ``lsu_req_ready``,
+``l2_fill_ready``, ``lsu_resp_valid``, ``lsu_wake_valid``, ``l2_miss_valid``
+and ``l2_evict_valid`` are low, and a transfer that completes at that edge
+is abandoned by both sides. The LSU and L2 peers are reset with ``rst_n``,
+so no response, wake-up, fill or eviction of before the reset is continued.
+After ``rst_n`` rises the cache clears the valid bits of all 256 tag and
+reverse-index sets, which takes about 256 cycles, and holds
+``lsu_req_ready`` low until the sweep ends. ``FLUSH`` reads bit 1 set
+meanwhile. The counters read zero. The AXI4-Lite slave keeps working. A
+``WAY_DISABLE`` write accepted during the reset or the sweep applies when the
+sweep ends, and its response is sent then. A ``FLUSH`` write then has no
+effect, since the cache is empty.
+
+From the first ``clk_axi`` edge that samples ``axi_aresetn`` low,
+``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
+``axi_rvalid`` are low, and a transfer at that edge is abandoned. The
+way-disable mask returns to 0000 and applies at once, because enabling ways
+needs no flush. A flush in progress goes on and ends as usual. The cache
+keeps serving the LSU and L2 throughout.
+
+Test ports
+----------
+
+=============== ==== ===================================================
+port            dir  function
+=============== ==== ===================================================
+``scan_en``     in   scan shift enable; 0 in functional operation
+``scan_in``     in   eight chain inputs
+``scan_out``    out  eight chain outputs; 0 until the chains are stitched
+=============== ==== ===================================================
