@@ -1,0 +1,1101 @@
+  bit [31:0] counter_last [3];
+
+  function automatic void setup_pool(int pages, int lines);
+    page_pool.delete();
+    line_pool.delete();
+    recent.delete();
+    for (int i = 0; i < pages; i++) begin
+      bit [31:0] ppn;
+      ppn = page(1000 + i, 2'(i));
+      // neighbours that differ in one tag bit share a reverse-index set
+      if (i >= 4 && i % 2 == 1)
+        ppn = page_pool[i - 4] ^ (32'h4 << random_range(0, 29));
+      page_pool.push_back(ppn);
+    end
+    while (line_pool.size() < lines) begin
+      int line;
+      bit known;
+      line = random_range(0, 63);
+      known = 1'b0;
+      foreach (line_pool[i])
+        if (line_pool[i] == line)
+          known = 1'b1;
+      if (!known)
+        line_pool.push_back(line);
+    end
+  endfunction
+
+  task automatic do_load(bit [31:0] ppn, bit [1:0] color, bit [5:0] line, output int index);
+    index = load_op(ppn, color, line, aligned_offset(2'd3, 6'd0, 6'd63), 2'd3, 1'b1);
+    run_op(index);
+  endtask
+
+  task automatic do_store(bit [31:0] ppn, bit [1:0] color, bit [5:0] line, output int index);
+    index = store_op(ppn, color, line, aligned_offset(2'd3, 6'd0, 6'd63), 2'd3, 1'b1);
+    run_op(index);
+  endtask
+
+  task automatic probe(bit [31:0] ppn, bit [1:0] color, bit [5:0] line, output bit [1:0] status);
+    int index;
+    index = load_op(ppn, color, line, aligned_offset(2'd2, 6'd0, 6'd63), 2'd2, 1'b0);
+    run_op(index);
+    status = ops[index].status;
+  endtask
+
+  task automatic read_counters_monotonic();
+    bit [7:0] addresses [3];
+    addresses = '{REG_ALIAS_MOVES, REG_PAIRED_EVICTS, REG_SAME_SET};
+    for (int i = 0; i < 3; i++) begin
+      bit [31:0] value;
+      read_register(addresses[i], value);
+      if (value < counter_last[i])
+        fail($sformatf("counter %h went back from %0d to %0d", addresses[i], counter_last[i], value));
+      counter_last[i] = value;
+    end
+  endtask
+
+  // background register traffic beside random requests
+  task automatic register_chatter(int rounds, bit masks);
+    for (int r = 0; r < rounds; r++) begin
+      bit [31:0] value;
+      tick(random_range(200, 600));
+      read_counters_monotonic();
+      read_register(REG_FLUSH, value);
+      if (value[31:1] != '0)
+        fail($sformatf("FLUSH reads %h outside the sweep", value));
+      if (masks && chance(50)) begin
+        bit [3:0] mask;
+        mask = 4'(random_range(1, 14));
+        expect_write(REG_WAY_DISABLE, {28'(random32()), mask}, 4'hf, OKAY);
+        expect_read(REG_WAY_DISABLE, {28'd0, mask}, OKAY);
+        tick(random_range(100, 300));
+        expect_write(REG_WAY_DISABLE, 32'h0, 4'hf, OKAY);
+      end
+    end
+  endtask
+
+  task automatic test_workload();
+    bit [31:0] pages [128];
+    bit        previous_store;
+    int        previous_bank;
+    realtime   start_ns;
+    miss_ready_pct = 100;
+    evict_ready_pct = 100;
+    fill_ready_min = 2;
+    fill_ready_max = 4;
+    for (int i = 0; i < 128; i++)
+      pages[i] = page(i, 2'(i));
+
+    // warm-up: 128 lines in their own sets, half of them made dirty
+    for (int i = 0; i < 128; i++)
+      push_op(load_op(pages[i], 2'(i), 6'(i >> 2), 6'd0, 2'd3, 1'b1));
+    wait_ops_done();
+    for (int i = 0; i < 64; i++)
+      push_op(store_op(pages[i], 2'(i), 6'(i >> 2), aligned_offset(2'd3, 6'd0, 6'd63), 2'd3, 1'b1));
+    wait_ops_done();
+    settle();
+
+    // sustained hits; a request after a store avoids the bank it writes
+    expect_no_misses = 1'b1;
+    expect_no_evictions = 1'b1;
+    strict_order = 1'b1;
+    previous_store = 1'b0;
+    previous_bank = -1;
+    for (int n = 0; n < 4000; n++) begin
+      bit       store;
+      int       line;
+      int       bank;
+      bit [1:0] size;
+      int       index;
+      store = chance(45);
+      line = store ? random_range(0, 63) : random_range(0, 127);
+      do
+        bank = random_range(0, 3);
+      while (previous_store && bank == previous_bank);
+      size = 2'(random32());
+      if (store)
+        index = store_op(pages[line], 2'(line), 6'(line >> 2), aligned_offset(size, 6'(bank * 16), 6'(bank * 16 + 15)),
+                         size, 1'b1);
+      else
+        index = load_op(pages[line], 2'(line), 6'(line >> 2), aligned_offset(size, 6'(bank * 16), 6'(bank * 16 + 15)),
+                        size, 1'b1);
+      ops[index].measure = 1'b1;
+      push_op(index);
+      previous_store = store;
+      previous_bank = bank;
+    end
+    start_ns = $realtime;
+    wait_ops_done();
+    $display("FIGURE workload_start_ns %0d", int'(start_ns));
+    $display("FIGURE workload_end_ns %0d", int'($realtime));
+
+    // stores to clean lines pay a tag write each
+    previous_bank = -1;
+    for (int i = 64; i < 128; i++) begin
+      int bank;
+      int index;
+      do
+        bank = random_range(0, 3);
+      while (bank == previous_bank);
+      index = store_op(pages[i], 2'(i), 6'(i >> 2), aligned_offset(2'd3, 6'(bank * 16), 6'(bank * 16 + 15)), 2'd3, 1'b1);
+      ops[index].clean_store = 1'b1;
+      push_op(index);
+      previous_bank = bank;
+    end
+    wait_ops_done();
+    settle();
+    strict_order = 1'b0;
+    expect_no_misses = 1'b0;
+    expect_no_evictions = 1'b0;
+
+    if (measure_offered == 0 || clean_offered == 0) begin
+      fail("the workload offered no requests");
+    end else begin
+      $display("FIGURE throughput_pct %0d", measure_accepted * 100 / measure_offered);
+      $display("FIGURE load_to_use_cycles %0d", load_to_use_max);
+      $display("FIGURE clean_store_throughput_pct %0d", clean_accepted * 100 / clean_offered);
+      if (load_to_use_max == 0)
+        fail("the workload measured no load");
+    end
+  endtask
+
+  // random requests over all four colors: a mixed pool, a few physical lines
+  // seen at many colors with fills at once, or more lines than the sets hold
+  task automatic test_random(string variant);
+    miss_ready_pct = 80;
+    evict_ready_pct = 70;
+    fill_ready_min = 2;
+    fill_ready_max = 20;
+    fill_start_pct = 80;
+    axi_ready_pct = 70;
+    case (variant)
+      "aliases": begin
+        setup_pool(8, 2);
+        traffic.alias_pct = 60;
+        traffic.reuse_pct = 70;
+        fill_ready_min = 0;
+        fill_ready_max = 3;
+      end
+      "capacity": begin
+        setup_pool(24, 4);
+        traffic.store_pct = 60;
+        traffic.live = 12;
+      end
+      default: setup_pool(16, 3);
+    endcase
+    lsu_random = 1'b1;
+    register_chatter(20, 1'b1);
+    lsu_random = 1'b0;
+  endtask
+
+  task automatic test_backpressure();
+    setup_pool(16, 3);
+    traffic.live = 12;
+    traffic.offer_pct = 80;
+    miss_ready_pct = 30;
+    evict_ready_pct = 25;
+    fill_ready_min = 10;
+    fill_ready_max = 80;
+    fill_start_pct = 50;
+    axi_ready_pct = 40;
+    lsu_random = 1'b1;
+    for (int r = 0; r < 16; r++) begin
+      tick(random_range(300, 600));
+      // every fill buffer taken, so misses must wait or be refused
+      fill_hold = 1'b1;
+      tick(random_range(100, 250));
+      fill_hold = 1'b0;
+      read_counters_monotonic();
+    end
+    lsu_random = 1'b0;
+  endtask
+
+  // one access sequence on one set; faults are put in only when test is set
+  task automatic tlb_sequence(int round, bit test, ref int trace [$]);
+    bit [31:0] role [5];
+    bit [5:0]  line;
+    int        target;
+    int        order [4];
+    int        victim;
+    line = 6'(4 * round + (test ? 2 : 0));
+    for (int r = 0; r < 5; r++)
+      role[r] = page(100 * round + 10 * int'(test) + r, r == 4 ? 2'd0 : 2'(r));
+    target = round % 4;
+    order[0] = target;
+    for (int k = 1; k < 4; k++)
+      order[k] = (target + k) % 4;
+
+    for (int step = 0; step < 14; step++) begin
+      int index;
+      int evicted;
+      int fetched;
+      evict_log.delete();
+      miss_log.delete();
+      case (step)
+        0: index = store_op(role[0], 2'd0, line, 6'd8, 2'd3, 1'b1);
+        1: index = store_op(role[1], 2'd0, line, 6'd16, 2'd3, 1'b1);
+        2: index = load_op(role[2], 2'd0, line, 6'd24, 2'd3, 1'b1);
+        3: index = load_op(role[3], 2'd0, line, 6'd32, 2'd3, 1'b1);
+        4, 5, 6, 7: index = load_op(role[order[step - 4]], 2'd0, line, 6'd0, 2'd3, 1'b1);
+        8: index = store_op(role[4], 2'd0, line, 6'd40, 2'd3, 1'b1);
+        default: index = load_op(role[step - 9], 2'd0, line, 6'd48, 2'd3, 1'b1);
+      endcase
+      if (step == 8 && test)
+        tlb_faults(round, role[target], role[4], line);
+      run_op(index);
+      settle();
+      evicted = 0;
+      fetched = 0;
+      foreach (evict_log[i])
+        for (int r = 0; r < 5; r++)
+          if (evict_log[i] == {role[r], line})
+            evicted |= 1 << r;
+      foreach (miss_log[i])
+        for (int r = 0; r < 5; r++)
+          if (miss_log[i] == {role[r], line})
+            fetched |= 1 << r;
+      trace.push_back(int'(ops[index].first_status) | int'(ops[index].status) << 2 | evicted << 4 | fetched << 12);
+    end
+
+    // the first probe that misses names the victim of E; three bits of
+    // tree pseudo-LRU never choose either of the two lines used last
+    victim = -1;
+    for (int step = 12; step >= 9; step--)
+      if ((trace[trace.size() - 14 + step] & 3) != STATUS_DONE)
+        victim = step - 9;
+    if (victim < 0)
+      fail($sformatf("round %0d: no line of the full set was evicted by a fifth", round));
+    else if (victim == order[3] || victim == order[2])
+      fail($sformatf("round %0d: the line used %s was chosen as victim", round,
+                     victim == order[3] ? "last" : "second to last"));
+  endtask
+
+  // faulting and untranslated accesses that must leave no trace
+  task automatic tlb_faults(int round, bit [31:0] present, bit [31:0] absent, bit [5:0] line);
+    int kind;
+    kind = round % 6;
+    expect_no_misses = 1'b1;
+    expect_no_evictions = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      bit [31:0] ppn;
+      int        index;
+      ppn = k == 3 ? absent : present;
+      case (kind)
+        0: index = new_op(1'b0, ppn, vaddr_of(2'd0, line, 6'd8), 2'd3, 1'b0, random64(), 1'b0, 1'b0, 1'b0);
+        1: index = new_op(1'b0, ppn, vaddr_of(2'd0, line, 6'd8), 2'd3, 1'b0, random64(), 1'b1, 1'b1, 1'b0);
+        2: index = new_op(1'b1, ppn, vaddr_of(2'd0, line, 6'd8), 2'd3, 1'b0, random64(), 1'b1, 1'b1, 1'b0);
+        3: index = new_op(1'b0, ppn, vaddr_of(2'd0, line, 6'd10), 2'd2, 1'b0, random64(), 1'b1, 1'b0, 1'b0);
+        4: index = new_op(1'b1, ppn, vaddr_of(2'd0, line, 6'd8), 2'd3, 1'b0, random64(), 1'b0, 1'b0, 1'b0);
+        default: index = new_op(1'b1, ppn, vaddr_of(2'd0, line, 6'd12), 2'd3, 1'b0, random64(), 1'b1, 1'b0, 1'b0);
+      endcase
+      run_op(index);
+      settle();
+    end
+    expect_no_misses = 1'b0;
+    expect_no_evictions = 1'b0;
+  endtask
+
+  task automatic test_tlb();
+    miss_ready_pct = 100;
+    evict_ready_pct = 100;
+    fill_ready_min = 3;
+    fill_ready_max = 3;
+    for (int round = 0; round < 6; round++) begin
+      int control [$];
+      int faulted [$];
+      tlb_sequence(round, 1'b0, control);
+      tlb_sequence(round, 1'b1, faulted);
+      if (control.size() != faulted.size()) begin
+        fail($sformatf("round %0d: trace lengths differ", round));
+      end else begin
+        foreach (control[i])
+          if (control[i] != faulted[i])
+            fail($sformatf("round %0d step %0d: %h with faulting accesses, %h without", round, i,
+                           faulted[i], control[i]));
+      end
+    end
+
+    // random traffic rich in faults and missing translations
+    setup_pool(12, 3);
+    traffic.tlb_miss_pct = 25;
+    traffic.fault_pct = 15;
+    traffic.misaligned_pct = 15;
+    miss_ready_pct = 70;
+    evict_ready_pct = 70;
+    fill_ready_min = 2;
+    fill_ready_max = 15;
+    lsu_random = 1'b1;
+    tick(3000);
+    lsu_random = 1'b0;
+  endtask
+
+  // a flush written while requests flow and misses are outstanding
+  task automatic flush_in_traffic(bit joined, bit with_mask);
+    int        mask_txn;
+    int        flush_txn;
+    bit [31:0] status;
+    longint    granted;
+    longint    last_busy;
+    longint    start;
+    accept_log.delete();
+    log_accepts = 1'b1;
+    flush_txn = axi_start(1'b1, REG_FLUSH, 32'h1, 4'hf);
+    axi_wait(flush_txn);
+    if (axi_txns[flush_txn].resp != OKAY)
+      fail("FLUSH write refused");
+    granted = axi_txns[flush_txn].response_cycle;
+    flush_watch = 1'b1;
+    if (joined)
+      expect_write(REG_FLUSH, 32'h1, 4'hf, OKAY);
+    mask_txn = -1;
+    if (with_mask)
+      mask_txn = axi_start(1'b1, REG_WAY_DISABLE, 32'h2, 4'hf);
+    last_busy = granted;
+    start = cycle;
+    do begin
+      int txn;
+      txn = axi_start(1'b0, REG_FLUSH, '0, '0);
+      axi_wait(txn);
+      status = axi_txns[txn].rdata;
+      if (status[0])
+        last_busy = axi_txns[txn].accept_cycle;
+      if (cycle - start > 30000) begin
+        fail("flush never ended");
+        finish_bench();
+      end
+    end while (status[0]);
+    if (last_busy == granted)
+      fail("FLUSH never read busy after its write was answered");
+    foreach (accept_log[i])
+      if (accept_log[i] > granted && accept_log[i] < last_busy)
+        fail($sformatf("request accepted at cycle %0d during the flush (%0d to %0d)", accept_log[i], granted, last_busy));
+    log_accepts = 1'b0;
+
+    // one command, one flush
+    for (int k = 0; k < 4; k++) begin
+      tick(12);
+      read_register(REG_FLUSH, status);
+      if (status[0])
+        fail("a second flush started after a joined FLUSH write");
+    end
+    if (with_mask) begin
+      axi_wait(mask_txn);
+      if (axi_txns[mask_txn].resp != OKAY)
+        fail("WAY_DISABLE write during a flush refused");
+      if (axi_txns[mask_txn].response_cycle <= last_busy)
+        fail("WAY_DISABLE written during a flush answered before the flush ended");
+      expect_read(REG_WAY_DISABLE, 32'h2, OKAY);
+      expect_write(REG_WAY_DISABLE, 32'h0, 4'hf, OKAY);
+    end
+  endtask
+
+  task automatic test_flush();
+    setup_pool(16, 3);
+    traffic.store_pct = 60;
+    traffic.live = 10;
+    traffic.offer_pct = 90;
+    miss_ready_pct = 90;
+    evict_ready_pct = 60;
+    fill_ready_min = 20;
+    fill_ready_max = 60;
+    lsu_random = 1'b1;
+    tick(800);
+    for (int r = 0; r < 3; r++) begin
+      longint start;
+      start = cycle;
+      while (model.buffers_idle()) begin
+        tick();
+        if (cycle - start > 2000) begin
+          fail("no miss outstanding to flush beside");
+          break;
+        end
+      end
+      flush_in_traffic(r == 1, r == 2);
+      tick(random_range(300, 600));
+    end
+    lsu_random = 1'b0;
+  endtask
+
+  task automatic count_evictions_by_set(bit [5:0] lines [], int expected, string what);
+    foreach (lines[k]) begin
+      int count;
+      count = 0;
+      foreach (evict_log[i])
+        if (evict_log[i][5:0] == lines[k])
+          count++;
+      if (count != expected)
+        fail($sformatf("%s: %0d evictions from set %0d, expected %0d", what, count, lines[k], expected));
+    end
+  endtask
+
+  task automatic test_way_disable();
+    bit [31:0] member [6][4];
+    bit [5:0]  sets [];
+    bit [37:0] first_evicted [6];
+    bit [37:0] second_evicted [6];
+    bit [1:0]  status;
+    int        index;
+    sets = new[6];
+    miss_ready_pct = 100;
+    evict_ready_pct = 100;
+    fill_ready_min = 2;
+    fill_ready_max = 5;
+
+    // six full sets of dirty lines, each line in a reverse-index set of its own
+    expect_no_evictions = 1'b1;
+    for (int k = 0; k < 6; k++) begin
+      sets[k] = 6'(8 + k);
+      for (int j = 0; j < 4; j++) begin
+        member[k][j] = page(200 + 4 * k + j, 2'(j));
+        do_store(member[k][j], 2'd0, sets[k], index);
+      end
+    end
+    settle();
+    for (int k = 0; k < 6; k++)
+      for (int j = 0; j < 4; j++) begin
+        probe(member[k][j], 2'd0, sets[k], status);
+        if (status != STATUS_DONE)
+          fail($sformatf("line %0d of set %0d missed in a full set", j, sets[k]));
+      end
+    expect_no_evictions = 1'b0;
+
+    // way 0 off: one dirty line of each set is written back
+    evict_log.delete();
+    expect_write(REG_WAY_DISABLE, 32'h1, 4'hf, OKAY);
+    settle();
+    count_evictions_by_set(sets, 1, "disabling way 0");
+    expect_read(REG_WAY_DISABLE, 32'h1, OKAY);
+    for (int k = 0; k < 6; k++) begin
+      first_evicted[k] = '0;
+      foreach (evict_log[i])
+        if (evict_log[i][5:0] == sets[k])
+          first_evicted[k] = evict_log[i];
+    end
+    for (int k = 0; k < 6; k++)
+      for (int j = 0; j < 4; j++)
+        if ({member[k][j], sets[k]} != first_evicted[k]) begin
+          probe(member[k][j], 2'd0, sets[k], status);
+          if (status != STATUS_DONE)
+            fail($sformatf("line %0d of set %0d lost when way 0 was disabled", j, sets[k]));
+        end
+
+    // refused and empty writes change nothing
+    expect_no_evictions = 1'b1;
+    expect_write(REG_WAY_DISABLE, 32'hf, 4'hf, SLVERR);
+    expect_read(REG_WAY_DISABLE, 32'h1, OKAY);
+    expect_write(REG_WAY_DISABLE, 32'h0, 4'h0, OKAY);
+    expect_read(REG_WAY_DISABLE, 32'h1, OKAY);
+    expect_no_evictions = 1'b0;
+
+    // with three ways left, bringing a line back must evict another
+    evict_log.delete();
+    for (int k = 0; k < 6; k++) begin
+      do_store(first_evicted[k][37:6], 2'd0, sets[k], index);
+      settle();
+    end
+    count_evictions_by_set(sets, 1, "refilling with way 0 disabled");
+    for (int k = 0; k < 6; k++) begin
+      second_evicted[k] = '0;
+      foreach (evict_log[i])
+        if (evict_log[i][5:0] == sets[k])
+          second_evicted[k] = evict_log[i];
+    end
+
+    // way 0 back on: it is empty, so the next line needs no eviction
+    expect_write(REG_WAY_DISABLE, 32'hffff_fff0, 4'hf, OKAY);
+    expect_read(REG_WAY_DISABLE, 32'h0, OKAY);
+    expect_no_evictions = 1'b1;
+    for (int k = 0; k < 6; k++)
+      do_store(second_evicted[k][37:6], 2'd0, sets[k], index);
+    settle();
+    expect_no_evictions = 1'b0;
+
+    // two ways with dirty lines off at once
+    evict_log.delete();
+    expect_write(REG_WAY_DISABLE, 32'h6, 4'hf, OKAY);
+    settle();
+    count_evictions_by_set(sets, 2, "disabling ways 1 and 2");
+    expect_read(REG_WAY_DISABLE, 32'h6, OKAY);
+    // lines still held first, since probing a written-back one refills the set
+    for (int pass = 0; pass < 2; pass++)
+      for (int k = 0; k < 6; k++)
+        for (int j = 0; j < 4; j++) begin
+          bit gone;
+          gone = 1'b0;
+          foreach (evict_log[i])
+            if (evict_log[i] == {member[k][j], sets[k]})
+              gone = 1'b1;
+          if (gone != (pass == 1))
+            continue;
+          probe(member[k][j], 2'd0, sets[k], status);
+          if (!gone && status != STATUS_DONE)
+            fail($sformatf("line %0d of set %0d lost when ways 1 and 2 were disabled", j, sets[k]));
+          if (gone && status == STATUS_DONE)
+            fail($sformatf("line %0d of set %0d hit in a disabled way", j, sets[k]));
+          settle();
+        end
+    expect_write(REG_WAY_DISABLE, 32'h0, 4'h1, OKAY);
+    expect_read(REG_WAY_DISABLE, 32'h0, OKAY);
+
+    // masks changed under random traffic
+    setup_pool(12, 3);
+    miss_ready_pct = 80;
+    evict_ready_pct = 80;
+    fill_ready_min = 2;
+    fill_ready_max = 20;
+    lsu_random = 1'b1;
+    for (int r = 0; r < 6; r++) begin
+      bit [3:0] mask;
+      tick(random_range(150, 400));
+      mask = r == 3 ? 4'hf : 4'(random_range(1, 14));
+      expect_write(REG_WAY_DISABLE, {28'd0, mask}, 4'hf, mask == 4'hf ? SLVERR : OKAY);
+      if (mask != 4'hf)
+        expect_read(REG_WAY_DISABLE, {28'd0, mask}, OKAY);
+    end
+    expect_write(REG_WAY_DISABLE, 32'h0, 4'hf, OKAY);
+    lsu_random = 1'b0;
+  endtask
+
+  task automatic test_registers();
+    bit [7:0]  unmapped [6];
+    bit [31:0] value;
+    bit [31:0] earlier;
+    int        index;
+    int        first;
+    int        second;
+    int        write_txn;
+    int        read_txn;
+    bit [31:0] pair [4];
+    bit [1:0]  status;
+    unmapped = '{8'h0c, 8'h1c, 8'h20, 8'h3c, 8'h80, 8'hfc};
+
+    // map
+    expect_read(8'h01, 32'h4, OKAY);
+    expect_read(8'h03, 32'h4, OKAY);
+    expect_write(REG_INFO, 32'hffff_ffff, 4'hf, SLVERR);
+    expect_read(REG_INFO, 32'h4, OKAY);
+    foreach (unmapped[i]) begin
+      expect_read(unmapped[i], 32'h0, SLVERR);
+      expect_write(unmapped[i], 32'h1, 4'hf, SLVERR);
+    end
+    expect_write(REG_ALIAS_MOVES, 32'h5, 4'hf, SLVERR);
+    expect_write(REG_PAIRED_EVICTS, 32'h5, 4'hf, SLVERR);
+    expect_write(REG_SAME_SET, 32'h5, 4'hf, SLVERR);
+    expect_read(REG_ALIAS_MOVES, 32'h0, OKAY);
+    expect_read(REG_PAIRED_EVICTS, 32'h0, OKAY);
+    expect_read(REG_SAME_SET, 32'h0, OKAY);
+
+    // way-disable mask and byte strobes
+    expect_write(REG_WAY_DISABLE, 32'h5, 4'hf, OKAY);
+    expect_read(8'h06, 32'h5, OKAY);
+    expect_write(REG_WAY_DISABLE, 32'hf, 4'hf, SLVERR);
+    expect_read(REG_WAY_DISABLE, 32'h5, OKAY);
+    expect_write(REG_WAY_DISABLE, 32'hffff_fff3, 4'h1, OKAY);
+    expect_read(REG_WAY_DISABLE, 32'h3, OKAY);
+    expect_write(REG_WAY_DISABLE, 32'h0, 4'h0, OKAY);
+    expect_read(REG_WAY_DISABLE, 32'h3, OKAY);
+    expect_write(REG_WAY_DISABLE, 32'h0, 4'he, OKAY);
+    expect_read(REG_WAY_DISABLE, 32'h3, OKAY);
+    expect_write(REG_WAY_DISABLE, 32'h8, 4'hf, OKAY);
+    expect_read(REG_WAY_DISABLE, 32'h8, OKAY);
+    expect_write(8'h07, 32'h0, 4'h1, OKAY);
+    expect_read(REG_WAY_DISABLE, 32'h0, OKAY);
+
+    // a read beside a write of the same register returns the old value; the
+    // read is offered later and later until both are taken at one edge
+    first = 0;
+    for (int attempt = 0; attempt < 6 && first == 0; attempt++) begin
+      bit [31:0] mask;
+      mask = attempt % 2 == 0 ? 32'h2 : 32'h0;
+      tick(8);
+      write_txn = axi_start(1'b1, REG_WAY_DISABLE, mask, 4'hf);
+      tick(attempt);
+      read_txn = axi_start(1'b0, REG_WAY_DISABLE, '0, '0);
+      axi_wait(write_txn);
+      axi_wait(read_txn);
+      if (axi_txns[write_txn].accept_cycle == axi_txns[read_txn].accept_cycle) begin
+        first = 1;
+        if (axi_txns[read_txn].rdata != (mask ^ 32'h2))
+          fail($sformatf("read beside a write of WAY_DISABLE returned %h, expected the old %h",
+                         axi_txns[read_txn].rdata, mask ^ 32'h2));
+      end
+      expect_read(REG_WAY_DISABLE, mask, OKAY);
+    end
+    if (first == 0)
+      fail("a read and a write of WAY_DISABLE were never accepted at one edge");
+    expect_write(REG_WAY_DISABLE, 32'h0, 4'hf, OKAY);
+
+    // FLUSH with its byte strobe low starts nothing
+    do_store(page(50, 2'd0), 2'd0, 6'd3, index);
+    do_store(page(51, 2'd1), 2'd1, 6'd4, index);
+    settle();
+    expect_no_evictions = 1'b1;
+    expect_read(REG_FLUSH, 32'h0, OKAY);
+    expect_write(REG_FLUSH, 32'h1, 4'he, OKAY);
+    expect_write(REG_FLUSH, 32'h0, 4'hf, OKAY);
+    tick(300);
+    expect_read(REG_FLUSH, 32'h0, OKAY);
+    probe(page(50, 2'd0), 2'd0, 6'd3, status);
+    if (status != STATUS_DONE)
+      fail("a line was lost by a FLUSH write without bit 0");
+    expect_no_evictions = 1'b0;
+
+    // alias moves: one, then two back to back
+    miss_ready_pct = 100;
+    evict_ready_pct = 100;
+    fill_ready_min = 3;
+    fill_ready_max = 3;
+    do_store(page(60, 2'd0), 2'd0, 6'd20, index);
+    do_store(page(61, 2'd2), 2'd2, 6'd21, index);
+    do_load(page(62, 2'd3), 2'd3, 6'd22, index);
+    settle();
+    expect_no_misses = 1'b1;
+    expect_no_evictions = 1'b1;
+    do_load(page(60, 2'd0), 2'd1, 6'd20, index);
+    settle();
+    expect_read(REG_ALIAS_MOVES, 32'h1, OKAY);
+    first = load_op(page(61, 2'd2), 2'd0, 6'd21, 6'd0, 2'd3, 1'b1);
+    second = load_op(page(62, 2'd3), 2'd1, 6'd22, 6'd8, 2'd3, 1'b1);
+    ops[second].after = first;
+    ops[second].gap = 1;
+    push_op(first);
+    push_op(second);
+    wait_ops_done();
+    settle();
+    expect_read(REG_ALIAS_MOVES, 32'h3, OKAY);
+    expect_no_misses = 1'b0;
+    expect_no_evictions = 1'b0;
+
+    // paired evictions: a full reverse-index set and an empty main set
+    evict_log.delete();
+    for (int s = 0; s < 3; s++) begin
+      for (int j = 0; j < 4; j++) begin
+        pair[j] = page(70 + 10 * s + j, 2'd0);
+        do_store(pair[j], j < 2 ? 2'd0 : 2'd1, 6'(30 + s), index);
+      end
+    end
+    settle();
+    if (evict_log.size() != 0)
+      fail("lines evicted while filling reverse-index sets that had room");
+    evict_log.delete();
+    do_load(page(79, 2'd0), 2'd2, 6'd30, index);
+    settle();
+    if (evict_log.size() != 1)
+      fail($sformatf("%0d evictions for one paired eviction", evict_log.size()));
+    expect_read(REG_PAIRED_EVICTS, 32'h1, OKAY);
+    evict_log.delete();
+    first = load_op(page(89, 2'd0), 2'd2, 6'd31, 6'd0, 2'd3, 1'b1);
+    second = load_op(page(99, 2'd0), 2'd3, 6'd32, 6'd0, 2'd3, 1'b1);
+    ops[second].after = first;
+    ops[second].gap = 1;
+    push_op(first);
+    push_op(second);
+    wait_ops_done();
+    settle();
+    if (evict_log.size() != 2)
+      fail($sformatf("%0d evictions for two paired evictions", evict_log.size()));
+    expect_read(REG_PAIRED_EVICTS, 32'h3, OKAY);
+
+    // a miss in the cycle after a miss to the same physical set
+    read_register(REG_SAME_SET, earlier);
+    first = load_op(page(110, 2'd1), 2'd0, 6'd40, 6'd0, 2'd3, 1'b0);
+    second = load_op(page(111, 2'd1), 2'd3, 6'd40, 6'd0, 2'd3, 1'b0);
+    ops[second].after = first;
+    ops[second].gap = 1;
+    push_op(first);
+    push_op(second);
+    wait_ops_done();
+    settle();
+    read_register(REG_SAME_SET, value);
+    if (ops[second].first_accept_cycle != ops[first].first_accept_cycle + 1) begin
+      fail("the same-set pair was not accepted back to back");
+    end else if (ops[first].status != STATUS_WAIT) begin
+      fail($sformatf("the first miss of the same-set pair answered %0d", ops[first].status));
+    end else if (ops[second].status == STATUS_WAIT) begin
+      if (ops[second].response_cycle - ops[second].accept_cycle + 1 <= 5)
+        fail("the second miss to one physical set was not held");
+      if (value - earlier < 1 || value - earlier > ops[second].response_cycle - ops[second].accept_cycle)
+        fail($sformatf("SAME_SET_STALLS rose by %0d for one held miss", value - earlier));
+    end else if (ops[second].status == STATUS_RETRY) begin
+      if (value - earlier != 1)
+        fail($sformatf("SAME_SET_STALLS rose by %0d for one refused miss", value - earlier));
+    end else begin
+      fail($sformatf("the second miss to one physical set answered %0d", ops[second].status));
+    end
+
+    // counters stay read-only
+    read_register(REG_ALIAS_MOVES, earlier);
+    expect_write(REG_ALIAS_MOVES, 32'h0, 4'hf, SLVERR);
+    expect_read(REG_ALIAS_MOVES, earlier, OKAY);
+  endtask
+
+  // kinds: 0 plain, 1 mask written in the reset, 2 FLUSH written in the sweep,
+  // 3 reset during a flush, 4 reset during the walk of a way-disable
+  task automatic core_reset_in_traffic(int kind);
+    int        mask_txn;
+    int        flush_txn;
+    int        done;
+    int        index;
+    bit [31:0] status;
+    mask_txn = -1;
+    flush_txn = -1;
+    if (kind == 3) begin
+      expect_write(REG_FLUSH, 32'h1, 4'hf, OKAY);
+      tick(random_range(5, 120));
+    end else if (kind == 4) begin
+      mask_txn = axi_start(1'b1, REG_WAY_DISABLE, 32'h1, 4'hf);
+      tick(random_range(10, 200));
+    end
+    done = sweeps_done;
+    core_reset_request = random_range(2, 6);
+    while (!core_reset_prev)
+      tick();
+    if (kind == 1)
+      mask_txn = axi_start(1'b1, REG_WAY_DISABLE, 32'h4, 4'hf);
+    index = load_op(page_pool[0], 2'd1, 6'(line_pool[0]), 6'd0, 2'd3, 1'b1);
+    ready_list.push_front(index);
+    live_ops++;
+    while (core_reset_prev)
+      tick();
+    tick(4);
+    read_register(REG_FLUSH, status);
+    if (sweep_active && status != 32'h2)
+      fail($sformatf("FLUSH reads %h during the sweep, expected 2", status));
+    expect_read(REG_ALIAS_MOVES, 32'h0, OKAY);
+    expect_read(REG_PAIRED_EVICTS, 32'h0, OKAY);
+    expect_read(REG_SAME_SET, 32'h0, OKAY);
+    counter_last = '{0, 0, 0};
+    if (kind == 2)
+      flush_txn = axi_start(1'b1, REG_FLUSH, 32'h1, 4'hf);
+    if (!sweep_active)
+      fail("the sweep ended before the bench could check it");
+    while (sweeps_done == done)
+      tick();
+
+    // the request offered from the first cycle after the reset
+    if (ops[index].first_accept_cycle != sweep_end)
+      fail($sformatf("the request offered through the sweep was accepted at cycle %0d, the sweep ended at %0d",
+                     ops[index].first_accept_cycle, sweep_end));
+    if (mask_txn >= 0) begin
+      bit [31:0] mask;
+      mask = kind == 1 ? 32'h4 : 32'h1;
+      axi_wait(mask_txn);
+      if (axi_txns[mask_txn].resp != OKAY || axi_txns[mask_txn].response_cycle < sweep_end - 2)
+        fail($sformatf("WAY_DISABLE written across the reset answered %0d at cycle %0d, the sweep ended at %0d",
+                       axi_txns[mask_txn].resp, axi_txns[mask_txn].response_cycle, sweep_end));
+      expect_read(REG_WAY_DISABLE, mask, OKAY);
+      expect_write(REG_WAY_DISABLE, 32'h0, 4'hf, OKAY);
+    end
+    if (flush_txn >= 0) begin
+      axi_wait(flush_txn);
+      tick(6);
+      read_register(REG_FLUSH, status);
+      if (status != 32'h0)
+        fail($sformatf("FLUSH written during the sweep reads %h after it", status));
+    end
+  endtask
+
+  task automatic axi_reset_in_traffic(bit during_flush);
+    int          txn;
+    int          read_txn;
+    int unsigned served;
+    bit [31:0]   status;
+    if (during_flush) begin
+      expect_write(REG_FLUSH, 32'h1, 4'hf, OKAY);
+      flush_watch = 1'b1;
+      tick(20);
+    end else begin
+      txn = axi_start(1'b1, REG_WAY_DISABLE, 32'h3, 4'hf);
+      tick(random_range(6, 14));
+    end
+    served = accepted_total;
+    axi_reset_request = random_range(1, 3);
+    while (!axi_reset_prev)
+      tick();
+    read_txn = axi_start(1'b0, during_flush ? REG_FLUSH : REG_WAY_DISABLE, '0, '0);
+    while (axi_reset_prev)
+      tick();
+    axi_wait(read_txn);
+    if (axi_txns[read_txn].accept_cycle > axi_release_cycle + 2)
+      fail("the first AXI read after the reset was not accepted at once");
+    if (!during_flush) begin
+      if (!axi_txns[txn].done || (!axi_txns[txn].abandoned && axi_txns[txn].resp != OKAY))
+        fail("WAY_DISABLE write across the AXI reset neither answered nor abandoned");
+      if (axi_txns[read_txn].rdata != 32'h0)
+        fail($sformatf("WAY_DISABLE reads %h after the AXI reset", axi_txns[read_txn].rdata));
+    end else begin
+      longint start;
+      start = cycle;
+      status = axi_txns[read_txn].rdata;
+      while (status[0]) begin
+        read_register(REG_FLUSH, status);
+        if (cycle - start > 30000) begin
+          fail("the flush never ended after the AXI reset");
+          finish_bench();
+        end
+      end
+    end
+    tick(100);
+    if (accepted_total == served)
+      fail("no request served across the AXI reset");
+  endtask
+
+  task automatic test_resets();
+    setup_pool(16, 3);
+    miss_ready_pct = 85;
+    evict_ready_pct = 75;
+    fill_ready_min = 5;
+    fill_ready_max = 30;
+    lsu_random = 1'b1;
+    for (int kind = 0; kind < 5; kind++) begin
+      tick(random_range(150, 600));
+      core_reset_in_traffic(kind);
+    end
+    tick(random_range(150, 600));
+    core_reset_in_traffic(0);
+    tick(random_range(400, 600));
+    axi_reset_in_traffic(1'b0);
+    tick(random_range(300, 500));
+    axi_reset_in_traffic(1'b1);
+    tick(random_range(300, 500));
+    lsu_random = 1'b0;
+  endtask
+
+  // O2: loads and stores to a line in every cycle around its fill
+  task automatic hazard_fill_wakeup();
+    int index;
+    int previous;
+    strict_order = 1'b1;
+    for (int d = 2; d <= 11; d += 3) begin
+      bit [31:0] ppn;
+      bit [5:0]  line;
+      fill_ready_min = d;
+      fill_ready_max = d;
+      ppn = page(300 + d, 2'(d));
+      line = 6'(10 + d);
+      previous = load_op(ppn, 2'd0, line, 6'd0, 2'd3, 1'b1);
+      push_op(previous);
+      for (int k = 0; k < 24; k++) begin
+        bit [1:0] size;
+        size = 2'(random32());
+        if (k % 5 == 3)
+          index = store_op(ppn, 2'd0, line, aligned_offset(size, 6'd0, 6'd63), size, 1'b1);
+        else
+          index = load_op(ppn, 2'd0, line, aligned_offset(size, 6'd0, 6'd63), size, 1'b1);
+        ops[index].after = previous;
+        ops[index].gap = 1;
+        push_op(index);
+        previous = index;
+      end
+      wait_ops_done();
+      settle();
+    end
+
+    // the same around an eviction, for the victim buffers
+    fill_ready_min = 3;
+    fill_ready_max = 3;
+    for (int j = 0; j < 4; j++)
+      do_store(page(400 + j, 2'(j)), 2'd0, 6'd50, index);
+    settle();
+    evict_ready_pct = 30;
+    previous = store_op(page(410, 2'd0), 2'd0, 6'd50, 6'd0, 2'd3, 1'b1);
+    push_op(previous);
+    for (int k = 0; k < 32; k++) begin
+      index = load_op(page(400 + k % 4, 2'(k % 4)), 2'd0, 6'd50, aligned_offset(2'd2, 6'd0, 6'd63), 2'd2, 1'b1);
+      ops[index].after = previous;
+      ops[index].gap = 1;
+      push_op(index);
+      previous = index;
+    end
+    wait_ops_done();
+    settle();
+    evict_ready_pct = 100;
+    strict_order = 1'b0;
+  endtask
+
+  // O3: a store to the line of an alias move, earlier, during and after its read
+  task automatic hazard_move_store();
+    int round;
+    round = 0;
+    strict_order = 1'b1;
+    fill_ready_min = 3;
+    fill_ready_max = 3;
+    for (int variant = 0; variant < 2; variant++)
+      for (int d = -3; d <= 6; d++) begin
+        bit [31:0] ppn;
+        bit [5:0]  line;
+        int        move;
+        int        store;
+        int        index;
+        if (d == 0)
+          continue;
+        ppn = page(500 + round, 2'd0);
+        line = 6'(22 + round);
+        round++;
+        do_store(ppn, 2'd0, line, index);
+        settle();
+        move = load_op(ppn, 2'd1, line, 6'd0, 2'd3, 1'b1);
+        store = store_op(ppn, variant == 0 ? 2'd0 : 2'd1, line, aligned_offset(2'd2, 6'd0, 6'd63), 2'd2, 1'b0);
+        if (d > 0) begin
+          ops[store].after = move;
+          ops[store].gap = d;
+          push_op(move);
+          push_op(store);
+        end else begin
+          ops[move].after = store;
+          ops[move].gap = -d;
+          push_op(store);
+          push_op(move);
+        end
+        wait_ops_done();
+        settle();
+        do_load(ppn, 2'd1, line, index);
+        do_load(ppn, 2'd0, line, index);
+        do_load(ppn, 2'd1, line, index);
+        settle();
+      end
+    strict_order = 1'b0;
+  endtask
+
+  // O4: an alias move into a way that holds a dirty line
+  task automatic hazard_move_victim();
+    bit [31:0] members [4];
+    bit [1:0]  colors [4];
+    bit [31:0] moved;
+    bit [31:0] earlier;
+    bit [1:0]  status;
+    int        index;
+    colors = '{2'd1, 2'd2, 2'd3, 2'd1};
+    for (int j = 0; j < 4; j++) begin
+      members[j] = page(600 + j, colors[j]);
+      do_store(members[j], 2'd1, 6'd60, index);
+    end
+    moved = page(610, 2'd0);
+    do_store(moved, 2'd0, 6'd60, index);
+    settle();
+    read_register(REG_ALIAS_MOVES, earlier);
+    evict_log.delete();
+    expect_no_misses = 1'b1;
+    do_load(moved, 2'd1, 6'd60, index);
+    settle();
+    expect_no_misses = 1'b0;
+    expect_read(REG_ALIAS_MOVES, earlier + 1, OKAY);
+    if (evict_log.size() != 1) begin
+      fail($sformatf("alias move into a full set made %0d evictions, expected 1", evict_log.size()));
+    end else begin
+      probe(moved, 2'd1, 6'd60, status);
+      if (status != STATUS_DONE)
+        fail("the moved line missed at its new color");
+      for (int j = 0; j < 4; j++)
+        if ({members[j], 6'd60} != evict_log[0]) begin
+          probe(members[j], 2'd1, 6'd60, status);
+          if (status != STATUS_DONE)
+            fail($sformatf("line %0d of the target set lost by the move", j));
+        end
+      probe(evict_log[0][37:6], 2'd1, 6'd60, status);
+      if (status == STATUS_DONE)
+        fail("the move's victim still hit");
+    end
+    settle();
+  endtask
+
+  // O5: a miss to the victim of the miss accepted one cycle earlier
+  task automatic hazard_victim_miss();
+    int reached [2];
+    reached = '{0, 0};
+    strict_order = 1'b1;
+    fill_ready_min = 4;
+    fill_ready_max = 4;
+    for (int r = 0; r < 8; r++) begin
+      bit [31:0] members [4];
+      bit [5:0]  line;
+      int        first;
+      int        second;
+      int        target;
+      int        index;
+      line = 6'(40 + r);
+      target = r % 4;
+      for (int j = 0; j < 4; j++) begin
+        members[j] = page(700 + 8 * r + j, 2'(j));
+        do_store(members[j], 2'd0, line, index);
+      end
+      settle();
+      evict_log.delete();
+      first = load_op(page(700 + 8 * r + 4, 2'(r + 1)), 2'd0, line, 6'd0, 2'd3, 1'b1);
+      second = load_op(members[target], r < 4 ? 2'd1 : 2'd0, line, 6'd8, 2'd3, 1'b1);
+      ops[second].after = first;
+      ops[second].gap = 1;
+      push_op(first);
+      push_op(second);
+      wait_ops_done();
+      settle();
+      if (evict_log.size() < 1)
+        fail("a miss into a full set of dirty lines evicted nothing");
+      else if (evict_log[0] == {members[target], line})
+        reached[r / 4]++;
+      for (int j = 0; j < 4; j++)
+        do_load(members[j], 2'd1, line, index);
+      settle();
+    end
+    if (reached[0] == 0 || reached[1] == 0)
+      fail($sformatf("a miss to the victim of the previous miss was reached %0d and %0d times", reached[0], reached[1]));
+    strict_order = 1'b0;
+  endtask
+
+  // a store to a clean line around the miss that takes that line as victim;
+  // pseudo-LRU picks one of the two lines used first, so both are tried
+  task automatic hazard_evict_store();
+    int round;
+    round = 0;
+    strict_order = 1'b1;
+    for (int target = 0; target < 2; target++)
+      for (int d = -2; d <= 7; d++) begin
+        bit [31:0] members [4];
+        bit [5:0]  line;
+        int        miss;
+        int        store;
+        int        index;
+        if (d == 0)
+          continue;
+        fill_ready_min = round % 3;
+        fill_ready_max = round % 3;
+        line = 6'(48 + round % 16);
+        for (int j = 0; j < 4; j++) begin
+          members[j] = page(800 + 8 * round + j, 2'(j));
+          do_load(members[j], 2'd0, line, index);
+        end
+        for (int j = 0; j < 4; j++)
+          do_load(members[j], 2'd0, line, index);
+        settle();
+        miss = load_op(page(800 + 8 * round + 4, 2'(round)), 2'd0, line, 6'd0, 2'd3, 1'b1);
+        store = store_op(members[target], 2'd0, line, aligned_offset(2'd3, 6'd0, 6'd63), 2'd3, 1'b0);
+        if (d > 0) begin
+          ops[store].after = miss;
+          ops[store].gap = d;
+          push_op(miss);
+          push_op(store);
+        end else begin
+          ops[miss].after = store;
+          ops[miss].gap = -d;
+          push_op(store);
+          push_op(miss);
+        end
+        wait_ops_done();
+        settle();
+        for (int j = 0; j < 4; j++)
+          do_load(members[j], 2'd1, line, index);
+        settle();
+        round++;
+      end
+    strict_order = 1'b0;
+  endtask
+
+  task automatic test_hazards();
+    miss_ready_pct = 100;
+    evict_ready_pct = 100;
+    hazard_fill_wakeup();
+    hazard_move_store();
+    hazard_move_victim();
+    hazard_victim_miss();
+    hazard_evict_store();
+  endtask
