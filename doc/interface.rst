@@ -102,9 +102,10 @@ Outcomes, in order of precedence:
 4. A miss whose line is held by a fill buffer or a victim buffer is answered
    WAIT on that buffer.
 5. A miss that cannot start now (no free fill buffer, no way that can be
-   chosen, or a hazard with a miss already in progress) is answered RETRY or
-   is stalled inside the cache, which delays its response and holds
-   ``lsu_req_ready`` low. Which of the two happens is free.
+   chosen, or a hazard with a miss already in progress) is answered RETRY.
+   The one-cycle alias loop refuses a miss in this way when it follows a
+   miss to the same physical set, or to the reverse-index set of a line of
+   that miss's main set, in the next cycle.
 6. Any other miss allocates a fill buffer, sends a miss request to L2 and is
    answered WAIT on that buffer.
 
@@ -115,7 +116,9 @@ or line is changed by a faulting or untranslated request.
 Fill buffers are numbered 0 to ``LINE_BUFFERS`` - 1, and victim buffers 8 to
 8 + ``LINE_BUFFERS`` - 1. A fill buffer is woken once its line is written
 into the cache. A victim buffer is woken once its last eviction beat is
-accepted by L2. Every WAIT response on a buffer is followed by a wake-up of
+accepted by L2, or, for a clean victim, which has no eviction, once its line
+is invalidated. Wake-ups are sent only for buffers on which a WAIT was
+answered. Every WAIT response on a buffer is followed by a wake-up of
 that buffer in the same cycle or later, and a wake-up is never sent before
 the WAIT response of any request that it serves. One wake-up can serve
 several requests. A request issued again after its wake-up can miss again,
@@ -163,6 +166,9 @@ port                dir  function
 ``l2_evict_data``   out  32 bytes, byte 0 in bits 7:0
 =================== ==== ======================================================
 
+The payload of each ``l2_`` output channel, and ``lsu_wake_buffer``, are
+defined only while their valid is high.
+
 Each miss request is answered by exactly two fill beats for its buffer, the
 half named by ``l2_miss_half`` first. The two beats of one fill are sent one
 after the other, with no beat of another fill between them, and fills of
@@ -177,8 +183,9 @@ AXI4-Lite registers
 
 The slave has 32-bit data and an 8-bit byte address. Address bits 1:0 are
 ignored. A write needs ``axi_awvalid`` and ``axi_wvalid`` together, and
-``axi_awready`` and ``axi_wready`` rise together. One write and one read can
-be in progress at a time. A byte whose ``axi_wstrb`` bit is low is not
+``axi_awready`` and ``axi_wready`` rise together. The slave takes one write
+and one read at a time: it accepts the next write only after the previous
+write response has been accepted, and likewise for reads. A byte whose ``axi_wstrb`` bit is low is not
 written. Unmapped addresses and writes to read-only registers are answered
 SLVERR (2), reads of unmapped addresses return zero.
 
@@ -191,7 +198,7 @@ address name              access contents
                                 busy, bit 1 initialization sweep busy
 0x10    ``ALIAS_MOVES``   RO    lines moved from an alias set
 0x14    ``PAIRED_EVICTS`` RO    lines evicted to free a reverse-index entry
-0x18    ``SAME_SET_STALLS`` RO  misses held by the one-cycle alias loop
+0x18    ``SAME_SET_STALLS`` RO  misses refused by the one-cycle alias loop
 ======= ================= ===== ==================================================
 
 The counters are 32 bits wide, wrap, count every event (one per ``clk``
@@ -229,6 +236,7 @@ eviction and a miss to the same line         the eviction completes first
 AXI read and write of one register together  the read returns the old value
 ``WAY_DISABLE`` write during a flush         applied after the flush
 ``FLUSH`` write during a flush               joins the running flush
+``FLUSH`` write during a way-disable walk    performed after the walk
 counter event and counter read together      the read returns the count before
                                              the event
 ============================================ ====================================
@@ -242,9 +250,11 @@ and ``l2_evict_valid`` are low, and a transfer that completes at that edge
 is abandoned by both sides. The LSU and L2 peers are reset with ``rst_n``,
 so no response, wake-up, fill or eviction of before the reset is continued.
 After ``rst_n`` rises the cache clears the valid bits of all 256 tag and
-reverse-index sets, which takes about 256 cycles, and holds
-``lsu_req_ready`` low until the sweep ends. ``FLUSH`` reads bit 1 set
-meanwhile. The counters read zero. The AXI4-Lite slave keeps working. A
+reverse-index sets, which takes 256 cycles, and holds
+``lsu_req_ready`` low until the sweep ends. ``FLUSH`` reads bit 1 set from
+the first edge of the reset until the sweep ends, and ``WAY_DISABLE`` reads
+0000 meanwhile, since no mask is in force. The counters read zero. The
+AXI4-Lite slave keeps working. A
 ``WAY_DISABLE`` write accepted during the reset or the sweep applies when the
 sweep ends, and its response is sent then. A ``FLUSH`` write then has no
 effect, since the cache is empty.
