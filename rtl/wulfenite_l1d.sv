@@ -1,5 +1,5 @@
 module wulfenite_l1d #(
-  parameter int LINE_BUFFERS = 4,
+  parameter int LINE_BUFFERS = 3,
   parameter bit EARLY_RESTART = 1'b0
 ) (
   input  logic         clk,
@@ -73,8 +73,8 @@ module wulfenite_l1d #(
 
   localparam int LB = LINE_BUFFERS;
 
-  // Internal state takes the reset one cycle late, from a register, to keep the reset pin's load small.
-  // The port flops take the pin as well, so that every ready and valid is low from the first reset edge.
+  // internal state takes the reset one cycle late from a register, to keep the load on the reset pin small,
+  // and the port flops take the pin as well, so that every ready and valid is low from the first reset edge
   logic reset_delayed;
 
   always_ff @(posedge clk) begin
@@ -298,6 +298,14 @@ module wulfenite_l1d #(
   logic                decide_allocate;
   logic                decide_wait;
   logic [3:0]          decide_buffer;
+  logic                decide_restart;
+  logic                restart_enter;
+  logic [3:0]          restart_enter_id;
+  logic [5:0]          restart_enter_offset;
+  logic                response_free;
+  logic                restart_valid;
+  logic [3:0]          restart_id;
+  logic [63:0]         restart_data;
   logic                hit_update;
   logic [7:0]          hit_set;
   logic [1:0]          hit_update_way;
@@ -365,6 +373,13 @@ module wulfenite_l1d #(
     .decide_rev_done(decide_rev_done),
     .decide_wait(decide_wait),
     .decide_buffer(decide_buffer),
+    .decide_restart(decide_restart),
+    .restart_enter(restart_enter),
+    .restart_enter_id(restart_enter_id),
+    .restart_enter_offset(restart_enter_offset),
+    .response_free(response_free),
+    .restart_valid(restart_valid),
+    .restart_id(restart_id),
     .hit_update(hit_update),
     .hit_set(hit_set),
     .hit_update_way(hit_update_way),
@@ -390,6 +405,8 @@ module wulfenite_l1d #(
     .size(load_size),
     .sign(load_signed),
     .respond(load_respond),
+    .restart(restart_valid),
+    .restart_data(restart_data),
     .load_data(lsu_resp_data)
   );
 
@@ -467,6 +484,12 @@ module wulfenite_l1d #(
   logic         flush_victim_accept;
   logic         alias_move_event;
   logic         paired_evict_event;
+  logic         wake_next;
+  logic [3:0]   wake_next_buffer;
+  logic         beat_valid;
+  logic [2:0]   beat_buffer;
+  logic         beat_half;
+  logic [255:0] beat_data;
 
   l1d_miss_unit #(
     .LINE_BUFFERS(LINE_BUFFERS)
@@ -495,6 +518,7 @@ module wulfenite_l1d #(
     .decide_allocate(decide_allocate),
     .decide_wait(decide_wait),
     .decide_buffer(decide_buffer),
+    .decide_restart(decide_restart),
     .rev_write_valid(rev_write_valid),
     .rev_write_way(rev_write_way),
     .rev_write_set(rev_write_set),
@@ -545,9 +569,43 @@ module wulfenite_l1d #(
     .l2_evict_data(l2_evict_data),
     .lsu_wake_valid(lsu_wake_valid),
     .lsu_wake_buffer(lsu_wake_buffer),
+    .wake_next(wake_next),
+    .wake_next_buffer(wake_next_buffer),
+    .beat_valid(beat_valid),
+    .beat_buffer(beat_buffer),
+    .beat_half(beat_half),
+    .beat_data(beat_data),
     .alias_move_event(alias_move_event),
     .paired_evict_event(paired_evict_event)
   );
+
+  // restart revision: the critical word of a fill answers a waiting load
+  if (EARLY_RESTART) begin : restart
+    l1d_pending_loads pending_loads (
+      .clk(clk),
+      .rst_n(reset_delayed),
+      .enter(restart_enter),
+      .enter_id(restart_enter_id),
+      .enter_buffer(decide_buffer[2:0]),
+      .enter_offset(restart_enter_offset),
+      .enter_size(load_size),
+      .enter_signed(load_signed),
+      .beat_valid(beat_valid),
+      .beat_buffer(beat_buffer),
+      .beat_half(beat_half),
+      .beat_data(beat_data),
+      .wake(wake_next),
+      .wake_buffer(wake_next_buffer),
+      .response_free(response_free),
+      .restart_valid(restart_valid),
+      .restart_id(restart_id),
+      .restart_data(restart_data)
+    );
+  end else begin : base
+    assign restart_valid = 1'b0;
+    assign restart_id = 4'd0;
+    assign restart_data = 64'd0;
+  end
 
   // sweep, flush and way disable
   l1d_flush flush (

@@ -570,10 +570,10 @@
     unmapped = '{8'h0c, 8'h1c, 8'h20, 8'h3c, 8'h80, 8'hfc};
 
     // map
-    expect_read(8'h01, 32'h4, OKAY);
-    expect_read(8'h03, 32'h4, OKAY);
+    expect_read(8'h01, INFO_VALUE, OKAY);
+    expect_read(8'h03, INFO_VALUE, OKAY);
     expect_write(REG_INFO, 32'hffff_ffff, 4'hf, SLVERR);
-    expect_read(REG_INFO, 32'h4, OKAY);
+    expect_read(REG_INFO, INFO_VALUE, OKAY);
     foreach (unmapped[i]) begin
       expect_read(unmapped[i], 32'h0, SLVERR);
       expect_write(unmapped[i], 32'h1, 4'hf, SLVERR);

@@ -10,6 +10,9 @@ module wulfenite_l1d_tb;
   localparam bit [7:0] REG_ALIAS_MOVES   = 8'h10;
   localparam bit [7:0] REG_PAIRED_EVICTS = 8'h14;
   localparam bit [7:0] REG_SAME_SET      = 8'h18;
+  // INFO of the base revision: three line buffers of each kind, no early restart
+  localparam bit [31:0] INFO_VALUE = 32'h0000_0003;
+
   localparam bit [1:0] OKAY   = 2'd0;
   localparam bit [1:0] SLVERR = 2'd2;
 
@@ -1345,7 +1348,7 @@ module wulfenite_l1d_tb;
     read_register(REG_FLUSH, status);
     if (sweep_active && status != 32'h2)
       fail($sformatf("FLUSH reads %h during the initialization sweep, expected 2", status));
-    expect_read(REG_INFO, 32'h0000_0004, OKAY);
+    expect_read(REG_INFO, INFO_VALUE, OKAY);
     read_register(REG_INFO, info);
     model.line_buffers = int'(info[3:0]);
     expect_read(REG_ALIAS_MOVES, 32'h0, OKAY);
