@@ -63,8 +63,8 @@ module l1d_arbiter (
   localparam logic [2:0] LINE_WRITE = 3'd3;
   localparam logic [2:0] CLEAR = 3'd4;
 
-  // slot grant: a slot owns the tag macros, and the data macros for line operations,
-  // so it is granted only in a cycle that accepts no request and leaves no store behind
+  // a slot owns the tag macros, and the data macros too for line operations, so it is granted only in a
+  // cycle that accepts no request and leaves no store behind in the pipeline
   logic grant_allowed;
   logic ready_next;
 
@@ -128,7 +128,7 @@ module l1d_arbiter (
   assign slot_data_busy = slot_valid & ((slot_operation == EVICT) | (slot_operation == MOVE_READ) |
                                         (slot_operation == LINE_WRITE));
 
-  // tag macros: the request when ready is high, else a slot or a dirty-bit write
+  // tag macros
   logic [3:0]  internal_enable;
   logic [3:0]  slot_way_select;
   logic [7:0]  internal_address;
@@ -172,7 +172,7 @@ module l1d_arbiter (
   assign tag_enable = lsu_req_ready ? {4{lsu_req_valid}} : internal_enable;
   assign tag_address = lsu_req_ready ? lsu_req_index : internal_address;
 
-  // data macros: a line operation of a slot, else the store merge and one bank read
+  // data macros
   always_comb begin
     data_enable = 16'd0;
     data_write = 16'd0;

@@ -40,7 +40,7 @@ module l1d_data_array (
 
     assign group_word[bank] = read_data[select_way];
 
-    // store merge: the old word is read in the cycle before and written back merged
+    // store merge
     assign merged = (group_word[bank] & ~byte_mask) | (store_data & byte_mask);
     assign write_data = line_write ? line_write_data[bank*128 +: 128] : merged;
 

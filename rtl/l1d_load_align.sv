@@ -9,6 +9,8 @@ module l1d_load_align (
   input  logic [1:0]   size,
   input  logic         sign,
   input  logic         respond,
+  input  logic         restart,
+  input  logic [63:0]  restart_data,
   output logic [63:0]  load_data
 );
 
@@ -37,7 +39,7 @@ module l1d_load_align (
     if (!rst_n || !port_rst_n) begin
       load_data <= '0;
     end else begin
-      load_data <= respond ? extended : 64'd0;
+      load_data <= respond ? extended : (restart ? restart_data : 64'd0);
     end
   end
 

@@ -27,6 +27,7 @@ module l1d_miss_unit #(
   output logic                        decide_allocate,
   output logic                        decide_wait,
   output logic [3:0]                  decide_buffer,
+  output logic                        decide_restart,
 
   output logic                        rev_write_valid,
   output logic [1:0]                  rev_write_way,
@@ -84,13 +85,19 @@ module l1d_miss_unit #(
 
   output logic                        lsu_wake_valid,
   output logic [3:0]                  lsu_wake_buffer,
+  output logic                        wake_next,
+  output logic [3:0]                  wake_next_buffer,
+  output logic                        beat_valid,
+  output logic [2:0]                  beat_buffer,
+  output logic                        beat_half,
+  output logic [255:0]                beat_data,
 
   output logic                        alias_move_event,
   output logic                        paired_evict_event
 );
 
   localparam int LB = LINE_BUFFERS;
-  localparam int INDEX_BITS = $clog2(LINE_BUFFERS);
+  localparam int INDEX_BITS = (LINE_BUFFERS > 4) ? 3 : ((LINE_BUFFERS > 2) ? 2 : 1);
   localparam logic [2:0] TAG_READ = 3'd0;
   localparam logic [2:0] EVICT = 3'd1;
   localparam logic [2:0] MOVE_READ = 3'd2;
@@ -258,9 +265,8 @@ module l1d_miss_unit #(
     end
   end
 
-  // Holds of the four ways in the request's set and in each color of its line index are found in B, from
-  // the buffers of that cycle, and completed in F by the buffers allocated in between. The reverse-index data
-  // then only selects among them.
+  // the holds on the request's set and on each color of its line index are found in B and completed in F by
+  // the allocation made in between, so that the reverse-index data only selects among them
   logic [3:0] held_main_lookup;
   logic [3:0] held_color_lookup [4];
   logic [3:0] held_main_early;
@@ -369,7 +375,7 @@ module l1d_miss_unit #(
     end
   end
 
-  // an entry of the line in another color is an alias; one in the same color means the tags were stale
+  // alias in another color
   always_comb begin
     alias_found = |alias_way;
     alias_index = 2'd0;
@@ -397,6 +403,17 @@ module l1d_miss_unit #(
                            way_found;
   assign decide_wait = decide_valid & ((matched & matched_live) | decide_allocate);
   assign decide_buffer = matched ? matched_buffer : 4'(fill_free_index);
+
+  // a restart is possible on a fill from L2 that has received no beat yet
+  always_comb begin
+    decide_restart = decide_allocate & ~alias_found;
+    for (int index = 0; index < LB; index++) begin
+      if (matched & (matched_buffer == 4'(index)) & fill_valid[index] & ~fill_move[index] &
+          ~fill_first_beat[index]) begin
+        decide_restart = 1'b1;
+      end
+    end
+  end
 
   // slot requests: victims first, then fills, lowest buffer first
   logic [LB-1:0] fill_request;
@@ -495,8 +512,8 @@ module l1d_miss_unit #(
   assign captured_dirty = tag_read_data[int'(capture_way_of_owner)*34 + 33] &
                           tag_read_data[int'(capture_way_of_owner)*34 + 32];
 
-  // wake-ups: a buffer is freed a few cycles after its last slot, so that requests
-  // which read the tags before that slot still find it, and a woken buffer is freed at once
+  // a buffer is freed three cycles after its last slot, so that requests which read the tags before that
+  // slot still find it, and a buffer that a request waits on is freed with its wake-up
   logic [LB-1:0] fill_done;
   logic [LB-1:0] victim_done;
   logic [LB-1:0] fill_waiter;
@@ -604,7 +621,7 @@ module l1d_miss_unit #(
     end
   end
 
-  // eviction channel: two beats of one victim, half 0 first
+  // eviction channel
   logic          evict_load;
   logic [LB-1:0] evict_pick;
   logic [2:0]    evict_owner;
@@ -658,6 +675,13 @@ module l1d_miss_unit #(
       l2_evict_data <= evict_upper;
     end
   end
+
+  assign beat_valid = fill_in_valid;
+  assign beat_buffer = fill_in_buffer;
+  assign beat_half = fill_in_half;
+  assign beat_data = fill_in_data;
+  assign wake_next = wake;
+  assign wake_next_buffer = wake_buffer;
 
   logic evict_finish;
   assign evict_finish = l2_evict_valid & l2_evict_ready & l2_evict_half;
@@ -860,8 +884,8 @@ module l1d_miss_unit #(
     end
   end
 
-  // queue of reverse-index writes: the new entry, then the clear of the main victim's entry, or the new
-  // entry once more where there is none to clear, so that the count does not wait for the way choice
+  // each decision queues two reverse-index writes, the new entry and the clear of the main victim's entry, and
+  // the new entry is written twice where there is none to clear, so that the count does not wait for the way choice
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_head <= 2'd0;

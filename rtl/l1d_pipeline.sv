@@ -62,6 +62,14 @@ module l1d_pipeline #(
   output logic                        decide_rev_done,
   input  logic                        decide_wait,
   input  logic [3:0]                  decide_buffer,
+  input  logic                        decide_restart,
+
+  output logic                        restart_enter,
+  output logic [3:0]                  restart_enter_id,
+  output logic [5:0]                  restart_enter_offset,
+  output logic                        response_free,
+  input  logic                        restart_valid,
+  input  logic [3:0]                  restart_id,
 
   output logic                        hit_update,
   output logic [7:0]                  hit_set,
@@ -115,7 +123,7 @@ module l1d_pipeline #(
     logic [31:0]  page;
     logic [3:0]   tag_valid;
     logic [127:0] tag;
-  } final_t;
+  } response_t;
 
   // stage A: request registers
   logic        a_valid;
@@ -283,7 +291,7 @@ module l1d_pipeline #(
 
   // stage F: decision and response
   logic                      f_valid;
-  final_t                    f_stage;
+  response_t                    f_stage;
   logic [2*LINE_BUFFERS-1:0] f_match;
   logic                      f_rev_done;
 
@@ -329,6 +337,12 @@ module l1d_pipeline #(
   assign load_signed = f_stage.sign;
   assign load_respond = f_valid & f_stage.hit & ~f_stage.store;
 
+  // a load answered WAIT on a fill buffer that has no beat yet may take its word from the fill
+  assign restart_enter = decide_valid & ~f_stage.store & decide_wait & decide_restart;
+  assign restart_enter_id = f_stage.id;
+  assign restart_enter_offset = f_stage.address[5:0];
+  assign response_free = ~f_valid;
+
   logic [1:0] status;
 
   always_comb begin
@@ -352,8 +366,8 @@ module l1d_pipeline #(
       lsu_resp_status <= '0;
       lsu_resp_buffer <= '0;
     end else begin
-      lsu_resp_valid <= f_valid;
-      lsu_resp_id <= f_valid ? f_stage.id : 4'd0;
+      lsu_resp_valid <= f_valid | restart_valid;
+      lsu_resp_id <= f_valid ? f_stage.id : restart_id;
       lsu_resp_status <= f_valid ? status : DONE;
       lsu_resp_buffer <= (decide_valid & decide_wait) ? decide_buffer : 4'd0;
     end

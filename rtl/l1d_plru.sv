@@ -9,7 +9,7 @@ module l1d_plru (
   input  logic [7:0] clear_set
 );
 
-  // bit 0: the lower pair was used last, bit 1: way 0 within it, bit 2: way 2 within the upper pair
+  // bit 0 is set when the lower pair was used last, bit 1 when way 0 was, bit 2 when way 2 was
   logic [2:0] state [256];
   logic [2:0] current;
 

@@ -66,7 +66,7 @@ module l1d_reverse_index (
     end
   end
 
-  // word: valid, physical address bits 43:14, color, spare
+  // valid, physical address bits 43:14, color, spare
   for (genvar way = 0; way < 4; way++) begin : bank
     l1d_sram_256x34 ram (
       .clk(clk),

@@ -23,7 +23,7 @@ module l1d_tag_array (
       .rdata(read_data[way*34 +: 34])
     );
 
-    // word: valid, dirty, physical address bits 43:12
+    // valid, dirty, physical address bits 43:12
     assign hit_way[way] = way_enable[way] & read_data[way*34 + 33] & (read_data[way*34 +: 32] == page);
     assign clean_way[way] = hit_way[way] & ~read_data[way*34 + 32];
   end
