@@ -1,0 +1,164 @@
+TOP := wulfenite_l1d
+THREADS ?= 4
+BUILD := build
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: all test synth early-synth eqcheck synth_db floorplan globalplace place cts route finish \
+	early-place eqcheck-place check-floorplan ci-flow signoff clean FORCE
+
+all: synth
+
+# sources, as design.json lists them
+RTL := $(wildcard $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+FUNC_SDC := constraints/func.sdc
+
+# slow corner, every threshold; the macros come last because their Liberty is in ns
+PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+THRESHOLDS := LVT SLVT RVT
+CELL_LIB_NAMES := AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz \
+	SEQ_%_SS_nldm_220123.lib SIMPLE_%_SS_nldm_211120.lib.gz
+SLOW_LIBS := $(foreach vt,$(THRESHOLDS),$(foreach name,$(CELL_LIB_NAMES),$(PLATFORM_LIB)/asap7sc7p5t_$(subst %,$(vt),$(name))))
+MACRO_LIBS := $(PLATFORM_LIB)/fakeram7_256x34.lib $(PLATFORM_LIB)/fakeram_256x128.lib
+SYNTH_LIBS := $(SLOW_LIBS) $(MACRO_LIBS)
+
+# DFFHQx4 has no scan twin, and the scan flops go in after the floorplan
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# A stamp is rewritten only when the content of its prerequisites, or the words given, change, so that
+# the stage behind it is redone only then and never on a mere change of date.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# design checks, testbench and mutants, which need only the sources
+test:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/ci/test -j $(THREADS)
+
+# synthesis
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_DIR)/inputs.sha: $(RTL) $(FUNC_SDC) design.json tools/synth.tcl tools/tools.mk FORCE
+	$(call content_stamp,$(SYNTH_LIBS) $(DONT_USE))
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha
+	@echo "synthesis of $(TOP), log in $(SYNTH_DIR)/synth.log"
+	@$(call synthesize,$(TOP),$(RTL),$(SYNTH_LIBS),$(FUNC_SDC),$(SYNTH_DIR),$(DONT_USE)) > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -n 30 $(SYNTH_DIR)/synth.log; false; }
+
+synth: $(NETLIST)
+	@cat $(SYNTH_DIR)/figures.txt
+
+early-synth: $(NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --early $(NETLIST) --out $(SYNTH_DIR)/early -j $(THREADS)
+
+# equivalence of a netlist with the RTL; scan_out is taken off both, since the chains drive it only in the layout
+EQUIV_DROP := scan_out
+EQUIV_CLOCKS := clk
+EQUIV_HOLD := scan_en: 0
+
+# folder, netlist, stages folder or nothing
+define equivalence
+	@rm -rf $(1) && mkdir -p $(1)/in
+	@echo "equivalence of $(2) with the RTL, log in $(1)/run.log"
+	@$(call equiv_reference,$(TOP),$(RTL),$(SYNTH_LIBS),$(1)/in/reference.v,$(EQUIV_DROP)) > $(1)/reference.log 2>&1 \
+		|| { tail -n 30 $(1)/reference.log; false; }
+	@tclsh tools/drop_outputs.tcl $(2) $(1)/in/netlist.v $(EQUIV_DROP)
+	@$(if $(3),cp -r $(3) $(1)/in/stages)
+	@$(call equiv_job,$(TOP),in/reference.v,in/netlist.v,$(SYNTH_LIBS),$(if $(3),in/stages),$(EQUIV_CLOCKS),$(EQUIV_HOLD),$(1)/job.yaml)
+	@$(call equiv_run,$(1),job.yaml,run.log); status=$$?; tail -n 1 $(1)/run.log; exit $$status
+endef
+
+eqcheck: $(NETLIST)
+	$(call equivalence,$(SYNTH_DIR)/eqcheck,$(NETLIST),$(SYNTH_DIR)/stages)
+
+# layout, by OpenROAD-flow-scripts on the router
+LAYOUT_DIR := $(BUILD)/flow
+FLOW_WORK := $(CURDIR)/$(LAYOUT_DIR)
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/base
+FLOW_STAMPS := $(LAYOUT_DIR)/stamps
+# Settings given on this make's command line would override the flow's own, so they are not passed on. A make
+# below that needs one gets it by name.
+MAKEOVERRIDES :=
+flow = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
+
+FLOW_COMMON := flow/config.mk flow/parasitics.tcl $(FUNC_SDC) tools/tools.mk tools/write_def.tcl
+PLACE_FILES := $(wildcard flow/scan_stitch.tcl flow/scan_enable.tcl flow/place*.tcl)
+CTS_FILES := $(wildcard flow/cts*.tcl)
+ROUTE_FILES := $(wildcard flow/route*.tcl flow/grt*.tcl flow/fill*.tcl)
+FINISH_FILES := $(wildcard flow/finish*.tcl)
+FLOORPLAN_FILES := $(filter-out $(FLOW_COMMON) $(PLACE_FILES) $(CTS_FILES) $(ROUTE_FILES) $(FINISH_FILES),$(wildcard flow/*))
+
+# The netlist and SDC enter the flow in place of its own synthesis. The synthesis stages go with the netlist,
+# since they guide the equivalence check of every later netlist of the flow.
+$(FLOW_RESULTS)/1_2_yosys.v: $(NETLIST)
+	@mkdir -p $(@D)
+	cmp -s $< $@ && [ -d $(LAYOUT_DIR)/stages ] || { cp $< $@ && rm -rf $(LAYOUT_DIR)/stages && cp -r $(SYNTH_DIR)/stages $(LAYOUT_DIR)/stages; }
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	cmp -s $< $@ || cp $< $@
+
+# stage, steps of the flow, its database, the database before it, its own scripts
+define flow_stage
+$(FLOW_STAMPS)/$(1).sha: $(4) $(5) $(FLOW_COMMON) FORCE
+	$$(call content_stamp)
+
+$(FLOW_RESULTS)/$(3): $(FLOW_STAMPS)/$(1).sha
+	@mkdir -p $(LAYOUT_DIR)/stage-logs
+	@echo "flow stage $(1), log in $(LAYOUT_DIR)/stage-logs/$(1).log"
+	@$$(flow) $(2) > $(LAYOUT_DIR)/stage-logs/$(1).log 2>&1 || { tail -n 40 $(LAYOUT_DIR)/stage-logs/$(1).log; false; }
+	@touch $$@
+	@$$(call write_def,$$@,$(LAYOUT_DIR)/$(1).def,$(LAYOUT_DIR)/$(1).v) > $(LAYOUT_DIR)/stage-logs/$(1)_def.log 2>&1
+
+$(1): $(FLOW_RESULTS)/$(3)
+endef
+
+$(eval $(call flow_stage,synth_db,do-1_synth,1_synth.odb,$(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc,))
+$(eval $(call flow_stage,floorplan,do-floorplan,2_floorplan.odb,$(FLOW_RESULTS)/1_synth.odb,$(FLOORPLAN_FILES)))
+$(eval $(call flow_stage,globalplace,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,3_3_place_gp.odb,$(FLOW_RESULTS)/2_floorplan.odb,$(PLACE_FILES)))
+$(eval $(call flow_stage,place,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,3_place.odb,$(FLOW_RESULTS)/3_3_place_gp.odb,))
+$(eval $(call flow_stage,cts,do-cts,4_cts.odb,$(FLOW_RESULTS)/3_place.odb,$(CTS_FILES)))
+$(eval $(call flow_stage,route,do-route,5_route.odb,$(FLOW_RESULTS)/4_cts.odb,$(ROUTE_FILES)))
+$(eval $(call flow_stage,finish,do-finish do-gds,6_final.odb,$(FLOW_RESULTS)/5_route.odb,$(FINISH_FILES)))
+
+finish:
+	cmp -s $(LAYOUT_DIR)/finish.def $(LAYOUT_DIR)/final.def || cp $(LAYOUT_DIR)/finish.def $(LAYOUT_DIR)/final.def
+	cmp -s $(FLOW_RESULTS)/6_final.gds $(LAYOUT_DIR)/final.gds || cp $(FLOW_RESULTS)/6_final.gds $(LAYOUT_DIR)/final.gds
+
+# what CI runs on the placed design
+early-place: globalplace
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/globalplace.def --out $(LAYOUT_DIR)/early -j $(THREADS)
+
+eqcheck-place: globalplace
+	$(call equivalence,$(LAYOUT_DIR)/eqcheck,$(LAYOUT_DIR)/globalplace.v,$(LAYOUT_DIR)/stages)
+
+check-floorplan: globalplace
+	CHECK_DEF=$(LAYOUT_DIR)/globalplace.def openroad -exit scripts/check_floorplan.tcl
+
+ci-flow: early-place eqcheck-place check-floorplan
+	$(MAKE) check-reset CHECK_NETLIST=$(NETLIST) BUILD=$(BUILD)
+
+# the project's own checks of a finished layout: threshold mix, instances, skew, scan shift, reset
+include scripts/checks.mk
+
+# behavioural models of the protocol
+-include model/model.mk
+
+# every level from a clean checkout to GDS, then sign-off and the project's own checks, which run whatever
+# the verdict; the status is kept in a file so that no line that runs the sign-off also starts a make
+signoff:
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR)
+	$(MAKE) finish LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(THREADS)
+	mkdir -p $(BUILD)/signoff
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP) -j $(THREADS); echo $$? > $(BUILD)/signoff/$(TOP).status
+	$(MAKE) checks LAYOUT_DIR=$(LAYOUT_DIR)
+	exit $$(cat $(BUILD)/signoff/$(TOP).status)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/ci

@@ -1,0 +1,80 @@
+# times in ps, capacitance in fF
+
+if {[info commands at_mean_arrival] eq ""} {
+    source $::env(SIGNOFF_SDC_HELPER)
+}
+
+# core clock, 900 MHz
+create_clock -name clk -period 1111 [get_ports clk]
+
+# register-block clock, generated on the output of the gate that clk_axi_en opens every second cycle
+create_generated_clock -name clk_axi -source [get_ports clk] -edges {1 2 5} \
+    [get_pins axi_clock_gate.gate/GCLK]
+
+set_clock_uncertainty -setup 33 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# once the tree is built, clocks arrive as laid out
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# The flow sets SCAN_ENABLE_FREE to time scan_en both ways, so that the shift paths get their hold repair too.
+if {![info exists ::env(SCAN_ENABLE_FREE)]} {
+    # functional mode: scan shift is off, so every scan flop loads its data input and the clock gates follow their enables
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# boundary
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# on-chip variation
+set_timing_derate -cell_delay -early 0.95
+set_timing_derate -cell_delay -late 1.05
+set_timing_derate -net_delay -early 0.95
+set_timing_derate -net_delay -late 1.05
+
+# the SRAM macros have a typical view only
+set macros [get_lib_cells {*/fakeram7_256x34 */fakeram_256x128}]
+set_timing_derate -cell_delay -early 0.90 $macros
+set_timing_derate -cell_delay -late 1.10 $macros
+
+set core [at_mean_arrival clk]
+set axi [at_mean_arrival clk_axi]
+
+# load-store unit
+set lsu_inputs [get_ports -filter "direction == input" lsu_*]
+set lsu_outputs [get_ports -filter "direction == output" lsu_*]
+set_input_delay {*}$core -max 722 $lsu_inputs
+set_input_delay {*}$core -min 0 $lsu_inputs
+set_output_delay {*}$core -max 722 $lsu_outputs
+set_output_delay {*}$core -min 0 $lsu_outputs
+
+# data TLB
+set tlb_inputs [get_ports tlb_*]
+set_input_delay {*}$core -max 555 $tlb_inputs
+set_input_delay {*}$core -min 0 $tlb_inputs
+
+# L2 miss, fill and eviction channels
+set l2_inputs [get_ports -filter "direction == input" l2_*]
+set l2_outputs [get_ports -filter "direction == output" l2_*]
+set_input_delay {*}$core -max 445 $l2_inputs
+set_input_delay {*}$core -min 0 $l2_inputs
+set_output_delay {*}$core -max 445 $l2_outputs
+set_output_delay {*}$core -min 0 $l2_outputs
+
+# AXI4-Lite slave and its reset, on the divided clock
+set axi_inputs [get_ports -filter "direction == input" axi_*]
+set axi_outputs [get_ports -filter "direction == output" axi_*]
+set_input_delay {*}$axi -max 1110 $axi_inputs
+set_input_delay {*}$axi -min 0 $axi_inputs
+set_output_delay {*}$axi -max 1110 $axi_outputs
+set_output_delay {*}$axi -min 0 $axi_outputs
+
+# core reset, clock phase and scan ports: half a core cycle
+set other_inputs [get_ports {rst_n clk_axi_en scan_en scan_in*}]
+set_input_delay {*}$core -max 555 $other_inputs
+set_input_delay {*}$core -min 0 $other_inputs
+set_output_delay {*}$core -max 555 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
