@@ -1,0 +1,61 @@
+BUILD ?= build
+LAYOUT_DIR ?= $(BUILD)/flow
+CHECKS_DIR := $(BUILD)/checks
+CHECK_THREADS ?= 2
+CHECK_OPENROAD ?= openroad
+CHECK_FIGURES ?= runs/figures
+
+# layout and netlist of a flow stage, by default the finished layout
+CHECK_STAGE ?= finish
+CHECK_DEF ?= $(LAYOUT_DIR)/$(CHECK_STAGE).def
+CHECK_NETLIST ?= $(LAYOUT_DIR)/$(CHECK_STAGE).v
+SRAM_MODELS := tb/models/fakeram7_256x34.sv tb/models/fakeram_256x128.sv
+
+.PHONY: checks check-vt check-instances check-skew check-scan check-reset
+
+checks: check-vt check-instances check-skew check-scan check-reset
+
+# script, its figures; a figure of an earlier run is removed first, so that a failed run leaves none behind
+layout_check = rm -f $(addprefix $(CHECK_FIGURES)/,$(2)); CHECK_DEF=$(CHECK_DEF) CHECK_FIGURES=$(CHECK_FIGURES) CHECK_WORK=$(CHECKS_DIR) \
+	$(CHECK_OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/$(1).tcl \
+	> $(CHECKS_DIR)/$(1).log 2>&1; status=$$?; grep -E "^(FIGURE|PASS|FAIL)" $(CHECKS_DIR)/$(1).log || tail -n 3 $(CHECKS_DIR)/$(1).log; exit $$status
+
+check-vt:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call layout_check,vt_mix,slvt_pct.txt)
+
+check-instances:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call layout_check,instance_count,instances.txt)
+
+check-skew:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call layout_check,clock_skew,clock_skew_*_ps.txt clock_insertion_*_ps.txt)
+
+# scan shift through every chain, with the lengths traced in the netlist
+check-scan:
+	@rm -rf $(CHECKS_DIR)/scan $(CHECK_FIGURES)/scan_shift_mismatches.txt && mkdir -p $(CHECKS_DIR)/scan $(CHECK_FIGURES)
+	@CHECK_NETLIST=$(CHECK_NETLIST) CHECK_PLUSARGS=$(CHECKS_DIR)/scan/chains.args \
+		$(CHECK_OPENROAD) -no_init -no_splash -exit -threads 1 \
+		scripts/scan_chains.tcl > $(CHECKS_DIR)/scan/chains.log 2>&1 || { grep -E "^FAIL" $(CHECKS_DIR)/scan/chains.log || tail -n 3 $(CHECKS_DIR)/scan/chains.log; false; }
+	@grep '^chains' $(CHECKS_DIR)/scan/chains.log
+	@tclsh scripts/sim_netlist.tcl $(CHECK_NETLIST) $(CHECKS_DIR)/scan/netlist.v > /dev/null
+	@$(call netlist_file_list,$(CHECKS_DIR)/scan/netlist.v,$(SRAM_MODELS) scripts/scan_shift_tb.sv,scripts,$(CHECKS_DIR)/scan/files.f)
+	@$(call simulate_netlist,$(CHECKS_DIR)/scan/files.f,scan_shift_tb,$$(cat $(CHECKS_DIR)/scan/chains.args),$(CHECK_THREADS)) \
+		> $(CHECKS_DIR)/scan/sim.log 2>&1; status=$$?; \
+		grep -E '^(chain [0-9]+: [0-9]+ flops|FIGURE|PASS)' $(CHECKS_DIR)/scan/sim.log; \
+		grep "^FIGURE" $(CHECKS_DIR)/scan/sim.log > $(CHECK_FIGURES)/scan_shift_mismatches.txt || rm -f $(CHECK_FIGURES)/scan_shift_mismatches.txt; \
+		[ $$status -eq 0 ] && grep -q '^PASS scan_shift' $(CHECKS_DIR)/scan/sim.log \
+		|| { tail -n 15 $(CHECKS_DIR)/scan/sim.log; echo "FAIL scan_shift"; false; }
+
+# four-state simulation of both resets, from an unknown start
+check-reset:
+	@rm -rf $(CHECKS_DIR)/reset $(CHECK_FIGURES)/reset_unknown_cycles.txt && mkdir -p $(CHECKS_DIR)/reset $(CHECK_FIGURES)
+	@tclsh scripts/sim_netlist.tcl $(CHECK_NETLIST) $(CHECKS_DIR)/reset/netlist.v > /dev/null
+	@$(call netlist_file_list,$(CHECKS_DIR)/reset/netlist.v,$(SRAM_MODELS) scripts/reset_xcheck_tb.sv,scripts,$(CHECKS_DIR)/reset/files.f)
+	@$(call simulate_netlist,$(CHECKS_DIR)/reset/files.f,reset_xcheck_tb,,$(CHECK_THREADS)) \
+		> $(CHECKS_DIR)/reset/sim.log 2>&1; status=$$?; \
+		grep -E '^(cycle|unknown|lsu_req_ready rose|FIGURE|PASS)' $(CHECKS_DIR)/reset/sim.log; \
+		grep "^FIGURE" $(CHECKS_DIR)/reset/sim.log > $(CHECK_FIGURES)/reset_unknown_cycles.txt || rm -f $(CHECK_FIGURES)/reset_unknown_cycles.txt; \
+		[ $$status -eq 0 ] && grep -q '^PASS reset_xcheck' $(CHECKS_DIR)/reset/sim.log \
+		|| { tail -n 5 $(CHECKS_DIR)/reset/sim.log; echo "FAIL reset_xcheck"; false; }
