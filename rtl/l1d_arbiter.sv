@@ -194,7 +194,13 @@ module l1d_arbiter (
       if (store_write) begin
         data_enable[store_way*4 + store_bank] = 1'b1;
         data_write[store_way*4 + store_bank] = 1'b1;
-        data_address[store_bank*8 +: 8] = store_index;
+        // constant selects, because synthesis writes a variable one back as a part-select at a negative
+        // offset, which a two-state simulator reads wrongly
+        for (int bank = 0; bank < 4; bank++) begin
+          if (store_bank == 2'(bank)) begin
+            data_address[bank*8 +: 8] = store_index;
+          end
+        end
       end
     end
   end
