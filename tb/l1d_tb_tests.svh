@@ -557,7 +557,7 @@
   endtask
 
   task automatic test_registers();
-    bit [7:0]  unmapped [6];
+    bit [7:0]  unmapped [13];
     bit [31:0] value;
     bit [31:0] earlier;
     int        index;
@@ -567,7 +567,7 @@
     int        read_txn;
     bit [31:0] pair [4];
     bit [1:0]  status;
-    unmapped = '{8'h0c, 8'h1c, 8'h20, 8'h3c, 8'h80, 8'hfc};
+    unmapped = '{8'h0c, 8'h1c, 8'h20, 8'h3c, 8'h80, 8'h84, 8'h88, 8'h90, 8'h94, 8'h98, 8'h48, 8'h28, 8'hfc};
 
     // map
     expect_read(8'h01, INFO_VALUE, OKAY);
@@ -1098,4 +1098,288 @@
     hazard_move_victim();
     hazard_victim_miss();
     hazard_evict_store();
+  endtask
+
+  // line buffers and the victim order
+
+  task automatic set_way_mask(bit [3:0] mask);
+    expect_write(REG_WAY_DISABLE, {28'd0, mask}, 4'hf, OKAY);
+    expect_read(REG_WAY_DISABLE, {28'd0, mask}, OKAY);
+  endtask
+
+  // L2 keeps new misses until the test releases them
+  task automatic park_fills();
+    fill_ready_min = 1000000;
+    fill_ready_max = 1000000;
+  endtask
+
+  task automatic wait_fill_job(bit [37:0] line);
+    longint start;
+    bit     found;
+    start = cycle;
+    found = 1'b0;
+    while (!found) begin
+      foreach (fill_jobs[i])
+        if (fill_jobs[i].line == line)
+          found = 1'b1;
+      if (fill_active && fill_current.line == line)
+        found = 1'b1;
+      if (!found) begin
+        tick();
+        if (cycle - start > 2000) begin
+          fail($sformatf("no miss request for line %h", line));
+          return;
+        end
+      end
+    end
+  endtask
+
+  task automatic release_fill(bit [37:0] line);
+    wait_fill_job(line);
+    foreach (fill_jobs[i])
+      if (fill_jobs[i].line == line)
+        fill_jobs[i].ready_cycle = cycle;
+  endtask
+
+  task automatic release_all_fills();
+    foreach (fill_jobs[i])
+      fill_jobs[i].ready_cycle = cycle;
+    fill_ready_min = 2;
+    fill_ready_max = 6;
+  endtask
+
+  task automatic wait_response(int index);
+    longint start;
+    start = cycle;
+    while (ops[index].response_cycle < 0) begin
+      tick();
+      if (cycle - start > 2000) begin
+        fail($sformatf("request at va %h never answered", ops[index].vaddr));
+        return;
+      end
+    end
+  endtask
+
+  // tree pseudo-LRU of one set: the root names the pair used last, each pair the way used last in it
+  function automatic int plru_victim(bit [2:0] bits);
+    if (bits[0])
+      return bits[2] ? 3 : 2;
+    return bits[1] ? 1 : 0;
+  endfunction
+
+  function automatic bit [2:0] plru_touch(bit [2:0] bits, int way);
+    if (way < 2) begin
+      bits[0] = 1'b1;
+      bits[1] = way == 0;
+    end else begin
+      bits[0] = 1'b0;
+      bits[2] = way == 2;
+    end
+    return bits;
+  endfunction
+
+  // four lines placed in ways 0 to 3 by the way-disable mask, then hits and misses in one set; each miss is a
+  // store that is not issued again, so only its fill updates the pseudo-LRU bits, and every line of the set is
+  // dirty, so each victim shows on the eviction channel
+  task automatic victim_order();
+    bit [31:0] held [4];
+    bit [2:0]  bits;
+    bit [5:0]  line;
+    bit [1:0]  color;
+    int        index;
+    int        next_page;
+    int        steps [$];
+    line = 6'd20;
+    color = 2'd1;
+    bits = 3'b000;
+    next_page = 1200;
+    for (int way = 0; way < 4; way++) begin
+      set_way_mask(4'b1110 << way);
+      held[way] = page(next_page++, color);
+      do_store(held[way], color, line, index);
+      bits = plru_touch(bits, way);
+    end
+    settle();
+
+    // 0 is a miss, 1 to 4 a hit on way 0 to 3; the first three steps need the fill's own update
+    steps = '{0, 4, 0};
+    for (int s = 0; s < 24; s++)
+      steps.push_back(chance(50) ? 0 : random_range(1, 4));
+    foreach (steps[s]) begin
+      if (steps[s] == 0) begin
+        int        victim;
+        bit [37:0] expected;
+        evict_log.delete();
+        victim = plru_victim(bits);
+        expected = {held[victim], line};
+        held[victim] = page(next_page++, color);
+        index = store_op(held[victim], color, line, aligned_offset(2'd3, 6'd0, 6'd63), 2'd3, 1'b0);
+        run_op(index);
+        settle();
+        if (ops[index].status != STATUS_WAIT)
+          fail($sformatf("miss %0d of the victim-order set answered %0d", s, ops[index].status));
+        if (evict_log.size() != 1 || evict_log[0] != expected)
+          fail($sformatf("miss %0d of the victim-order set evicted %0d lines (first %h), expected line %h of way %0d",
+                         s, evict_log.size(), evict_log.size() > 0 ? evict_log[0] : 38'd0, expected, victim));
+        bits = plru_touch(bits, victim);
+      end else begin
+        int way;
+        way = steps[s] - 1;
+        expect_no_misses = 1'b1;
+        do_load(held[way], color, line, index);
+        expect_no_misses = 1'b0;
+        if (ops[index].tries != 1 || ops[index].status != STATUS_DONE)
+          fail($sformatf("way %0d of the victim-order set missed at step %0d", way, s));
+        bits = plru_touch(bits, way);
+      end
+    end
+    settle();
+  endtask
+
+  // a pending fill holds its way for the paired choice of a miss from another color of the same physical set;
+  // one way is enabled, and every color, way and fill buffer is tried for the pending fill, whose line must
+  // keep its reverse-index entry so that a third color finds the stored data
+  task automatic paired_hold();
+    int round;
+    round = 0;
+    for (int way = 0; way < 4; way++) begin
+      set_way_mask(4'b1111 & ~(4'b0001 << way));
+      for (int color = 0; color < 4; color++)
+        for (int buffer = 0; buffer < 3; buffer++) begin
+          bit [31:0] filled;
+          bit [31:0] other;
+          bit [31:0] parked [2];
+          bit [1:0]  physical;
+          bit [1:0]  color_other;
+          bit [1:0]  color_probe;
+          bit [5:0]  line;
+          bit [5:0]  parked_line [2];
+          int        parked_op [2];
+          int        fill_op;
+          int        other_op;
+          int        index;
+          physical = 2'(color + 2);
+          color_other = 2'(color + 1);
+          color_probe = 2'(color + 3);
+          line = 6'((21 + round) % 64);
+          filled = page(1300 + 2 * round, physical);
+          other = page(1301 + 2 * round, physical);
+          park_fills();
+          for (int g = 0; g < buffer; g++) begin
+            parked_line[g] = 6'(5 + (2 * round + g) % 15);
+            parked[g] = page(1100 + 2 * round + g, 2'(g));
+            parked_op[g] = store_op(parked[g], 2'(g), parked_line[g], 6'd0, 2'd3, 1'b1);
+            push_op(parked_op[g]);
+            wait_fill_job({parked[g], parked_line[g]});
+          end
+          fill_op = store_op(filled, 2'(color), line, aligned_offset(2'd3, 6'd0, 6'd63), 2'd3, 1'b1);
+          push_op(fill_op);
+          wait_fill_job({filled, line});
+          for (int g = 0; g < buffer; g++) begin
+            release_fill({parked[g], parked_line[g]});
+            wait_op(parked_op[g]);
+          end
+          tick(8);
+          other_op = load_op(other, color_other, line, aligned_offset(2'd3, 6'd0, 6'd63), 2'd3, 1'b1);
+          push_op(other_op);
+          tick(30);
+          release_all_fills();
+          wait_ops_done();
+          settle();
+          do_load(filled, color_probe, line, index);
+          do_load(other, color_other, line, index);
+          settle();
+          round++;
+        end
+    end
+    set_way_mask(4'b0000);
+  endtask
+
+  // a miss to a line whose eviction L2 holds back waits on the victim buffer
+  task automatic victim_waits();
+    bit [31:0] members [3];
+    int        loads [3];
+    int        index;
+    set_way_mask(4'b1110);
+    for (int count = 1; count <= 3; count++) begin
+      for (int k = 0; k < count; k++) begin
+        members[k] = page(1400 + 4 * count + k, 2'd2);
+        do_store(members[k], 2'd2, 6'(44 + k), index);
+      end
+      settle();
+      evict_ready_pct = 0;
+      for (int k = 0; k < count; k++) begin
+        loads[k] = load_op(page(1420 + 4 * count + k, 2'd2), 2'd2, 6'(44 + k), 6'd0, 2'd3, 1'b1);
+        push_op(loads[k]);
+        wait_response(loads[k]);
+      end
+      tick(20);
+      for (int k = count - 1; k >= 0; k--) begin
+        index = load_op(members[k], 2'd2, 6'(44 + k), 6'd8, 2'd3, 1'b0);
+        run_op(index);
+        if (ops[index].status != STATUS_WAIT || ops[index].buffer < 8 || ops[index].buffer >= 8 + model.line_buffers)
+          fail($sformatf("a miss to line %h, held back on the eviction channel, answered %0d on buffer %0d",
+                         {members[k], 6'(44 + k)}, ops[index].status, ops[index].buffer));
+      end
+      evict_ready_pct = 100;
+      wait_ops_done();
+      settle();
+      for (int k = 0; k < count; k++)
+        do_load(members[k], 2'd2, 6'(44 + k), index);
+      settle();
+    end
+    set_way_mask(4'b0000);
+  endtask
+
+  // a store to a clean line in every cycle around the miss that must evict it, with one way enabled
+  task automatic evict_store_race();
+    set_way_mask(4'b1101);
+    strict_order = 1'b1;
+    fill_ready_min = 3;
+    fill_ready_max = 3;
+    for (int d = -3; d <= 8; d++) begin
+      bit [31:0] member;
+      bit [5:0]  line;
+      int        miss;
+      int        store;
+      int        index;
+      if (d == 0)
+        continue;
+      member = page(1500 + d, 2'd3);
+      line = 6'(52 + (d + 3) % 8);
+      do_load(member, 2'd3, line, index);
+      settle();
+      miss = load_op(page(1520 + d, 2'd3), 2'd3, line, 6'd0, 2'd3, 1'b1);
+      store = store_op(member, 2'd3, line, aligned_offset(2'd3, 6'd0, 6'd63), 2'd3, 1'b0);
+      if (d > 0) begin
+        ops[store].after = miss;
+        ops[store].gap = d;
+        push_op(miss);
+        push_op(store);
+      end else begin
+        ops[miss].after = store;
+        ops[miss].gap = -d;
+        push_op(store);
+        push_op(miss);
+      end
+      wait_ops_done();
+      settle();
+      do_load(member, 2'd3, line, index);
+      settle();
+    end
+    strict_order = 1'b0;
+    fill_ready_min = 2;
+    fill_ready_max = 6;
+    set_way_mask(4'b0000);
+  endtask
+
+  task automatic test_buffers();
+    miss_ready_pct = 100;
+    evict_ready_pct = 100;
+    fill_ready_min = 2;
+    fill_ready_max = 6;
+    victim_order();
+    paired_hold();
+    victim_waits();
+    evict_store_race();
   endtask

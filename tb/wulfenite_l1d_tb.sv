@@ -594,6 +594,7 @@ module wulfenite_l1d_tb;
     end
 
     ops[index].status = status;
+    ops[index].buffer = lsu_resp_buffer;
     ops[index].data = lsu_resp_data;
     ops[index].response_cycle = cycle;
     if (ops[index].tries == 1)
@@ -1348,6 +1349,8 @@ module wulfenite_l1d_tb;
     read_register(REG_FLUSH, status);
     if (sweep_active && status != 32'h2)
       fail($sformatf("FLUSH reads %h during the initialization sweep, expected 2", status));
+    // an unmapped address that differs from FLUSH in bit 7, while FLUSH reads nonzero
+    expect_read(8'h88, 32'h0, SLVERR);
     expect_read(REG_INFO, INFO_VALUE, OKAY);
     read_register(REG_INFO, info);
     model.line_buffers = int'(info[3:0]);
@@ -1511,7 +1514,10 @@ module wulfenite_l1d_tb;
       "waydisable":   test_way_disable();
       "registers":    test_registers();
       "resets":       test_resets();
-      "hazards":      test_hazards();
+      "hazards": begin
+        test_hazards();
+        test_buffers();
+      end
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     end_run();
