@@ -1,0 +1,699 @@
+Wulfenite-L1D specification
+===========================
+
+Wulfenite-L1D is the 64 KB level-one data cache of one application core. It is
+four-way set associative with 64-byte lines and 256 sets, indexed by virtual
+address bits 13:6 and tagged by physical address bits 43:12. Index bits 13:12
+lie above the 4 KB page offset, so one physical line can be reached through
+four page colors. A reverse index, kept by physical address, finds such a line
+on every miss and moves it into the requesting set, so that a physical line is
+never held twice. The block takes loads and committed stores from the core's
+load-store unit (LSU), the physical page from the data TLB one cycle later,
+and fetches and writes back lines over three valid/ready channels to the
+private L2. An AXI4-Lite slave holds the way-disable mask, the flush command
+and the event counters.
+
+The ports, the register map and the outcome of every request are specified in
+the document *Wulfenite-L1D interface*, which this specification does not
+repeat. The block is implemented flat in ASAP7 as the level
+``wulfenite_l1d`` and is taped out in two revisions that share one outline
+and one pin placement.
+
+========= =============================== ================= ================= ==================================
+revision  contents                        planned instances utilization       sign-off configuration
+========= =============================== ================= ================= ==================================
+base      first stepping                  48,000            51%, fixes the    signoff/wulfenite_l1d.toml
+                                                            outline
+restart   base with early restart         52,000            about 52%         signoff/wulfenite_l1d_restart.toml
+========= =============================== ================= ================= ==================================
+
+The restart revision is the same RTL with the parameter ``EARLY_RESTART`` set
+to 1. It is synthesized and laid out again, and its sign-off configuration
+holds its outline, pins and pin order equal to the base layout. Instances are
+counted after routing as placed standard cells and macros, without tap, fill
+and decap cells.
+
+Units
+-----
+
+======================= ============================================================================
+module                  function
+======================= ============================================================================
+``wulfenite_l1d``       top level, port registers, internal reset register, clock gate of ``clk_axi``
+``l1d_arbiter``         grants of each tag macro, data bank and reverse-index macro to the pipeline,
+                        store merges, line writes, eviction and move reads, flush and sweep
+``l1d_pipeline``        request stages, bank-conflict delay stage, hit and miss, response registers
+``l1d_tag_array``       tag macros and tag compare
+``l1d_data_array``      data macros in four bank groups, way selection, store merge
+``l1d_reverse_index``   reverse-index macros and alias compare
+``l1d_miss_unit``       fill and victim buffers, holds, way choice, paired eviction, alias moves,
+                        L2 channels, wake-ups
+``l1d_plru``            three pseudo-LRU bits for each set, in flops
+``l1d_load_align``      byte alignment and sign extension into the load-data flops
+``l1d_flush``           initialization sweep, flush walk, way-disable walk
+``l1d_regs``            AXI4-Lite slave and registers
+``l1d_event_counters``  alias-move, paired-eviction and same-set counters on ``clk``
+``l1d_pending_loads``   restart revision only, four loads waiting for a fill beat
+``l1d_clock_gate``,     wrappers of the kit's clock gate and of the two SRAM macros
+``l1d_sram_256x34``,
+``l1d_sram_256x128``
+======================= ============================================================================
+
+``LINE_BUFFERS`` sets the number of fill buffers and, equally, of victim
+buffers. The requirements accept 2 to 6 and the plan named 4. It was set to 3
+from the first synthesis and placement, as the value that brings the instance
+count nearest the plan once hold repair is counted.
+
+Clocks and resets
+-----------------
+
+=========== =============== ========== ================================================ ======================================
+clock       kind            period     source                                           clocks
+=========== =============== ========== ================================================ ======================================
+``clk``     port clock      1.111 ns   core clock, 900 MHz                              every register and macro outside the
+                                                                                        AXI4-Lite slave
+``clk_axi`` generated       2.222 ns   clock gate on ``clk`` enabled by ``clk_axi_en``  AXI4-Lite slave and its registers
+=========== =============== ========== ================================================ ======================================
+
+The SoC drives ``clk_axi_en`` high in each core cycle that ends on a rising
+edge of the divided AXI4-Lite clock, and the block gates ``clk`` with it in
+``l1d_clock_gate``. The generated clock is declared on the gate's output with
+edges 1, 2 and 5 of ``clk``, so every ``clk_axi`` edge is a ``clk`` edge and
+the two clocks are synchronous. Every path between them is timed and no
+synchronizer is used. Because the rates differ, three rules hold for the
+signals that cross. Event counters and flush status are kept on ``clk`` and
+read by the slave. A ``clk`` signal read by ``clk_axi`` logic is held until a
+cycle in which ``clk_axi_en`` is high. A command from ``clk_axi`` is a level
+or a toggle that the ``clk`` logic detects once.
+
+Each clock domain has its own synchronous, active-low reset: ``rst_n`` for
+``clk`` and ``axi_aresetn`` for ``clk_axi``. ASAP7 scan flops have no
+asynchronous reset, so no register uses one. The ``rst_n`` pin drives the port
+registers and ``init_busy`` directly, so that every ready and valid of the
+``clk`` ports is low from the first edge that samples the reset. The rest of
+the ``clk`` logic is reset one cycle later from one register, which keeps the
+pin's load small on its 555 ps budget. After ``rst_n`` rises, the
+initialization sweep clears the valid bits of all 256 tag and reverse-index
+sets, one set a cycle, and ``lsu_req_ready`` rises about 257 cycles after the
+first edge that samples ``rst_n`` high. What each port and register shows
+while one domain alone is in reset is given in *Wulfenite-L1D interface*,
+section Resets.
+
+Modes and corners
+-----------------
+
+========= =============================== =================== ==========================================
+mode      clocks                          case analysis       purpose
+========= =============================== =================== ==========================================
+``func``  ``clk`` 1.111 ns,               ``scan_en`` = 0     functional timing and sign-off
+          ``clk_axi`` 2.222 ns
+``shift`` ``clk`` 10 ns                   ``scan_en`` = 1     scan shift, every clock gate open through
+                                                              its test enable
+========= =============================== =================== ==========================================
+
+Setup is checked at SS (0.63 V, 100 C) and hold at FF and SS, with 5% OCV on
+cells, nets and clock paths. Clock uncertainty is 33 ps for setup and 8 ps for
+hold in both modes. The SRAM macros have only a typical timing view, so every
+figure that involves a macro pin is an estimate, and the macros carry 10% of
+derate in the budgets below.
+
+Memories
+--------
+
+================= ===== ===================== ===================== ================================================
+role              count macro                 wrapper               word
+================= ===== ===================== ===================== ================================================
+tag, one per way  4     fakeram7_256x34       ``l1d_sram_256x34``   valid, dirty, physical address bits 43:12
+data              16    fakeram_256x128       ``l1d_sram_256x128``  16 bytes of a line: four ways by four banks
+reverse index,    4     fakeram7_256x34       ``l1d_sram_256x34``   valid, physical address bits 43:14, color, spare
+one per way
+================= ===== ===================== ===================== ================================================
+
+============== ======= =============================================================
+word           bits    field
+============== ======= =============================================================
+tag            33      valid
+tag            32      dirty
+tag            31:0    physical address bits 43:12
+reverse index  33      valid
+reverse index  32:3    physical address bits 43:14
+reverse index  2:1     color, virtual address bits 13:12 of the cached line
+reverse index  0       spare, written 0
+data           127:0   bytes 16 *b* to 16 *b* + 15 of the line for bank *b* (address
+                       bits 5:4), byte 16 *b* in bits 7:0
+============== ======= =============================================================
+
+The tag and data macros are addressed by virtual address bits 13:6. The
+reverse index is addressed by physical address bits 13:6, its *physical set*.
+The macros are single-ported, have no write mask and return read data only in
+the cycle after a read with ``ce_in`` high. No logic uses a macro's output in
+any other cycle, and every store is a read-modify-write of one 128-bit word.
+
+Pipeline
+--------
+
+A request accepted at edge *t* goes through four stages. The pseudo-LRU bits
+and the line buffers are in flops and are read in the stage that needs them.
+
+===== ======= =================================================================== ==========================================
+cycle stage   load                                                                store
+===== ======= =================================================================== ==========================================
+1     R       request arrives at 722 ps; arbiter grants the tag macros; all four  same
+              tag macros read; request registered at edge *t*
+2     A       page arrives at 555 ps; tags compared; hit and way registered; the  same
+              four data macros of the request's bank read from registered
+              address and enable
+3     B       hit way's word selected; a miss looks up the line buffers and       old word merged with the store's bytes
+              reads the reverse index at its physical set                         and written back; a clean line's tag
+                                                                                  rewritten dirty
+4     F       word aligned and extended into the load-data flops; a miss's        miss decided
+              reverse-index data compared and the miss decided; response
+              registered at edge *t* + 3
+5             load data used by the LSU
+===== ======= =================================================================== ==========================================
+
+One request is accepted every cycle, and a load hit is used in the fifth
+cycle counting the request cycle. ``lsu_req_ready`` is a register, so a stall
+is seen by the LSU one cycle late and the request accepted meanwhile waits
+inside. The pipeline stalls in these cases only.
+
+* A request whose data bank is written in its A cycle by the merge of the
+  store one ahead waits one cycle in a one-entry delay stage, and
+  ``lsu_req_ready`` is low in the next cycle. Its response is one cycle late.
+* A store to a clean line writes its tag in B, the cycle after its compare,
+  and ``lsu_req_ready`` is low in that cycle. A stream of stores to clean lines
+  runs at 50%, and the workload reports it beside the hit throughput.
+* Line writes, eviction reads with invalidation, victim tag reads, move reads,
+  flush reads and sweep writes use the tag macros for one cycle, and
+  ``lsu_req_ready`` is low in that cycle and the one before. They occur only
+  while misses, evictions or a flush are in progress.
+
+Responses leave in order. A miss is never held in the pipeline: every miss
+that cannot start is answered RETRY (case 5 of the outcomes in
+*Wulfenite-L1D interface*).
+
+Reverse index and aliases
+-------------------------
+
+The reverse index follows the physically indexed "R-tag cache" described in
+*U-cache: A Cost-effective Solution to the Synonym Problem* (Kim et al., HPCA
+1995), section 2: it is indexed by physical address and holds an entry for
+every valid line of the virtually indexed cache, so a miss that finds its line
+there has found an alias, and a miss that finds nothing knows the line is
+absent. Its way *k* describes the line in way *k* of the main cache, so a
+matching entry locates the alias completely: set {color, physical address
+bits 11:6}, way *k*. In each way, the lines of the four main sets that share
+physical address bits 11:6 map one to one onto the four physical sets. A new
+line whose entry would overwrite the entry of another line forces that line
+out too, the paired eviction of the same section. The U-cache of that paper's
+section 3, which records only lines whose virtual and physical colors differ,
+is not used, because it needs a second tag lookup on every miss to find an
+aligned alias. Moving an alias on demand rather than keeping synonyms in place
+is justified by the observation of *Revisiting Virtual L1 Caches: A Practical
+Design Using Dynamic Synonym Remapping* (Yoon and Sohi, HPCA 2016), section 2,
+that at L1 sizes few pages have active synonyms at any time and few accesses
+reach them, so moves are rare.
+
+A miss reads the reverse index in B. In F the data is compared and the miss is
+decided, and in the same cycle the decision may refuse a following miss. This
+path, from the reverse-index macros through the compare to the arbiter and the
+macro enables, is the one-cycle alias loop. It is not pipelined. To keep it
+short, everything that does not depend on the reverse-index data (the holds on
+the request's set and on each color of its line index, and the free buffers)
+is computed from registers in B and completed in F by the allocation of the
+previous cycle, so the reverse-index data only selects among prepared results.
+
+The decision takes the first of these outcomes that applies.
+
+===================================================== =======================================================
+condition                                             outcome
+===================================================== =======================================================
+the line is held by a fill or victim buffer           WAIT on that buffer
+the buffer it matched in B was freed before F         RETRY
+the miss one cycle ahead was allocated, and this      RETRY, counted in ``SAME_SET_STALLS``
+miss's physical set equals that miss's physical set
+or the physical set of any line of that miss's main
+set
+the reverse index is being written by an earlier      RETRY
+decision
+no fill buffer free, or fewer victim buffers free     RETRY
+than the lines to evict
+an alias in way *k* whose location, or way *k* of     RETRY
+the request's set, is held
+an alias in way *k*                                   move into way *k*; the line there is evicted; WAIT on
+                                                      the fill buffer
+no enabled way whose location and reverse-index       RETRY
+entry are free of holds
+otherwise                                             fetch from L2 into the chosen way; WAIT on the fill
+                                                      buffer
+===================================================== =======================================================
+
+Without an alias the way is chosen among enabled ways whose location and
+reverse-index entry are not held: fewest evictions first (the line in the set
+and, if different, the line whose reverse-index entry the new line takes),
+then the pseudo-LRU way if it is among them, else the lowest way.
+
+A location (set and way) and a reverse-index entry (physical set and way) are
+*held* from the decision that takes them until three cycles after the last
+line-buffer operation on them. The holds cover the target of every pending
+fill and move, the source of every pending move, and the location and entry of
+every victim. The three cycles cover every request that read the tags before
+that operation and is still in the pipeline, so a miss decided on an older tag
+read always finds the location held and is answered RETRY.
+
+Every victim gets a victim buffer when it is chosen. Each decision queues two
+reverse-index writes for the next two cycles: the new line's entry, which
+replaces the entry of a paired victim, and the clear of the main victim's
+entry (where there is none to clear, the new entry is written twice). For a
+move, the new entry is the alias's entry with its color changed. A victim's
+tag is read for the dirty bit and invalidated in the cycle of its data read. The
+eviction read and the move read wait while a store to that set and way is in
+A or B, and a line write waits while a load that hit that set and way is in A
+or B. Dirty victims are written back, clean victims are only invalidated. A
+moved line keeps its dirty bit, read from its old tag, and a line filled for a
+store is written dirty. The last eviction beat of a dirty line is accepted
+before a miss request for that line is made valid.
+
+Line buffers
+------------
+
+Fill buffers are numbered 0 to ``LINE_BUFFERS`` - 1 and victim buffers 8 to
+8 + ``LINE_BUFFERS`` - 1. A fill buffer is one outstanding miss or move, and a
+victim buffer one line being invalidated and, if dirty, written back.
+
+========== =======================================================================================
+sequence   steps
+========== =======================================================================================
+miss       decision in F; two reverse-index writes; for each victim a tag read, then data read
+           with invalidation, and for a dirty victim two eviction beats; miss request with the
+           critical half; two fill beats, critical half first; line write of tag and four data
+           banks in one cycle; wake-up
+move       decision in F; two reverse-index writes; the victim in way *k* of the request's set as
+           above; move read of all four banks of the alias with its tag invalidated; line write
+           into way *k* of the request's set; wake-up
+eviction   two beats of 32 bytes, half 0 then half 1, with the line address; the buffer's wake-up
+           follows the acceptance of the last beat
+========== =======================================================================================
+
+Line-buffer operations are granted one at a time, victims first, then fills,
+lowest buffer first. A fill buffer is woken no earlier than the cycle after
+edge *w* + 3, where *w* is the edge of its line write, and a victim buffer no
+earlier than the cycle after edge *w* + 3 of its invalidation and, for a dirty
+line, not before the cycle after the acceptance of its last beat. The delay
+lets every request that read the tags before the operation still find the
+buffer, and a wake-up never precedes the WAIT response it serves. A buffer on which no WAIT
+was answered is freed without a wake-up, and one wake-up is sent a cycle at
+most, fill buffers before victim buffers.
+
+Flush, way disable and sweep
+----------------------------
+
+A flush holds ``lsu_req_ready`` low, waits until the pipeline and every buffer
+are empty, then reads the tags of each of the 256 sets, hands every valid line
+to a victim buffer (dirty lines are written back, every line is invalidated),
+clears the reverse-index set and ends when the last victim buffer is empty,
+after the last eviction beat is accepted. It takes at least four cycles a set,
+about 1,030 cycles on an empty cache. A way-disable walks only the ways
+being disabled, and enabling applies at once. If an AXI reset withdraws the
+disable during its walk, the walk stops and the LSU is served again. A flush
+command seen during a way-disable walk is kept on the ``clk`` side and runs
+after it.
+
+Register block
+--------------
+
+``l1d_regs`` runs on ``clk_axi`` and sees the ``clk`` logic through the
+signals of the table. Every ``clk`` signal is a register, and the three rules
+of the clocks section apply.
+
+======================== ========= ========================================================================
+signal                   clock     function
+======================== ========= ========================================================================
+``way_disable_request``  clk_axi   the mask written, reset 0000
+``flush_request``        clk_axi   a level set by a flush write, cleared once ``flush_busy`` or
+                                   ``init_busy`` is seen high
+``way_disable_applied``  clk       the mask in force; the write response waits until it equals the request
+``flush_busy``           clk       high from the cycle after a flush starts until its last eviction
+``init_busy``            clk       high during ``rst_n`` and the sweep
+``alias_moves``,         clk       32-bit event counters, one event a cycle at most
+``paired_evicts``,
+``same_set_stalls``
+======================== ========= ========================================================================
+
+Early restart
+-------------
+
+In the restart revision a load answered WAIT on a fill buffer that fetches
+from L2, and that has received no beat yet, takes one of four pending-load
+entries if one is free. When the beat that holds its bytes is accepted at edge
+*b*, the word is aligned at edge *b* + 1, and the load gets a second response,
+DONE with its data, at the first edge from *b* + 2 on at which the pipeline
+registers no response of its own. The word joins the load-data flops through
+one more multiplexer input, so load data still leaves the block from flops. A
+second response is never sent in the cycle of the buffer's wake-up or later.
+An entry still unsent when the wake-up is registered is dropped, and the load
+is issued again after the wake-up as in the base revision. Stores never get a
+second response.
+
+Timing budgets
+--------------
+
+Each path below also carries the 5% derate on cells, nets and clock paths,
+30 ps for the port's BUFx4 driver on inputs, and up to 30 ps between a
+register's clock and the mean arrival, against which port delays are counted.
+The fourth column subtracts the last two terms where they apply.
+The SRAM figures are the macros' typical 218 ps clock to output and 50 ps
+setup with 10% derate, 240 ps and 55 ps.
+
+============================================ ======================================== ========== ==================================
+path                                         time before the terms above              after      consumed by
+                                                                                      driver and
+                                                                                      clock
+============================================ ======================================== ========== ==================================
+LSU request to the 4 tag macros              1,111 - 722 - 33 - 55 = 301 ps           241 ps     input buffer, grant, address tree
+                                                                                                 over the tag pairs
+reverse-index macro to macro enables and     1,111 - 240 - 33 - 55 = 783 ps           753 ps     30-bit compares, selection among
+registers (alias loop)                                                                           prepared holds, grant, enables
+TLB page to the registered hit               1,111 - 555 - 33 = 523 ps                463 ps     input buffer, 32-bit compares
+data macro to the word register (B)          1,111 - 240 - 33 = 838 ps                808 ps     way select, up to 245 um of wire
+                                                                                                 to the south centre, bank select
+load-data register to port                   1,111 - 722 - 33 = 356 ps                326 ps     clock to output, output buffer
+L2 fill in                                   1,111 - 445 - 33 = 633 ps                573 ps     registered at the north edge
+L2 miss and eviction out                     1,111 - 445 - 33 = 633 ps                603 ps     from registers at the north edge
+AXI4-Lite in                                 2,222 - 1,110 - 33 = 1,079 ps            1,019 ps   registered at the west edge
+AXI4-Lite out                                2,222 - 1,110 - 33 = 1,079 ps            1,049 ps   from registers at the west edge
+``rst_n``, ``clk_axi_en``, scan ports        1,111 - 555 - 33 = 523 ps                463 ps     registers beside the pins
+in ``func``
+============================================ ======================================== ========== ==================================
+
+The first three paths set the placement of the tag and reverse-index cluster.
+Every macro input needs 50 ps of hold at FF while every input port is held
+only 0 ps after the clock, so hold buffers are expected on the request path
+and on macro write data and addresses. The data macros are clocked on a branch
+of their own up to 30 ps before their channel registers to cut that padding.
+
+Floorplan
+---------
+
+The macros' signal, clock and power pins all lie on their west edge in the
+R0 orientation (metal 4). In that orientation read data occupies the southern
+37 um of the edge, write data the middle, and address, write enable, chip
+enable and clock the northern 6 um. The macros form facing pairs: the western
+macro of a pair is mirrored about the y axis (MY) so that its pins face east,
+across a channel, towards the R0 macro east of it. The plan's wording, macros
+"mirrored about the x axis so that address, enable and clock pins face south",
+is wrong for these macros: mirroring about the x axis keeps every pin edge on
+the west and only reverses the pin order, so no two macros would share a
+channel. Pins face east or west, and in both orientations the read data lies
+at the south end of each channel, nearest the word registers.
+
+============================ ====================================== ========================================
+quantity                     derivation                             value
+============================ ====================================== ========================================
+die                          outline of about 2:1                   359.856 x 178.200 um (2.02:1)
+core                         die less 2.160 um on each side         355.536 x 173.880 um, 61,821 um2
+data macro                   fakeram_256x128                        16.72 x 84.0 um
+tag and reverse-index macro  fakeram7_256x34                        8.93 x 42.0 um
+data channel                 (355.536 - 16 x 16.72) / 8, in sites   10.962 um (203 sites of 0.054 um)
+                             of 0.054 um
+data row                     16 x 16.72 + 8 x 10.962                355.216 um of the 355.536 um core width
+data row height              one macro, its base on a row           84.0 um, from y 91.80 to 175.80 um
+logic area below the row     91.80 - 2.16                           89.64 um high
+tag cluster                  8 x 8.93 + 4 x 10.962                  115.288 um wide, 42.0 um high, centred in
+                                                                    x, from y 24.57 to 66.57 um
+space around the cluster     24.57 - 2.16, 91.80 - 66.57            22.41 um below, 25.23 um to the data row
+longest read-data wire       outer channel (x 24.5, y 91.8) to the  about 245 um
+                             south centre (x 179.9, y 2.2)
+macro area                   16 x 16.72 x 84.0 + 8 x 8.93 x 42.0    22,472 + 3,000 = 25,472 um2, 41.2% of
+                                                                    the core
+cells and taps at 51%        0.51 x 61,821 - 25,472                 6,056 um2
+restart revision             cells 8% larger: (25,472 + 1.08 x      51.8%
+                             6,056) / 61,821
+============================ ====================================== ========================================
+
+Utilization is standard cells, taps and macros over the core area, as the
+floorplan and area reports of OpenROAD count it, measured by the project's own
+script. The outline was fixed at RTL freeze so that the routed base revision
+is near 51%. The height is what is adjusted, since the data row sets the
+width. The restart revision keeps the outline and reaches about 52% rather
+than the 55% of scaling 51% by 8%, because the macros do not grow.
+
+The sixteen data macros form one row along the north core edge, in four bank
+groups from west to east. Each group holds the four ways of one bank as two
+facing pairs (ways 0 and 1, ways 2 and 3), and each channel holds the way
+multiplexer, store merge, write-data multiplexers and line-buffer data of its
+two macros. The row fixes the least width of the outline. Fill data comes
+down from the north pins over the macros on metal 5 to 7. The eight tag and
+reverse-index macros stand as four facing pairs in the south half, centred on
+the clock pin, with the tag pairs in the middle (reverse index ways 0 and 1,
+tag ways 0 and 1, tag ways 2 and 3, reverse index ways 2 and 3), so that the
+request address spans the two tag channels, 28.8 um apart. The arbiter, tag
+compare and reverse-index compare sit beside them. The load-align logic and
+load-data registers lie at the south edge next to the ``lsu_`` pins, the
+register block at the west edge next to the ``axi_`` pins, and line-buffer
+control at the centre below the data row.
+
+Every macro has a halo of 1.08 um, which is also a placement blockage. The
+lowest 8 um of each data channel carry the read and write data of both ways
+southwards and hold a soft placement blockage, which removed the routing
+overflow seen there. All channels are narrower than 14 um and get taps placed
+by script. Every pin has a fixed position from the pin table (flow/pins.txt),
+on metal 5 on the long edges and metal 4 on the short ones: LSU and TLB on
+the south edge around the clock pin, L2 on the north edge, AXI4-Lite and
+``clk_axi_en`` on the west edge and scan on the east edge. Both revisions use the same table. The floorplan script finds the macros
+by master name and reads bank and way from the instance path.
+
+Power grid and bumps
+--------------------
+
+Signals use metal 1 to 7, and metals 8 and 9 carry power. The block is fed from
+the chip's bumps, one for each rail every 50 um in x and y, the two rails 25 um
+apart, each a 16 um pad on the metal-9 straps. The bump array is centred on
+the die, which gives 28 VDD pads at x = 17.428 + 50 *i* and 28 VSS pads at
+x = 42.428 + 50 *i* (*i* = 0 to 6), at y = 14.1 + 50 *j* (*j* = 0 to 3).
+
+====== ================= ===================== =========================================
+layer  width             pitch                 use
+====== ================= ===================== =========================================
+M1, M2 0.018 um          every row             rails
+M5     0.216 um          4.32 um               straps to the rails and macro pins
+M6     0.288 um          5.4 um                straps
+M7     0.288 um          10.8 um               straps
+M8     1.6 um            10.8 um               mesh
+M9     1.6 um            under each pad        two straps 4 um either side of the pad
+                                               centre
+====== ================= ===================== =========================================
+
+Static IR drop must stay within 3% on each rail, with 4 mW for each data macro
+and 1.5 mW for each tag or reverse-index macro added at full rate, 76 mW for
+the 24 macros. The block is one level, so the whole 3% applies from the pads
+down. The plan wanted straps below metal 8 only where rails and macro pins
+need them. The first grid of that kind gave 6.6% drop on VDD in the flow's own
+analysis, and making each layer ideal in turn showed metals 6 and 5 as the
+cause, so metals 5 to 7 carry straps over the whole core. That costs about 14%
+of the metal-5 and metal-6 tracks.
+
+Clock tree and scan
+-------------------
+
+One clock tree is built from the ``clk`` pin. The tag and reverse-index
+macros hang on their nearest register-tree leaf. The data macros, whose clock
+pins lie at the north end of their channels 60 to 70 um from the register
+leaves, have a branch of their own: a trunk buffer beside the root, one buffer
+under each bank group sized so that its four macros are clocked about 20 ps
+before the registers' mean arrival, and one buffer at the top of each channel
+for its two macros. One buffer ahead of the register tree's root delays every
+register alike, which the port budgets absorb because they count from the mean
+arrival. ``clk_axi`` is the output of the clock gate and has its own small
+tree. The project's check bounds the skew over every register and macro clock
+pin to 60 ps and the insertion delay to 400 ps.
+
+Scan uses SDFH flops in eight chains of equal length, stitched by location
+after the first global placement, with ``scan_en`` on its own buffer tree and
+on the test enable of the clock gates. A chain ends at its ``scan_out`` port
+through the last flop's inverted output, so chains invert. Shift runs at
+100 MHz in mode ``shift``.
+
+Threshold voltages
+------------------
+
+SLVT cells are at most 35% of the standard cells, LVT is unrestricted, and RVT
+may be used for hold buffers and leakage. Synthesis reads all three libraries
+at SS and mixes them, and the project's script counts the share on the placed
+and routed design.
+
+Verification
+------------
+
+The testbench is written from *Wulfenite-L1D interface* and this specification
+by a different author than the RTL, and checks every response against its own
+reference model. Each run names its test, and every run passes only if no
+check fails.
+
+================ ===============================================================================
+run              content
+================ ===============================================================================
+workload         sustained hits without bank conflict; prints ``FIGURE throughput_pct`` (accepted
+                 requests over offered cycles), ``FIGURE load_to_use_cycles`` (largest over load hits),
+                 the throughput of stores to clean lines, and the activity for power
+random           random loads and stores over all four colors
+aliases          few physical lines seen at many colors, with fills at once
+capacity         more lines than the sets hold
+backpressure     every fill buffer taken, L2 channels throttled
+tlb              faulting and untranslated accesses, which must leave no trace
+flush            flushes with misses outstanding and traffic offered
+waydisable       mask writes, the refused mask 1111, disabling ways that hold dirty lines
+registers        register map, strobes, read beside write, counters, same-set refusals
+resets           each reset alone in mid-traffic, and an access in the first cycle after each
+hazards          loads and stores around fills, moves and evictions (the failing cases of the
+                 design review)
+buffers          victim order, held ways, victim buffers, stores racing an eviction
+================ ===============================================================================
+
+Beside the testbench the project runs a scan-shift simulation through every
+chain, a four-state simulation in which no control output is unknown after
+reset, and scripts for utilization, skew, insertion delay, the Vt mix, pin
+positions and the instance count. The directed cases in tests/cases/ come from
+the protocol models and are described there.
+
+Protocol models
+---------------
+
+The miss, eviction and replay protocol and the reverse-index pipeline are
+model-checked in Murphi, with the models in model/. ``make
+model`` runs both, each with four threads and a limit of five minutes, and
+``make model-faults`` runs each model once with each fix turned off and
+expects a counterexample. Each of the two targets takes about three minutes.
+
+``l1d_protocol.m`` is the message model. It holds two LSU requests in flight,
+two ways of one set, three lines, two fill buffers and two victim buffers, the
+miss, fill and eviction channels with their beats, and an L2 that answers
+misses in any order. A request is decided in one step and its response
+follows in order, so a wake-up can overtake a WAIT response. A message that
+its receiver's state does not expect is an error. It checks that a line has a
+single copy in the cache and the buffers, that every cached, evicted and L2
+copy holds the last store, that a miss request for a line is never sent while
+its eviction is incomplete, that a wake-up never precedes a WAIT response on
+its buffer, and that from every state all WAITs can be woken (a liveness
+property). It leaves out the pipeline's timing, the reverse index, TLB faults,
+flush, way disable and resets, and it keeps one data bit for each line.
+
+``l1d_pipeline.m`` is the cycle model. One rule firing is one clock cycle of
+stages R, A, B and the decision cycle (called C there), with the tag, data and
+reverse-index tables, two fill buffers and two victim buffers, two colors of
+one set index, one way, and three lines, two of them in one physical set so
+that paired eviction occurs. Macros are single-ported, line-buffer work has
+priority over pipeline reads, and only the stalls and holds of the plan and
+those listed below are modeled. Data are a flag on each copy that says whether
+it holds the line's last store. Deadlock is checked by letting the LSU stop at
+any state, after which L2 answers at once and the buffers must drain,
+otherwise the checker reports the unchanging state. It checks the single copy
+of each line, that tags and reverse-index entries describe each other, that no
+store is lost and that every load returns the last store. It leaves out the
+other ways, banks and pseudo-LRU (way choice among ways is not exercised), the
+response and wake-up protocol, which the other model covers, and stores
+through the first color. The model looks up the line buffers in A, a cycle
+earlier than the RTL. The line buffers take their operations in a fixed order
+as soon as they are ready, while L2 may answer at any time. Every victim is
+read and written back, where the RTL writes back dirty ones only. The model
+writes a new line's reverse-index entry with its line write, where the RTL
+writes it right after the decision. In the RTL a later miss to that line then
+matches its fill buffer in B, and a miss that finds the entry finds its
+location held, so the earlier write is not checked by the model and rests on
+the holds.
+
+============= ============================================= ============ =========
+model         size                                          states       time
+============= ============================================= ============ =========
+protocol      2 requests, 2 ways, 3 lines, 2 + 2 buffers    1,013,759    82 s
+pipeline      2 colors, 1 way, 3 lines, 2 + 2 buffers       1,290,466    54 s
+============= ============================================= ============ =========
+
+Each fix of the plan and each rule added below is a constant in the model.
+With every one of them the models pass. With one turned off they fail as the
+table shows, and each counterexample is a case in tests/cases/. With four
+threads the search order varies, so a rerun can report another counterexample
+for the same fix. The deadlock and liveness checks were each seen to fail once
+on a broken copy that ``make model-faults`` does not repeat: an L2 that never
+answers while the cache drains, and wake-ups that release no request.
+
+=================================== ================================================================ =================================
+fix turned off                      counterexample                                                   case
+=================================== ================================================================ =================================
+wake-up after the last WAIT         a second load matches the fill buffer, the fill completes and    wake_before_wait.case
+response                            the wake-up is sent before that load's WAIT response
+miss to a victim buffer's line is   a miss takes a fill buffer for a line still being evicted, and   miss_to_evicted_line.case
+replayed on it                      two copies exist
+eviction read waits for stores in   a store hits a paired victim, the eviction reads the old data,   store_around_eviction.case
+A or B                              and the store's tag write brings the tag back without its
+                                    reverse-index entry
+move evicts way *k*                 a move overwrites the line in way *k* of its new set             move_into_dirty_way.case
+held targets                        two misses to one set from different physical sets fill one      two_misses_one_way.case
+                                    way
+same-set stall and reverse-index    two misses to one physical set through two colors in             same_set_miss.case
+holds                               consecutive cycles both write one reverse-index entry
+reverse-index holds                 the same, two cycles apart, outside the one-cycle loop           reverse_entry_hold.case
+victim and move-source holds        a line is the paired victim of one miss and the main victim of   victim_chosen_twice.case
+                                    the next and is evicted twice
+tag cleared at the way choice       a store that hit a clean victim writes its dirty bit as a whole  store_around_paired_clear.case
+instead of with the eviction read   tag word after the clear and brings the tag back
+older tag read refused              a miss decided on a tag read older than another fill's line      stale_tag_view.case
+                                    write overwrites that line
+line write waits for loads in A     a load held in A by bank traffic reads its way after the line    load_held_across_refill.case
+or B                                was evicted and refilled
+=================================== ================================================================ =================================
+
+Turning the same-set stall off alone does not fail: with the reverse-index
+holds a following miss to the same physical set is refused anyway. The stall
+stays, because the requirements ask for it and because it decides the refusal
+in the loop cycle, and the model shows that the holds and not the stall carry
+correctness. The plan's own rules, without the holds on victims, move sources
+and reverse-index entries, the refusal of older tag reads and the line
+write's wait for loads, fail as in victim_chosen_twice.case.
+
+The writer of the models had to decide these points. The RTL reaches the
+same behaviour by its own means for all but the fourth, which
+load_held_across_refill.case is to show on the RTL.
+
+* The plan clears victims' tags "as soon as the way is chosen" for one fault
+  and invalidates the tag "in the same cycle as the eviction read" for another.
+  The first loses stores (store_around_paired_clear.case), so only the
+  reverse-index entry is cleared at the choice, and the tag is invalidated
+  with the eviction read.
+* The plan holds only the ways that pending fills and moves write. The models
+  also hold move sources, victim locations and the reverse-index entries of
+  fills and victims.
+* A miss must not be decided on a tag read older than a line-buffer operation
+  on its set. The model refuses it. The RTL keeps every location held for three
+  cycles after its last operation, which has the same effect.
+* A line write waits while a load that hit that location is in A or B, since
+  the plan's wait covered stores only.
+* The dirty bit of a victim is not taken from the miss's tag read, which can
+  be older than a store, but from a tag read of its own.
+* A miss that cannot start is answered RETRY rather than held in the
+  pipeline, which keeps the models' stages free of miss stalls.
+
+Departures from the plan
+------------------------
+
+The plan, the first version of this specification that the design review
+examined, differs from it in these points.
+
+====================================== =================================================================
+plan                                   decision
+====================================== =================================================================
+``LINE_BUFFERS`` 4                     3, from the instance count after synthesis and placement
+data macros mirrored about the x axis  facing pairs in MY and R0; pins face east or west
+same-set stall of a following miss     the following miss is refused with RETRY in the same cycle, which
+                                       case 5 of the outcomes allows
+way choice inside the alias loop       holds prepared from registers in B, the reverse-index data only
+                                       selects among them
+victims' tags cleared at the choice    reverse-index entries at the choice, tags with the eviction read
+ways held by pending fills and moves   also move sources, victim locations and reverse-index entries,
+                                       held until three cycles after their last operation
+eviction or move read waits for        also a line write waits for loads in A or B that hit its location
+stores in A or B
+straps below metal 8 only where needed metals 5 to 7 strapped over the core, for the IR-drop limit
+``rst_n`` to every register            the pin reaches the port registers and ``init_busy``; the rest
+                                       resets one cycle later from one register
+====================================== =================================================================
