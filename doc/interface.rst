@@ -106,8 +106,10 @@ Outcomes, in order of precedence:
    The one-cycle alias loop refuses a miss in this way when it follows a
    miss to the same physical set, or to the reverse-index set of a line of
    that miss's main set, in the next cycle.
-6. Any other miss allocates a fill buffer, sends a miss request to L2 and is
-   answered WAIT on that buffer.
+6. Any other miss allocates a fill buffer and is answered WAIT on that
+   buffer. When the reverse index finds the line cached under another color,
+   the line is moved inside the cache and no miss request is sent to L2.
+   Otherwise a miss request is sent.
 
 A request answered FAULT, RETRY or WAIT changes no cache state other than
 the miss that case 6 starts: no line buffer, reverse-index entry, LRU state
