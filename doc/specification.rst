@@ -546,8 +546,8 @@ waydisable       mask writes, the refused mask 1111, disabling ways that hold di
 registers        register map, strobes, read beside write, counters, same-set refusals
 resets           each reset alone in mid-traffic, and an access in the first cycle after each
 hazards          loads and stores around fills, moves and evictions (the failing cases of the
-                 design review)
-buffers          victim order, held ways, victim buffers, stores racing an eviction
+                 design review), victim order, held ways, victim buffers, stores racing an
+                 eviction
 ================ ===============================================================================
 
 Beside the testbench the project runs a scan-shift simulation through every
