@@ -187,21 +187,22 @@ The slave has 32-bit data and an 8-bit byte address. Address bits 1:0 are
 ignored. A write needs ``axi_awvalid`` and ``axi_wvalid`` together, and
 ``axi_awready`` and ``axi_wready`` rise together. The slave takes one write
 and one read at a time: it accepts the next write only after the previous
-write response has been accepted, and likewise for reads. A byte whose ``axi_wstrb`` bit is low is not
-written. Unmapped addresses and writes to read-only registers are answered
+write response has been accepted, and likewise for reads. A byte whose
+``axi_wstrb`` bit is low is not written. Unmapped addresses and writes to read-only registers are answered
 SLVERR (2), reads of unmapped addresses return zero.
 
-======= ================= ===== ==================================================
-address name              access contents
-======= ================= ===== ==================================================
-0x00    ``INFO``          RO    bits 3:0 ``LINE_BUFFERS``, bit 8 ``EARLY_RESTART``
-0x04    ``WAY_DISABLE``   RW    bits 3:0, a 1 disables that way; reset 0
-0x08    ``FLUSH``         RW    write bit 0 = 1 to start a flush; reads bit 0 flush
-                                busy, bit 1 initialization sweep busy
-0x10    ``ALIAS_MOVES``   RO    lines moved from an alias set
-0x14    ``PAIRED_EVICTS`` RO    lines evicted to free a reverse-index entry
-0x18    ``SAME_SET_STALLS`` RO  misses refused by the one-cycle alias loop
-======= ================= ===== ==================================================
+======= =================== ====== ================================================
+address name                access contents
+======= =================== ====== ================================================
+0x00    ``INFO``            RO     bits 3:0 ``LINE_BUFFERS``, bit 8
+                                   ``EARLY_RESTART``
+0x04    ``WAY_DISABLE``     RW     bits 3:0, a 1 disables that way, reset 0
+0x08    ``FLUSH``           RW     write bit 0 = 1 to start a flush, reads bit 0
+                                   flush busy, bit 1 initialization sweep busy
+0x10    ``ALIAS_MOVES``     RO     lines moved from an alias set
+0x14    ``PAIRED_EVICTS``   RO     lines evicted to free a reverse-index entry
+0x18    ``SAME_SET_STALLS`` RO     misses refused by the one-cycle alias loop
+======= =================== ====== ================================================
 
 The counters are 32 bits wide, wrap, count every event (one per ``clk``
 cycle at most), and clear on ``rst_n``. A read returns the count of the

@@ -1,0 +1,25 @@
+Runs
+====
+
+Every run below is of the full-size base revision. Timing is at SS (0.63 V,
+100 C) for setup and FF for hold, with the 5% derates and 33/8 ps of
+uncertainty of the constraints. Figures before routing use placement
+parasitics, routed figures the flow's OpenRCX extraction, and sign-off
+figures the sign-off command's own extraction. Instances count placed
+standard cells and macros without taps, fill and decap. n.m. marks a figure
+that was not measured.
+
+=== ========== ============= ========== ============== ============== ======== ============== ========== ============= ==================================
+run date       netlist cells stage      setup WNS func setup TNS func hold WNS overflow edges router DRC cell area um2 record
+=== ========== ============= ========== ============== ============== ======== ============== ========== ============= ==================================
+P1  2026-12-19 ~40,000       placement  -101 ps        n.m.           n.m.     n.m.           n.m.       n.m.          2026-12-19-p1-placement-alias-loop
+P2  2026-12-19 38,834        clock tree +0.5 ps        0              -2.0 ps  n.m.           n.m.       7,613         2026-12-19-p2-tree-line-buffers
+C0  2026-12-19 38,834        clock tree +0.5 ps        0              +0.1 ps  n.m.           n.m.       7,613         2026-12-19-c2-data-macro-clock
+C2  2026-12-19 35,034        clock tree +6.2 ps        0              +1.9 ps  n.m.           n.m.       6,011         2026-12-19-c2-data-macro-clock
+R1  2026-12-20 35,034        route      +14.2 ps       0              -0.07 ps 752            0          6,102         2026-12-20-r2-channel-mouths
+R2  2026-12-20 35,034        route      +48.4 ps       0              -2.22 ps 0              0          6,106         2026-12-20-r2-channel-mouths
+E1  2026-12-20 35,034        ECO        +48.4 ps       0              +6.77 ps 0              0          n.m.          2026-12-20-r2-channel-mouths
+=== ========== ============= ========== ============== ============== ======== ============== ========== ============= ==================================
+
+The cell areas of C2 to R2 are the layout's cells and macros (31,483 to
+31,578 um2) less the macros' 25,472 um2.
