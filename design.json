@@ -47,7 +47,9 @@
     "inc": [
       "tb"
     ],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -60,7 +62,8 @@
       "+test=waydisable +seed=6",
       "+test=registers +seed=7",
       "+test=resets +seed=8",
-      "+test=hazards +seed=9"
+      "+test=hazards +seed=9",
+      "+test=cases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1383,3 +1383,436 @@
     victim_waits();
     evict_store_race();
   endtask
+
+  // directed cases from the protocol models, read from tests/cases
+
+  localparam int STEP_LOAD  = 0;
+  localparam int STEP_STORE = 1;
+  localparam int STEP_FILL  = 2;
+  localparam int STEP_EVICT = 3;
+
+  typedef struct {
+    int        kind;
+    string     at;
+    string     page;
+    bit [13:0] vaddr;
+    int        source_line;
+  } case_step_t;
+
+  string      case_path;
+  bit         case_valid;
+  bit [3:0]   case_ways;
+  bit [31:0]  case_pages [string];
+  int         case_latency;
+  bit         case_hold_evict;
+  case_step_t case_holds [$];
+  case_step_t case_steps [$];
+  string      case_sweep;
+  int         case_first;
+  int         case_last;
+
+  function automatic void case_error(int source_line, string text);
+    fail($sformatf("%s line %0d: %s", case_path, source_line, text));
+    case_valid = 1'b0;
+  endfunction
+
+  // split by the scanner, which both simulators read alike
+  function automatic void split_words(string text, ref string words [$]);
+    string found [8];
+    words.delete();
+    foreach (found[i])
+      found[i] = "";
+    // one simulator returns -1 when the line ends before the format, so the count is not used
+    void'($sscanf(text, "%s %s %s %s %s %s %s %s", found[0], found[1], found[2], found[3], found[4], found[5],
+                  found[6], found[7]));
+    for (int i = 0; i < 8 && found[i].len() > 0; i++) begin
+      int mark;
+      mark = -1;
+      for (int k = found[i].len() - 1; k >= 0; k--)
+        if (found[i][k] == "#")
+          mark = k;
+      if (mark == 0)
+        return;
+      if (mark > 0) begin
+        words.push_back(found[i].substr(0, mark - 1));
+        return;
+      end
+      words.push_back(found[i]);
+    end
+  endfunction
+
+  function automatic bit parse_number(string text, output longint value);
+    bit hex;
+    int first;
+    value = 0;
+    hex = text.len() > 2 && text[0] == "0" && (text[1] == "x" || text[1] == "X");
+    first = hex ? 2 : 0;
+    if (text.len() <= first)
+      return 1'b0;
+    for (int i = first; i < text.len(); i++) begin
+      byte c;
+      int  digit;
+      c = text[i];
+      if (c >= "0" && c <= "9")
+        digit = c - "0";
+      else if (hex && c >= "a" && c <= "f")
+        digit = c - "a" + 10;
+      else if (hex && c >= "A" && c <= "F")
+        digit = c - "A" + 10;
+      else
+        return 1'b0;
+      value = value * (hex ? 16 : 10) + digit;
+    end
+    return 1'b1;
+  endfunction
+
+  // a cycle is a sum of numbers and the sweep's name
+  function automatic bit eval_cycle(string text, int sweep_value, output int value);
+    int start;
+    value = 0;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == "+") begin
+        bit     digits;
+        bit     named;
+        longint number;
+        if (i == start)
+          return 1'b0;
+        digits = 1'b1;
+        number = 0;
+        for (int k = start; k < i; k++)
+          if (text[k] >= "0" && text[k] <= "9")
+            number = number * 10 + (text[k] - "0");
+          else
+            digits = 1'b0;
+        named = case_sweep.len() == i - start;
+        for (int k = start; k < i && named; k++)
+          if (text[k] != case_sweep[k - start])
+            named = 1'b0;
+        if (named)
+          value += sweep_value;
+        else if (digits)
+          value += int'(number);
+        else
+          return 1'b0;
+        start = i + 1;
+      end
+    return 1'b1;
+  endfunction
+
+  function automatic bit parse_place(string words [$], int first, int source_line, ref case_step_t step);
+    longint number;
+    if (words.size() != first + 2) begin
+      case_error(source_line, "expected a page name and a virtual address");
+      return 1'b0;
+    end
+    if (!case_pages.exists(words[first])) begin
+      case_error(source_line, $sformatf("page %s is not named", words[first]));
+      return 1'b0;
+    end
+    if (!parse_number(words[first + 1], number) || number >= 64'h4000 || number % 8 != 0) begin
+      case_error(source_line, $sformatf("bad virtual address %s", words[first + 1]));
+      return 1'b0;
+    end
+    step.page = words[first];
+    step.vaddr = 14'(number);
+    return 1'b1;
+  endfunction
+
+  function automatic void read_case(string path);
+    int    file;
+    int    source_line;
+    string text;
+    case_path = path;
+    case_valid = 1'b1;
+    case_ways = 4'b1111;
+    case_pages.delete();
+    case_latency = 0;
+    case_hold_evict = 1'b0;
+    case_holds.delete();
+    case_steps.delete();
+    case_sweep = "";
+    case_first = 0;
+    case_last = 0;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      case_error(0, "cannot be opened");
+      return;
+    end
+    source_line = 0;
+    while ($fgets(text, file) != 0) begin
+      string      words [$];
+      case_step_t step;
+      longint     number;
+      source_line++;
+      split_words(text, words);
+      if (words.size() == 0)
+        continue;
+      step.kind = -1;
+      step.at = "0";
+      step.page = "";
+      step.vaddr = '0;
+      step.source_line = source_line;
+      if (words[0] == "ways" && words.size() == 2 && words[1].len() == 4) begin
+        for (int i = 0; i < 4; i++)
+          if (words[1][i] == "1")
+            case_ways[3 - i] = 1'b1;
+          else if (words[1][i] == "0")
+            case_ways[3 - i] = 1'b0;
+          else
+            case_error(source_line, $sformatf("bad way mask %s", words[1]));
+      end else if (words[0] == "page" && words.size() == 3) begin
+        if (!parse_number(words[2], number) || number >= 64'h1_0000_0000)
+          case_error(source_line, $sformatf("bad page number %s", words[2]));
+        else
+          case_pages[words[1]] = 32'(number);
+      end else if (words[0] == "l2" && words.size() == 3 && words[1] == "latency") begin
+        if (!parse_number(words[2], number) || number > 1000)
+          case_error(source_line, $sformatf("bad latency %s", words[2]));
+        else
+          case_latency = int'(number);
+      end else if (words[0] == "l2" && words.size() == 3 && words[1] == "hold" && words[2] == "evict") begin
+        case_hold_evict = 1'b1;
+      end else if (words[0] == "l2" && words.size() >= 3 && words[1] == "hold" && words[2] == "fill") begin
+        step.kind = STEP_FILL;
+        if (parse_place(words, 3, source_line, step))
+          case_holds.push_back(step);
+      end else if (words[0] == "sweep" && words.size() == 4) begin
+        longint last;
+        longint unused;
+        if (case_sweep.len() > 0 || !parse_number(words[2], number) || !parse_number(words[3], last)
+            || last < number || parse_number(words[1], unused))
+          case_error(source_line, "bad sweep");
+        case_sweep = words[1];
+        case_first = int'(number);
+        case_last = int'(last);
+      end else if (words[0] == "at" && words.size() >= 3) begin
+        int value;
+        step.at = words[1];
+        if (!eval_cycle(step.at, case_first, value)) begin
+          case_error(source_line, $sformatf("bad cycle %s", step.at));
+        end else if (words[2] == "load" || words[2] == "store") begin
+          step.kind = words[2] == "store" ? STEP_STORE : STEP_LOAD;
+          if (parse_place(words, 3, source_line, step))
+            case_steps.push_back(step);
+        end else if (words[2] == "release" && words.size() == 4 && words[3] == "evict") begin
+          step.kind = STEP_EVICT;
+          case_steps.push_back(step);
+        end else if (words[2] == "release" && words.size() >= 4 && words[3] == "fill") begin
+          step.kind = STEP_FILL;
+          if (parse_place(words, 4, source_line, step))
+            case_steps.push_back(step);
+        end else begin
+          case_error(source_line, $sformatf("unknown action %s", words[2]));
+        end
+      end else begin
+        case_error(source_line, $sformatf("unknown statement %s", words[0]));
+      end
+    end
+    $fclose(file);
+
+    // a hold that is never released would leave the case unfinished
+    foreach (case_holds[h]) begin
+      bit released;
+      released = 1'b0;
+      foreach (case_steps[s])
+        if (case_steps[s].kind == STEP_FILL && case_steps[s].page == case_holds[h].page
+            && case_steps[s].vaddr[13:6] == case_holds[h].vaddr[13:6])
+          released = 1'b1;
+      if (!released)
+        case_error(case_holds[h].source_line, "fill held and never released");
+    end
+    if (case_hold_evict) begin
+      bit released;
+      released = 1'b0;
+      foreach (case_steps[s])
+        if (case_steps[s].kind == STEP_EVICT)
+          released = 1'b1;
+      if (!released)
+        case_error(0, "evictions held and never released");
+    end
+    if (case_steps.size() == 0)
+      case_error(0, "no requests");
+  endfunction
+
+  // both resets, then the sweep, so that each case starts from an empty cache
+  task automatic case_reset();
+    int     done;
+    longint start;
+    done = sweeps_done;
+    core_reset_request = 4;
+    axi_reset_request = 2;
+    start = cycle;
+    while (sweeps_done == done) begin
+      tick();
+      if (cycle - start > 2000) begin
+        fail("no sweep after a reset between cases");
+        finish_bench();
+      end
+    end
+    counter_last = '{0, 0, 0};
+    evict_log.delete();
+    miss_log.delete();
+    victim_lines.delete();
+    fill_release.delete();
+    evict_release = 0;
+  endtask
+
+  // requests still open at a timeout are dropped, so the next case can start
+  function automatic void case_abandon(int indices [$]);
+    foreach (indices[k]) begin
+      int  index;
+      bit  issued;
+      int  kept [$];
+      index = indices[k];
+      if (ops[index].state == OP_COMPLETE)
+        continue;
+      issued = 1'b0;
+      foreach (in_flight[i])
+        if (in_flight[i].op == index)
+          issued = 1'b1;
+      ops[index].persist = 1'b0;
+      if (issued)
+        continue;
+      kept.delete();
+      foreach (ready_list[i])
+        if (ready_list[i] != index)
+          kept.push_back(ready_list[i]);
+      ready_list = kept;
+      kept.delete();
+      foreach (waiting_list[i])
+        if (waiting_list[i] != index)
+          kept.push_back(waiting_list[i]);
+      waiting_list = kept;
+      if (offered == index)
+        offered = -1;
+      ops[index].status = STATUS_RETRY;
+      complete_op(index);
+    end
+  endfunction
+
+  // every line of a case ends answered DONE
+  function automatic void case_outcomes(string name, int indices [$], case_step_t requests [$], string label);
+    foreach (indices[k])
+      if (ops[indices[k]].state != OP_COMPLETE || ops[indices[k]].status != STATUS_DONE)
+        fail($sformatf("%s: request of line %0d never answered DONE", label, requests[k].source_line));
+  endfunction
+
+  task automatic run_case(string name, int sweep_value);
+    string  label;
+    int     errors;
+    int     indices [$];
+    case_step_t requests [$];
+    int     previous;
+    longint base;
+    longint last;
+    longint start;
+    bit [1:0] resp;
+    label = case_sweep.len() > 0 ? $sformatf("%s %s=%0d", name, case_sweep, sweep_value) : name;
+    errors = model.errors;
+    case_reset();
+    evict_meetings = 0;
+    miss_ready_pct = 100;
+    evict_ready_pct = 100;
+    fill_ready_min = case_latency;
+    fill_ready_max = case_latency;
+    fill_start_pct = 100;
+    axi_ready_pct = 100;
+    axi_write(REG_WAY_DISABLE, {28'd0, ~case_ways}, 4'hf, resp);
+    if (resp != (case_ways == 4'b0000 ? SLVERR : OKAY))
+      fail($sformatf("%s: WAY_DISABLE write of %b answered %0d", label, ~case_ways, resp));
+    base = cycle + 2;
+    $display("case %s: cycle 0 at %0d", label, base);
+
+    // cycle T is the first edge at which a request may be accepted or a release acts
+    last = base;
+    foreach (case_holds[h])
+      fill_release[{case_pages[case_holds[h].page], case_holds[h].vaddr[11:6]}] = 64'h7fff_ffff_ffff_ffff;
+    if (case_hold_evict)
+      evict_release = 64'h7fff_ffff_ffff_ffff;
+    previous = -1;
+    foreach (case_steps[s]) begin
+      int     at;
+      longint when;
+      void'(eval_cycle(case_steps[s].at, sweep_value, at));
+      when = base + at;
+      if (when > last)
+        last = when;
+      case (case_steps[s].kind)
+        STEP_FILL: fill_release[{case_pages[case_steps[s].page], case_steps[s].vaddr[11:6]}] = when - 1;
+        STEP_EVICT: evict_release = when;
+        default: begin
+          int index;
+          index = new_op(case_steps[s].kind == STEP_STORE, case_pages[case_steps[s].page], case_steps[s].vaddr,
+                         2'd3, random32() % 2, random64(), 1'b1, 1'b0, 1'b1);
+          ops[index].earliest = when;
+          ops[index].after = previous;
+          previous = index;
+          indices.push_back(index);
+          requests.push_back(case_steps[s]);
+          push_op(index);
+        end
+      endcase
+    end
+
+    start = cycle;
+    while (live_ops > 0 && cycle < last + 4000)
+      tick();
+    if (live_ops > 0) begin
+      fail($sformatf("%s: %0d requests unfinished %0d cycles after the last step", label, live_ops, cycle - last));
+      case_abandon(indices);
+    end else begin
+      settle();
+      flush_and_compare();
+    end
+    case_outcomes(name, indices, requests, label);
+    $display("case %s: %s, %0d errors, cycles %0d to %0d, %0d requests met a line on the eviction channel", label,
+             model.errors == errors ? "PASS" : "FAIL", model.errors - errors, base, cycle, evict_meetings);
+  endtask
+
+  task automatic test_cases();
+    string files [11] = '{"tests/cases/load_held_across_refill.case",
+                          "tests/cases/miss_to_evicted_line.case",
+                          "tests/cases/move_into_dirty_way.case",
+                          "tests/cases/reverse_entry_hold.case",
+                          "tests/cases/same_set_miss.case",
+                          "tests/cases/stale_tag_view.case",
+                          "tests/cases/store_around_eviction.case",
+                          "tests/cases/store_around_paired_clear.case",
+                          "tests/cases/two_misses_one_way.case",
+                          "tests/cases/victim_chosen_twice.case",
+                          "tests/cases/wake_before_wait.case"};
+    int failed;
+    int played;
+    model.error_limit = 200;
+    model.wake_limit = 1000;
+    cycle_limit = 1000000;
+    victim_watch = 1'b1;
+    failed = 0;
+    played = 0;
+    foreach (files[f]) begin
+      string name;
+      read_case(files[f]);
+      name = files[f];
+      for (int i = files[f].len() - 1; i >= 0; i--)
+        if (files[f][i] == "/") begin
+          name = files[f].substr(i + 1, files[f].len() - 1);
+          break;
+        end
+      if (!case_valid) begin
+        failed++;
+        continue;
+      end
+      for (int v = case_first; v <= case_last; v++) begin
+        int errors;
+        errors = model.errors;
+        run_case(name, v);
+        played++;
+        if (model.errors != errors)
+          failed++;
+      end
+    end
+    victim_watch = 1'b0;
+    case_reset();
+    $display("cases: %0d played, %0d failed", played, failed);
+  endtask

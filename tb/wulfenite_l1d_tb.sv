@@ -128,6 +128,7 @@ module wulfenite_l1d_tb;
     bit          clean_store;
     int          after;
     int          gap;
+    longint      earliest;
     int          state;
     int          buffer;
     int          tries;
@@ -261,6 +262,12 @@ module wulfenite_l1d_tb;
   bit [37:0]    evict_log [$];
   bit [37:0]    miss_log [$];
   bit           flush_watch;
+  longint       fill_release [bit [37:0]];
+  longint       evict_release;
+  bit           victim_watch;
+  int           victim_lines [bit [37:0]];
+  longint       evict_start [bit [37:0]];
+  int           evict_meetings;
 
   // AXI4-Lite master
   axi_txn_t     axi_txns [int];
@@ -383,6 +390,7 @@ module wulfenite_l1d_tb;
     op.clean_store = 1'b0;
     op.after = -1;
     op.gap = 0;
+    op.earliest = 0;
     op.state = OP_READY;
     op.buffer = 0;
     op.tries = 0;
@@ -467,6 +475,8 @@ module wulfenite_l1d_tb;
 
   function automatic bit op_eligible(int index);
     int after;
+    if (cycle + 1 < ops[index].earliest)
+      return 1'b0;
     after = ops[index].after;
     if (after < 0)
       return 1'b1;
@@ -518,6 +528,7 @@ module wulfenite_l1d_tb;
 
   function automatic void l2_reset();
     fill_jobs.delete();
+    evict_start.delete();
     fill_active = 1'b0;
     fill_beat = 1'b0;
     miss_pending = 1'b0;
@@ -597,8 +608,21 @@ module wulfenite_l1d_tb;
     ops[index].buffer = lsu_resp_buffer;
     ops[index].data = lsu_resp_data;
     ops[index].response_cycle = cycle;
-    if (ops[index].tries == 1)
+    if (ops[index].tries == 1) begin
       ops[index].first_status = status;
+    end
+    // a line whose eviction is on the channel is only in its victim buffer
+    if (victim_watch && evict_start.exists(line_of(request.ppn, request.vaddr))
+        && evict_start[line_of(request.ppn, request.vaddr)] <= request.accept_cycle) begin
+      evict_meetings++;
+      if (status != STATUS_WAIT || lsu_resp_buffer < 4'd8 || lsu_resp_buffer >= 4'(8 + model.line_buffers))
+        fail($sformatf("%s of line %h, accepted at cycle %0d while its eviction was offered, answered %0d on buffer %0d, expected WAIT on a victim buffer",
+                       request.store ? "store" : "load", line_of(request.ppn, request.vaddr), request.accept_cycle,
+                       status, lsu_resp_buffer));
+    end
+    if (victim_watch && status == STATUS_WAIT && lsu_resp_buffer >= 4'd8
+        && model.maybe_dirty.exists(line_of(request.ppn, request.vaddr)))
+      victim_lines[line_of(request.ppn, request.vaddr)] = int'(lsu_resp_buffer);
     if (status == STATUS_DONE || status == STATUS_FAULT || !ops[index].persist) begin
       complete_op(index);
     end else if (status == STATUS_RETRY) begin
@@ -622,6 +646,9 @@ module wulfenite_l1d_tb;
     if (trace)
       $display("%0d wake %0d", cycle, lsu_wake_buffer);
     model.wake(lsu_wake_buffer);
+    foreach (victim_lines[line])
+      if (victim_lines[line] == int'(lsu_wake_buffer))
+        victim_lines.delete(line);
     while (model.departed.size() > 0) begin
       waiter_t waiter;
       waiter = model.departed.pop_front();
@@ -661,6 +688,9 @@ module wulfenite_l1d_tb;
         fail($sformatf("miss request for line %h while its eviction is between beats", l2_miss_addr));
       if (l2_evict_valid === 1'b1 && l2_evict_addr === l2_miss_addr)
         fail($sformatf("miss request for line %h while its eviction is still offered", l2_miss_addr));
+      if (victim_lines.exists(l2_miss_addr))
+        fail($sformatf("miss request for line %h while it waits in victim buffer %0d for its eviction",
+                       l2_miss_addr, victim_lines[l2_miss_addr]));
       model.miss_valid_rise(l2_miss_addr);
       miss_log.push_back(l2_miss_addr);
       fetched_lines[l2_miss_addr] = 1'b1;
@@ -698,6 +728,8 @@ module wulfenite_l1d_tb;
       fail($sformatf("unknown eviction field at line %h", l2_evict_addr));
       return;
     end
+    if (!evict_start.exists(l2_evict_addr))
+      evict_start[l2_evict_addr] = cycle;
     if (expect_no_evictions && !evict_pending)
       fail($sformatf("eviction of line %h where none may happen", l2_evict_addr));
     if (!l2_evict_ready) begin
@@ -725,6 +757,8 @@ module wulfenite_l1d_tb;
         if (trace)
           $display("%0d eviction line %h", cycle, l2_evict_addr);
         model.eviction_done(l2_evict_addr, {l2_evict_data, evict_low});
+        victim_lines.delete(l2_evict_addr);
+        evict_start.delete(l2_evict_addr);
         resident.delete(l2_evict_addr);
         evict_log.push_back(l2_evict_addr);
       end
@@ -748,7 +782,8 @@ module wulfenite_l1d_tb;
       int ready [$];
       int pick;
       foreach (fill_jobs[i])
-        if (fill_jobs[i].ready_cycle <= cycle)
+        if (fill_jobs[i].ready_cycle <= cycle
+            && !(fill_release.exists(fill_jobs[i].line) && fill_release[fill_jobs[i].line] > cycle))
           ready.push_back(i);
       if (ready.size() > 0) begin
         pick = ready[random_range(0, ready.size() - 1)];
@@ -871,7 +906,7 @@ module wulfenite_l1d_tb;
 
   task automatic l2_drive();
     l2_miss_ready_next <= chance(miss_ready_pct);
-    l2_evict_ready_next <= chance(evict_ready_pct);
+    l2_evict_ready_next <= cycle + 1 >= evict_release && chance(evict_ready_pct);
     if (fill_active) begin
       bit half;
       half = fill_beat ? !fill_current.half : fill_current.half;
@@ -1490,6 +1525,9 @@ module wulfenite_l1d_tb;
     expect_no_evictions = 1'b0;
     expect_no_misses = 1'b0;
     flush_watch = 1'b0;
+    evict_release = 0;
+    victim_watch = 1'b0;
+    evict_meetings = 0;
     axi_txn_count = 0;
     aw_txn = -1;
     b_txn = -1;
@@ -1518,6 +1556,7 @@ module wulfenite_l1d_tb;
         test_hazards();
         test_buffers();
       end
+      "cases":        test_cases();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     end_run();
