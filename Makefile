@@ -6,8 +6,8 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all test synth early-synth eqcheck synth_db floorplan globalplace place cts route finish \
-	early-place eqcheck-place check-floorplan ci-flow signoff clean FORCE
+.PHONY: all test synth early-synth equivalence-check synth_db floorplan globalplace place cts route finish eco \
+	early-place equivalence-place check-floorplan ci-flow signoff clean FORCE
 
 all: synth
 
@@ -74,8 +74,8 @@ define equivalence
 	@$(call equiv_run,$(1),job.yaml,run.log); status=$$?; tail -n 1 $(1)/run.log; exit $$status
 endef
 
-eqcheck: $(NETLIST)
-	$(call equivalence,$(SYNTH_DIR)/eqcheck,$(NETLIST),$(SYNTH_DIR)/stages)
+equivalence-check: $(NETLIST)
+	$(call equivalence,$(SYNTH_DIR)/equivalence,$(NETLIST),$(SYNTH_DIR)/stages)
 
 # layout, by OpenROAD-flow-scripts on the router
 LAYOUT_DIR := $(BUILD)/flow
@@ -93,7 +93,8 @@ PLACE_FILES := $(wildcard flow/scan_stitch.tcl flow/scan_enable.tcl flow/place*.
 CTS_FILES := $(wildcard flow/cts*.tcl)
 ROUTE_FILES := $(wildcard flow/route*.tcl flow/grt*.tcl flow/fill*.tcl)
 FINISH_FILES := $(wildcard flow/finish*.tcl)
-FLOORPLAN_FILES := $(filter-out $(FLOW_COMMON) $(PLACE_FILES) $(CTS_FILES) $(ROUTE_FILES) $(FINISH_FILES),$(wildcard flow/*))
+ECO_FILES := $(wildcard flow/eco*.tcl)
+FLOORPLAN_FILES := $(filter-out $(FLOW_COMMON) $(PLACE_FILES) $(CTS_FILES) $(ROUTE_FILES) $(FINISH_FILES) $(ECO_FILES),$(wildcard flow/*))
 
 # The netlist and SDC enter the flow in place of its own synthesis. The synthesis stages go with the netlist,
 # since they guide the equivalence check of every later netlist of the flow.
@@ -131,17 +132,39 @@ finish:
 	cmp -s $(LAYOUT_DIR)/finish.def $(LAYOUT_DIR)/final.def || cp $(LAYOUT_DIR)/finish.def $(LAYOUT_DIR)/final.def
 	cmp -s $(FLOW_RESULTS)/6_final.gds $(LAYOUT_DIR)/final.gds || cp $(FLOW_RESULTS)/6_final.gds $(LAYOUT_DIR)/final.gds
 
+# ECO on the finished layout, in the flow's variant eco: flow/eco.tcl times 6_final.odb, on sign-off's extraction
+# when ECO_PARASITICS names the folder of its SS.spef and FF.spef, repairs what misses, routes the touched nets
+# again and writes 6_1_fill.odb. The flow's own final report and GDS merge follow. It runs, and writes its
+# database, also when nothing misses.
+ECO_PARASITICS ?=
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/eco
+
+$(FLOW_STAMPS)/eco.sha: $(FLOW_RESULTS)/6_final.odb $(ECO_FILES) $(FLOW_COMMON) FORCE
+	$(call content_stamp,$(ECO_PARASITICS) $(if $(ECO_PARASITICS),$(shell cat $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef 2>/dev/null | sha256sum)))
+
+$(ECO_RESULTS)/6_final.odb: $(FLOW_STAMPS)/eco.sha
+	@mkdir -p $(LAYOUT_DIR)/stage-logs
+	@echo "flow stage eco, log in $(LAYOUT_DIR)/stage-logs/eco.log"
+	@{ $(flow) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
+		ECO_FROM=$(FLOW_RESULTS)/6_final.odb ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) run \
+		&& $(flow) FLOW_VARIANT=eco do-6_report do-gds; } > $(LAYOUT_DIR)/stage-logs/eco.log 2>&1 \
+		|| { tail -n 40 $(LAYOUT_DIR)/stage-logs/eco.log; false; }
+	@$(call write_def,$@,$(LAYOUT_DIR)/eco.def,$(LAYOUT_DIR)/eco.v) > $(LAYOUT_DIR)/stage-logs/eco_def.log 2>&1
+	cp $(ECO_RESULTS)/6_final.gds $(LAYOUT_DIR)/eco.gds
+
+eco: finish $(ECO_RESULTS)/6_final.odb
+
 # what CI runs on the placed design
 early-place: globalplace
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/globalplace.def --out $(LAYOUT_DIR)/early -j $(THREADS)
 
-eqcheck-place: globalplace
-	$(call equivalence,$(LAYOUT_DIR)/eqcheck,$(LAYOUT_DIR)/globalplace.v,$(LAYOUT_DIR)/stages)
+equivalence-place: globalplace
+	$(call equivalence,$(LAYOUT_DIR)/equivalence,$(LAYOUT_DIR)/globalplace.v,$(LAYOUT_DIR)/stages)
 
 check-floorplan: globalplace
 	CHECK_DEF=$(LAYOUT_DIR)/globalplace.def openroad -exit scripts/check_floorplan.tcl
 
-ci-flow: early-place eqcheck-place check-floorplan
+ci-flow: early-place equivalence-place check-floorplan
 	$(MAKE) check-reset CHECK_NETLIST=$(NETLIST) BUILD=$(BUILD)
 
 # the project's own checks of a finished layout: threshold mix, instances, skew, scan shift, reset
@@ -154,7 +177,7 @@ include scripts/checks.mk
 # the verdict; the status is kept in a file so that no line that runs the sign-off also starts a make
 signoff:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR)
-	$(MAKE) finish LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(THREADS)
+	$(MAKE) eco LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(THREADS)
 	mkdir -p $(BUILD)/signoff
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP) -j $(THREADS); echo $$? > $(BUILD)/signoff/$(TOP).status
 	$(MAKE) checks LAYOUT_DIR=$(LAYOUT_DIR)

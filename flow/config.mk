@@ -26,9 +26,10 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 # floorplan
 # the width holds the data macro row (16 macros and 8 channels of 11 um). The
-# height gives 51% at routing if the 6,780 um2 of placed cells grow by 16%.
-export DIE_AREA  = 0 0 359.856 188.190
-export CORE_AREA = 2.160 2.160 357.696 186.030
+# height, 644 rows, gives 51% for the routed layout's 6,095 um2 of cells and
+# taps beside the macros' 25,472 um2.
+export DIE_AREA  = 0 0 359.856 178.200
+export CORE_AREA = 2.160 2.160 357.696 176.040
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export PIN_TABLE = $(FLOW_DIR)/pins.txt
@@ -46,7 +47,7 @@ export MAX_ROUTING_LAYER = M7
 export SCAN_CHAINS = 8
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_enable.tcl
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
@@ -55,4 +56,8 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl

@@ -1,4 +1,26 @@
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc add_clock_buffer {name master_name x y input_net} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $inst setLocation [um $x] [um $y]
+  $inst setPlacementStatus PLACED
+  set output_net [odb::dbNet_create $block ${name}_clk]
+  $output_net setSigType CLOCK
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $input_net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $output_net
+    }
+  }
+  return $output_net
+}
 
 # leaf nets below a clock net, those that reach register clock pins
 proc tree_leaves {net} {
@@ -28,11 +50,28 @@ proc tree_leaves {net} {
   return [lsort -unique $leaves]
 }
 
-# rejoin each macro clock pin to the nearest leaf of its own clock's tree
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# tag and reverse-index macros sit among the logic. Each clock pin takes its
+# clock from the net above the nearest leaf of its own clock's tree, through
+# a buffer of its own: hung on the leaf itself, a macro's 25 fF made it
+# arrive 36 ps after the registers' mean once routed.
+set data_macros {}
 set joined 0
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name root_name
-  set clock_pin [[$block findInst $inst_name] findITerm clk]
+  set inst [$block findInst $inst_name]
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    lappend data_macros $inst
+    continue
+  }
+  set clock_pin [$inst findITerm clk]
   lassign [$clock_pin getAvgXY] found pin_x pin_y
   set best_net [$block findNet $root_name]
   set best_distance -1
@@ -45,17 +84,115 @@ foreach entry $::macro_clock_pins {
       set best_net $net
     }
   }
-  $clock_pin connect $best_net
-  if {$best_distance >= 0} {
-    incr joined
+  if {$best_distance < 0} {
+    $clock_pin connect $best_net
+    continue
   }
+  set leaf_driver [[$best_net getFirstOutput] getInst]
+  set parent_net [[$leaf_driver findITerm A] getNet]
+  set macro_net [add_clock_buffer macro_clock_[string map {. _ [ _ ] _ \\ {}} $inst_name] BUFx12f_ASAP7_75t_L \
+    [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu) + 1.5}] $parent_net]
+  $clock_pin connect $macro_net
+  incr joined
 }
-utl::info FLW 962 "joined $joined of [llength $::macro_clock_pins] macro clock pins to register tree leaves"
+utl::info FLW 962 "joined $joined macro clock pins to the nets above register tree leaves"
+
+# data macro branch
+# The data macros' clock pins lie at the north end of their channels, 84 um
+# from the leaves of the register tree, and their inputs need 50 ps of hold.
+# They get a branch of their own from the clock port: a trunk beside the root
+# buffer, a buffer under each bank group and one at the top of each channel.
+# One more buffer ahead of the register tree then lets the branch reach the
+# macros before the registers around them.
+set root_buffer [$block findInst clkbuf_0_clk]
+set root_net [[$root_buffer findITerm A] getNet]
+lassign [$root_buffer getLocation] root_x root_y
+set root_x [expr {$root_x / double($dbu)}]
+set root_y [expr {$root_y / double($dbu)}]
+
+set register_net [add_clock_buffer clock_register_delay BUFx4_ASAP7_75t_L [expr {$root_x - 2.0}] $root_y $root_net]
+[$root_buffer findITerm A] connect $register_net
+set trunk_net [add_clock_buffer macro_clock_trunk BUFx16f_ASAP7_75t_L [expr {$root_x + 2.0}] $root_y $root_net]
+
+set channels {}
+foreach inst $data_macros {
+  set clock_pin [$inst findITerm clk]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
+  set channel_x [format %.1f [expr {round(2.0 * ($pin_x / double($dbu) + $side * 5.5)) / 2.0}]]
+  dict lappend channels $channel_x [list $inst [expr {$pin_y / double($dbu)}] [expr {[[$inst getBBox] yMin] / double($dbu)}]]
+}
+
+set groups {}
+set group 0
+foreach {left right} [lsort -real [dict keys $channels]] {
+  set members [concat [dict get $channels $left] [dict get $channels $right]]
+  set row_bottom [lindex $members 0 2]
+  set group_name macro_clock_group_$group
+  set group_net [add_clock_buffer $group_name BUFx12f_ASAP7_75t_L [expr {($left + $right) / 2.0}] \
+    [expr {$row_bottom - 3.0}] $trunk_net]
+  set pins {}
+  foreach channel_x [list $left $right] {
+    set entries [dict get $channels $channel_x]
+    set pin_y [lindex $entries 0 1]
+    set channel_net [add_clock_buffer macro_clock_channel_[expr {2 * $group + ($channel_x eq $right)}] \
+      BUFx12f_ASAP7_75t_L $channel_x [expr {$pin_y - 3.0}] $group_net]
+    foreach entry $entries {
+      set inst [lindex $entry 0]
+      [$inst findITerm clk] connect $channel_net
+      lappend pins [get_pins [get_full_name [get_cells [$inst getName]]]/clk]
+    }
+  }
+  dict set groups $group_name $pins
+  incr group
+}
+global_connect
+detailed_placement
 
 # port budgets count from the tree's mean arrival, so the constraints are
 # read again before repair
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
+
+# The scan enable is left free from here on, so that repair also times the
+# chain inputs of the scan flops, which sign-off checks in shift mode. Its
+# own paths are not timed, since it holds still in either mode.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
+# Each group buffer is sized so that its macros take the clock the set lead
+# ahead of the registers' mean arrival at the slow corner.
+set register_pins {}
+foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+  if {![get_property [get_cells -of_objects $pin] is_macro]} {
+    lappend register_pins $pin
+  }
+}
+set register_mean [mean_arrival $register_pins]
+set lead 20.0
+set target [expr {$register_mean - $lead}]
+set sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+dict for {group_name pins} $groups {
+  set best_size ""
+  set best_error 0
+  foreach size $sizes {
+    replace_cell [get_cells $group_name] $size
+    estimate_parasitics -placement
+    set error [expr {abs([mean_arrival $pins] - $target)}]
+    if {$best_size eq "" || $error < $best_error} {
+      set best_size $size
+      set best_error $error
+    }
+  }
+  replace_cell [get_cells $group_name] $best_size
+  estimate_parasitics -placement
+  utl::info FLW 963 [format "%s %s: data macros at %.1f ps, registers' mean %.1f ps" \
+    $group_name $best_size [mean_arrival $pins] $register_mean]
+}
+set_dont_touch [get_cells {clock_register_delay macro_clock_*}]
+set_dont_touch [get_nets {clock_register_delay_clk macro_clock_*}]
+
 repair_timing_helper
 detailed_placement

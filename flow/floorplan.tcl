@@ -116,3 +116,23 @@ foreach inst [concat [macros_of $data_master] [macros_of $tag_master]] {
     [expr {max([$box xMin] - $halo_x, [$core xMin])}] [expr {max([$box yMin] - $halo_y, [$core yMin])}] \
     [expr {min([$box xMax] + $halo_x, [$core xMax])}] [expr {min([$box yMax] + $halo_y, [$core yMax])}]
 }
+
+# channel mouths
+# The lowest rows of each data channel carry the read and write bits of both
+# ways on their way south, and global routing overflowed there while they
+# held logic. A soft blockage keeps global placement out of them.
+set mouth_height [expr {round(8.0 * $dbu)}]
+set data_by_x [lsort -integer -index 0 [lmap inst [macros_of $data_master] {list [[$inst getBBox] xMin] $inst}]]
+foreach west $data_by_x east [lrange $data_by_x 1 end] {
+  if {$east eq ""} {
+    continue
+  }
+  set west_box [[lindex $west 1] getBBox]
+  set east_box [[lindex $east 1] getBBox]
+  if {[$east_box xMin] - [$west_box xMax] < 2 * $halo_x} {
+    continue
+  }
+  set mouth [odb::dbBlockage_create $block [$west_box xMax] [$west_box yMin] [$east_box xMin] \
+    [expr {[$west_box yMin] + $mouth_height}]]
+  $mouth setSoft
+}

@@ -72,9 +72,11 @@ proc centre_of {iterms} {
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
+# A net that shares its buffer's name makes the SPEF's inner nodes (net:N)
+# read as that buffer's pins, so the two names differ.
 proc add_buffer {block master name x y input_net} {
   set buffer [odb::dbInst_create $block $master $name]
-  set output_net [odb::dbNet_create $block $name]
+  set output_net [odb::dbNet_create $block ${name}_net]
   [$buffer findITerm A] connect $input_net
   [$buffer findITerm Y] connect $output_net
   $buffer setLocation $x $y

@@ -357,15 +357,14 @@ if {$top_layer eq "NULL" || [$top_layer getRoutingLevel] > [$signal_top getRouti
   pass layers "the flow routes signals on [setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER]"
 }
 set high_wires 0
-set shape [odb::dbShape]
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
     continue
   }
-  set iterator [odb::dbWireShapeItr]
-  $iterator begin [$net getWire]
-  while {[$iterator next $shape]} {
-    set layer [$shape getTechLayer]
+  $decoder begin [$net getWire]
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
     if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > [$signal_top getRoutingLevel]} {
       incr high_wires
       if {$high_wires <= 5} {

@@ -39,7 +39,7 @@ Every command runs from the repository's root and writes below `build/`.
 | `make test` | the design checks, the testbench and its mutants, as CI runs them |
 | `make synth` | gate netlist in `build/synth/`, with its cell count |
 | `make early-synth` | the constraints checked on the netlist in every mode |
-| `make eqcheck` | equivalence of the netlist with the RTL |
+| `make equivalence-check` | equivalence of the netlist with the RTL |
 | `make ci-flow` | the flow through global placement, with its constraints, equivalence and floorplan checks, as CI runs it |
 | `make floorplan`, `place`, `cts`, `route`, `finish` | the layout stages, each saved as a database and a DEF in `build/flow/` |
 | `make checks` | the project's own checks of the finished layout (scripts/README.rst) |
