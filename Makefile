@@ -7,7 +7,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all test synth early-synth equivalence-check synth_db floorplan globalplace place cts route finish eco \
-	early-place equivalence-place check-floorplan ci-flow signoff clean FORCE
+	early-place equivalence-place check-floorplan check-layout ci-flow signoff clean FORCE
 
 all: synth
 
@@ -164,6 +164,10 @@ equivalence-place: globalplace
 check-floorplan: globalplace
 	CHECK_DEF=$(LAYOUT_DIR)/globalplace.def openroad -exit scripts/check_floorplan.tcl
 
+# the same targets on the signed-off layout, where utilization must have reached 51%
+check-layout:
+	CHECK_DEF=$(LAYOUT_DIR)/eco.def CHECK_UTILIZATION="50 52" openroad -exit scripts/check_floorplan.tcl
+
 ci-flow: early-place equivalence-place check-floorplan
 	$(MAKE) check-reset CHECK_NETLIST=$(NETLIST) BUILD=$(BUILD)
 
@@ -180,8 +184,8 @@ signoff:
 	$(MAKE) eco LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(THREADS)
 	mkdir -p $(BUILD)/signoff
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP) -j $(THREADS); echo $$? > $(BUILD)/signoff/$(TOP).status
-	$(MAKE) checks LAYOUT_DIR=$(LAYOUT_DIR)
-	exit $$(cat $(BUILD)/signoff/$(TOP).status)
+	$(MAKE) -k checks check-layout CHECK_STAGE=eco LAYOUT_DIR=$(LAYOUT_DIR); echo $$? > $(BUILD)/signoff/checks.status
+	exit $$(( $$(cat $(BUILD)/signoff/$(TOP).status) | $$(cat $(BUILD)/signoff/checks.status) ))
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/ci
