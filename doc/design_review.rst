@@ -54,23 +54,28 @@ L5   A ready cannot fall in the first cycle of a    serious  The port peers are 
      reset (1,111 - 555 - 722 - 33 = -199 ps), and           domain's reset. A transfer on the first    mid-traffic with the peers reset alike,
      after a core reset a stale fill with a reused           reset edge is abandoned by both sides, and and an access in the first cycle after
      identifier is written as a new miss.                    readies are low from that edge.            each reset
-L6   The pin placer orders pins by the placed       minor    Every pin at a fixed position from one pin not yet covered: the restart
-     cells, so the restart revision's pins would             table, for both revisions.                 configuration and its ``[frozen]`` pins
-     move.                                                                                              do not exist yet
-B1   LSU request to the farthest data macro's       serious  Only the four tag macros and the index     layout run P2 (placed, estimated
-     enable: with driver, clock derates and the              registers are on the request path. The     parasitics); sign-off timing not yet run
-     SRAM clock offset counted, slack is -48 to +65          data macros are addressed in A from
-     ps before any arbitration logic.                        registers.
-B2   TLB page to a registered way select 271 um     serious  The hit is registered beside the           layout run P2; sign-off timing not yet
-     away: slack -81 to +53 ps.                              comparator, and the way select uses it in  run
+L6   The pin placer orders pins by the placed       minor    Every pin at a fixed position from one pin the base's pins: the floorplan check on
+     cells, so the restart revision's pins would             table, for both revisions.                 the routed base E4 (924 pins on their
+     move.                                                                                              edge, layer and position from the pin
+                                                                                                        table). The restart revision's
+                                                                                                        ``[frozen]`` pins, pin order and
+                                                                                                        outline: not yet covered, since its
+                                                                                                        configuration does not exist yet
+B1   LSU request to the farthest data macro's       serious  Only the four tag macros and the index     layout run P2 (placed); the whole
+     enable: with driver, clock derates and the              registers are on the request path. The     sign-off run on the routed base (setup
+     SRAM clock offset counted, slack is -48 to +65          data macros are addressed in A from        met at SS in every mode, with scan
+     ps before any arbitration logic.                        registers.                                 flops, clock gates, OCV and uncertainty)
+B2   TLB page to a registered way select 271 um     serious  The hit is registered beside the           layout run P2; the whole sign-off run on
+     away: slack -81 to +53 ps.                              comparator, and the way select uses it in  the routed base
                                                              B.
-B3   Hold padding on 2,320 SRAM write-data pins     minor    Planned in the instance count and channel  layout run P2 (9,400 hold buffers with
-     (about 26 ps each at FF) is not planned: 4,600          area. The data macros are clocked up to 30 the macros late on the register tree);
-     to 7,000 buffers.                                       ps early, on a branch of their own.        the routed run with the early branch has
-                                                                                                        no record yet
-B4   With the macros counted, 8% more instances     minor    Utilization is cells, taps and macros over the project's utilization script: base
-     raise utilization by about one point, not to            the core. The restart revision is expected after the tree in P2 (50.6%); restart
-     55%.                                                    near 52%.                                  not yet covered
+B3   Hold padding on 2,320 SRAM write-data pins     minor    Planned in the instance count and channel  layout runs P2 (9,400 hold buffers with
+     (about 26 ps each at FF) is not planned: 4,600          area. The data macros are clocked up to 30 the macros late on the register tree),
+     to 7,000 buffers.                                       ps early, on a branch of their own.        C2 and E4 (813 hold cells on the routed
+                                                                                                        base with the early branch, 41,568
+                                                                                                        instances)
+B4   With the macros counted, 8% more instances     minor    Utilization is cells, taps and macros over the project's utilization script: routed
+     raise utilization by about one point, not to            the core. The restart revision is expected base E4 at 51.03%; restart not yet
+     55%.                                                    near 52%.                                  covered
 M1   The plan mirrors the data macros about the x   serious  Facing pairs in MY and R0 about a channel. the floorplan check in CI (macro
      axis so that their address, enable and clock            Pins face east or west, and read data lies orientation); layout runs P1 and P2
      pins face south. Every pin of both macros lies          at the south end of each channel.

@@ -19,6 +19,7 @@ C2  2026-12-19 35,034        clock tree +6.2 ps        0              +1.9 ps  n
 R1  2026-12-20 35,034        route      +14.2 ps       0              -0.07 ps 752            0          6,102         2026-12-20-r2-channel-mouths
 R2  2026-12-20 35,034        route      +48.4 ps       0              -2.22 ps 0              0          6,106         2026-12-20-r2-channel-mouths
 E1  2026-12-20 35,034        ECO        +48.4 ps       0              +6.77 ps 0              0          n.m.          2026-12-20-r2-channel-mouths
+E4  2026-12-20 35,034        ECO        +35.45 ps      0              +6.03 ps 1 track        0          6,072         2026-12-20-e4-outline-51
 === ========== ============= ========== ============== ============== ======== ============== ========== ============= ==================================
 
 The cell areas of C2 to R2 are the layout's cells and macros (31,483 to
