@@ -83,15 +83,15 @@ M1   The plan mirrors the data macros about the x   serious  Facing pairs in MY 
      all pin edges west and no two macros share a
      channel.
 M2   A miss reads the reverse index two to four     serious  A pending fill or move holds the           pipeline model; reverse_entry_hold.case,
-     cycles after a miss to the same physical set            reverse-index entry it writes, and a way   not yet run by the testbench
+     cycles after a miss to the same physical set            reverse-index entry it writes, and a way   played by the cases run
      from another color, outside the one-cycle loop          choice that needs a held entry is refused.
      and before the first one's entry is written.
      Both take the same entry, and the first line
      stays cached with no entry, so a later alias
      of it is missed.
 M3   A dirty line is the paired victim of one miss  serious  Victim locations and move sources are held pipeline model;
-     and, in the next cycle, the main-set victim of          until their operation is done. The plan's  victim_chosen_twice.case, not yet run by
-     a miss from another physical set, whose tag             rules alone fail here.                     the testbench
+     and, in the next cycle, the main-set victim of          until their operation is done. The plan's  victim_chosen_twice.case, played by the
+     a miss from another physical set, whose tag             rules alone fail here.                     cases run
      read still shows it. It is evicted twice, or
      moved while it is evicted.
 M4   The plan clears a victim's tag when its way is serious  Only the reverse-index entry is cleared at hazards run (store to a clean line
@@ -99,13 +99,13 @@ M4   The plan clears a victim's tag when its way is serious  Only the reverse-in
      before writes its dirty bit as a whole tag              bit and invalidated with the eviction      racing an eviction); pipeline model;
      word after the clear, and the tag comes back            read.                                      store_around_paired_clear.case
      without its reverse-index entry.
-M5   A miss is decided on its tag read from R,      serious  A location stays held until three cycles   pipeline model; stale_tag_view.case, not
-     which is older than a line write by another             after its last line-buffer operation, so a yet run by the testbench
+M5   A miss is decided on its tag read from R,      serious  A location stays held until three cycles   pipeline model; stale_tag_view.case,
+     which is older than a line write by another             after its last line-buffer operation, so a played by the cases run
      fill to its set. It takes the way as empty,             miss decided on an older tag read finds it
      and its fill overwrites the line there.                 held and is answered RETRY.
 M6   A load hits a line and is held in A by bank    serious  A line write waits while a load that hit   pipeline model;
-     traffic while that line is evicted and its way          that set and way is in A or B.             load_held_across_refill.case, not yet
-     refilled. It returns the new line's data.                                                          run by the testbench
+     traffic while that line is evicted and its way          that set and way is in A or B.             load_held_across_refill.case, played by
+     refilled. It returns the new line's data.                                                          the cases run
 M7   A victim's dirty bit taken from the miss's own serious  Each victim's tag is read again before its hazards run (store racing an eviction),
      tag read misses a store that hit the line               invalidation. The pipeline model writes    hazards run
      since, so the store is not written back.                every victim back and does not show this

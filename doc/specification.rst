@@ -652,8 +652,12 @@ and reverse-index entries, the refusal of older tag reads and the line
 write's wait for loads, fail as in victim_chosen_twice.case.
 
 The writer of the models had to decide these points. The RTL reaches the
-same behaviour by its own means for all but the fourth, which
-load_held_across_refill.case is to show on the RTL.
+same behaviour by its own means. For the fourth, the arbiter grants an
+eviction read or a line write only while ``lsu_req_ready`` is low and no
+request is in A or the delay stage, so a load that hit is answered at least
+two cycles before its way is written. load_held_across_refill.case comes as
+close as that rule allows: a load held in the delay stage by a store's bank
+write is answered with the old line's data after the eviction read.
 
 * The plan clears victims' tags "as soon as the way is chosen" for one fault
   and invalidates the tag "in the same cycle as the eviction read" for another.
