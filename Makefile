@@ -166,7 +166,7 @@ check-floorplan: globalplace
 
 # the same targets on the signed-off layout, where utilization must have reached 51%
 check-layout:
-	CHECK_DEF=$(LAYOUT_DIR)/eco.def CHECK_UTILIZATION="50 52" openroad -exit scripts/check_floorplan.tcl
+	CHECK_DEF=$(LAYOUT_DIR)/eco.def CHECK_UTILIZATION="50 52" CHECK_FIGURES=runs/figures openroad -exit scripts/check_floorplan.tcl
 
 ci-flow: early-place equivalence-place check-floorplan
 	$(MAKE) check-reset CHECK_NETLIST=$(NETLIST) BUILD=$(BUILD)

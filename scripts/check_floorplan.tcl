@@ -76,6 +76,13 @@ set range [expr {[info exists ::env(CHECK_UTILIZATION)] ? $::env(CHECK_UTILIZATI
 lassign $range low high
 set figures [format "%.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" $utilization \
   [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}] [expr {$core_area / $dbu / $dbu}]]
+puts [format "FIGURE utilization_pct %.2f" $utilization]
+if {[info exists ::env(CHECK_FIGURES)] && $::env(CHECK_FIGURES) ne ""} {
+  file mkdir $::env(CHECK_FIGURES)
+  set out [open [file join $::env(CHECK_FIGURES) utilization_pct.txt] w]
+  puts $out [format "FIGURE utilization_pct %.2f" $utilization]
+  close $out
+}
 if {$utilization >= $low && $utilization <= $high} {
   pass utilization "$figures, allowed $low to $high%"
 } else {
