@@ -21,6 +21,7 @@ R2  2026-12-20 35,034        route      +48.4 ps       0              -2.22 ps 0
 E1  2026-12-20 35,034        ECO        +48.4 ps       0              +6.77 ps 0              0          n.m.          2026-12-20-r2-channel-mouths
 E4  2026-12-20 35,034        ECO        +35.45 ps      0              +6.03 ps 1 track        0          6,072         2026-12-20-e4-outline-51
 S1  2026-12-20 35,010        sign-off   +37.9 ps       0              +5.25 ps n.m.           0          5,804         2026-12-20-s1-clean-signoff
+S2  2026-12-20 35,010        sign-off   +37.9 ps       0              +5.25 ps n.m.           0          5,804         2026-12-20-s2-signoff-pass
 === ========== ============= ========== ============== ============== ======== ============== ========== ============= ==================================
 
 The cell areas of C2 to E4 are the layout's cells, taps and macros less the
