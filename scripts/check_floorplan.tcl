@@ -1,14 +1,7 @@
 # usage: CHECK_DEF=<placed or routed DEF> [CHECK_UTILIZATION="low high"]
 # openroad -exit scripts/check_floorplan.tcl
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
-set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeram_256x128.lef
-read_lef $platform/lef/fakeram7_256x34.lef
-read_def $::env(CHECK_DEF)
+source [file join [file dirname [info script]] read_layout.tcl]
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -76,13 +69,7 @@ set range [expr {[info exists ::env(CHECK_UTILIZATION)] ? $::env(CHECK_UTILIZATI
 lassign $range low high
 set figures [format "%.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" $utilization \
   [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}] [expr {$core_area / $dbu / $dbu}]]
-puts [format "FIGURE utilization_pct %.2f" $utilization]
-if {[info exists ::env(CHECK_FIGURES)] && $::env(CHECK_FIGURES) ne ""} {
-  file mkdir $::env(CHECK_FIGURES)
-  set out [open [file join $::env(CHECK_FIGURES) utilization_pct.txt] w]
-  puts $out [format "FIGURE utilization_pct %.2f" $utilization]
-  close $out
-}
+report_figure utilization_pct [format %.2f $utilization]
 if {$utilization >= $low && $utilization <= $high} {
   pass utilization "$figures, allowed $low to $high%"
 } else {
