@@ -128,10 +128,6 @@ $(eval $(call flow_stage,cts,do-cts,4_cts.odb,$(FLOW_RESULTS)/3_place.odb,$(CTS_
 $(eval $(call flow_stage,route,do-route,5_route.odb,$(FLOW_RESULTS)/4_cts.odb,$(ROUTE_FILES)))
 $(eval $(call flow_stage,finish,do-finish do-gds,6_final.odb,$(FLOW_RESULTS)/5_route.odb,$(FINISH_FILES)))
 
-finish:
-	cmp -s $(LAYOUT_DIR)/finish.def $(LAYOUT_DIR)/final.def || cp $(LAYOUT_DIR)/finish.def $(LAYOUT_DIR)/final.def
-	cmp -s $(FLOW_RESULTS)/6_final.gds $(LAYOUT_DIR)/final.gds || cp $(FLOW_RESULTS)/6_final.gds $(LAYOUT_DIR)/final.gds
-
 # ECO on the finished layout, in the flow's variant eco: flow/eco.tcl times 6_final.odb, on sign-off's extraction
 # when ECO_PARASITICS names the folder of its SS.spef and FF.spef, repairs what misses, routes the touched nets
 # again and writes 6_1_fill.odb. The flow's own final report and GDS merge follow. It runs, and writes its
