@@ -42,6 +42,10 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db [setting ECO_FROM $::env(WORK_HOME)/results/$::env(PLATFORM)/$::env(DESIGN_NICKNAME)/base/6_final.odb]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
+
+# as after the clock tree: scan_en is freed so that repair also times the
+# chain inputs for shift mode, and its own paths are not timed, since it
+# holds still in either sign-off mode
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 source $::env(LAYER_PARASITICS_FILE)
