@@ -65,6 +65,8 @@ port                  dir  function
 ``lsu_resp_id``       out  tag of the request answered
 ``lsu_resp_status``   out  outcome, below
 ``lsu_resp_buffer``   out  line buffer to wait for, with status WAIT
+``lsu_resp_forward``  out  the response is an early-restart answer to a load
+                           answered WAIT before; always 0 in the base revision
 ``lsu_resp_data``     out  load data, right-aligned and extended to 64 bits
 ``lsu_wake_valid``    out  a line buffer's wake-up, for one cycle
 ``lsu_wake_buffer``   out  the buffer woken
@@ -127,8 +129,18 @@ several requests. A request issued again after its wake-up can miss again,
 because the line may have been evicted in between.
 
 In the restart revision a load miss answered WAIT can later receive a second
-response with status DONE, the same ``lsu_resp_id`` and its data, before the
-buffer's wake-up. A load that gets it is complete and is not issued again.
+response, the forwarded response, with ``lsu_resp_forward`` set, status DONE,
+the load's own ``lsu_resp_id`` and its data. It comes before the wake-up of
+the buffer that the load waits on, takes a cycle in which no request is
+answered, and falls outside the order of the other responses. A load that
+gets it is complete and is not issued again. A load that gets none is issued
+again after the wake-up as in the base revision. Several loads waiting on one
+fill, for different words of the line, each get their own forwarded response
+or none. The LSU must therefore keep the ``lsu_req_id`` of a load answered
+WAIT for that load alone until its forwarded response or the buffer's wake-up,
+so that the id names the load. In the base revision ``lsu_resp_forward`` is
+always 0 and the LSU may ignore it. The pin is present in both revisions, so
+that both use one pin placement.
 
 Data TLB
 --------
@@ -260,7 +272,9 @@ the first edge of the reset until the sweep ends, and ``WAY_DISABLE`` reads
 AXI4-Lite slave keeps working. A
 ``WAY_DISABLE`` write accepted during the reset or the sweep applies when the
 sweep ends, and its response is sent then. A ``FLUSH`` write then has no
-effect, since the cache is empty.
+effect, since the cache is empty. A flush that has not ended when ``rst_n``
+falls is abandoned with the lines it would have written back, and does not
+resume after the sweep.
 
 From the first ``clk_axi`` edge that samples ``axi_aresetn`` low,
 ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
@@ -268,6 +282,11 @@ From the first ``clk_axi`` edge that samples ``axi_aresetn`` low,
 way-disable mask returns to 0000 and applies at once, because enabling ways
 needs no flush. A flush in progress goes on and ends as usual. The cache
 keeps serving the LSU and L2 throughout.
+
+The flush command crosses to ``clk`` as a level. The slave raises it on the
+accepted ``FLUSH`` write and lowers it once the ``clk`` logic shows the flush
+or the sweep as busy, and each reset returns it to 0. A reset of either
+domain alone, after any number of flushes, therefore starts no flush.
 
 Test ports
 ----------

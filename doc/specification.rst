@@ -84,7 +84,10 @@ synchronizer is used. Because the rates differ, three rules hold for the
 signals that cross. Event counters and flush status are kept on ``clk`` and
 read by the slave. A ``clk`` signal read by ``clk_axi`` logic is held until a
 cycle in which ``clk_axi_en`` is high. A command from ``clk_axi`` is a level
-or a toggle that the ``clk`` logic detects once.
+that the ``clk`` logic detects once and that the slave lowers when the
+``clk`` side shows it busy. Toggles are not used: a toggle is decoded by
+comparing a register in each domain, and a reset of one domain alone would
+make the two differ and issue a command that was never written.
 
 Each clock domain has its own synchronous, active-low reset: ``rst_n`` for
 ``clk`` and ``axi_aresetn`` for ``clk_axi``. ASAP7 scan flops have no
@@ -347,13 +350,20 @@ In the restart revision a load answered WAIT on a fill buffer that fetches
 from L2, and that has received no beat yet, takes one of four pending-load
 entries if one is free. When the beat that holds its bytes is accepted at edge
 *b*, the word is aligned at edge *b* + 1, and the load gets a second response,
-DONE with its data, at the first edge from *b* + 2 on at which the pipeline
-registers no response of its own. The word joins the load-data flops through
-one more multiplexer input, so load data still leaves the block from flops. A
-second response is never sent in the cycle of the buffer's wake-up or later.
+DONE with its data and ``lsu_resp_forward`` set, at the first edge from
+*b* + 2 on at which the pipeline registers no response of its own. The word
+joins the load-data flops through one more multiplexer input, so load data
+still leaves the block from flops. A second response is never sent in the
+cycle of the buffer's wake-up or later.
 An entry still unsent when the wake-up is registered is dropped, and the load
 is issued again after the wake-up as in the base revision. Stores never get a
 second response.
+
+The LSU tells a forwarded response from the in-order ones by
+``lsu_resp_forward`` and finds its load by ``lsu_resp_id``, which it keeps
+for that load until the forwarded response or the wake-up. The flag is a
+port of both revisions, tied to 0 in the base, because the pin placement of
+the first stepping is kept for the second and no port can be added then.
 
 Timing budgets
 --------------
@@ -544,11 +554,36 @@ tlb              faulting and untranslated accesses, which must leave no trace
 flush            flushes with misses outstanding and traffic offered
 waydisable       mask writes, the refused mask 1111, disabling ways that hold dirty lines
 registers        register map, strobes, read beside write, counters, same-set refusals
-resets           each reset alone in mid-traffic, and an access in the first cycle after each
+resets           each reset alone in mid-traffic, and an access in the first cycle after each.
+                 Each reset alone after one, two and three flushes, which starts no flush
+                 (``lsu_req_ready`` stays high, ``FLUSH`` bit 0 reads 0, no eviction, dirty lines
+                 still hit)
 hazards          loads and stores around fills, moves and evictions (the failing cases of the
                  design review), victim order, held ways, victim buffers, stores racing an
-                 eviction
+                 eviction. Dirty lines moved or evicted as paired victims, which must be written
+                 back, an alias move refused while a pending fill holds its target way, and a
+                 store to a clean line one cycle ahead of the miss that must evict it
+cases            the directed cases of tests/cases/, each after both resets and ended by a flush
+                 compared with the reference model
 ================ ===============================================================================
+
+Every run also checks in every cycle that ``lsu_resp_forward`` is 0 while
+``INFO`` bit 8 reads 0. Before each count of flushes in the resets run both
+domains are reset together, so that a flush command kept as a toggle would
+fail at the odd counts.
+
+The testbench sets no parameters, so it runs the base revision only, and the
+checks of the restart revision have not run yet. They need a run with
+``EARLY_RESTART`` = 1, which must show that every response with
+``lsu_resp_forward`` set:
+
+* has status DONE and the data that the reference model gives for its load,
+* carries the ``lsu_resp_id`` of a load that was answered WAIT and has not
+  been answered again since,
+* comes before the wake-up of the buffer that the load waits on,
+
+and that two loads to different words of one line, waiting on one fill, each
+get a forwarded response of their own.
 
 Beside the testbench the project runs a scan-shift simulation through every
 chain, a four-state simulation in which no control output is unknown after

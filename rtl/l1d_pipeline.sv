@@ -84,7 +84,8 @@ module l1d_pipeline #(
   output logic                        lsu_resp_valid,
   output logic [3:0]                  lsu_resp_id,
   output logic [1:0]                  lsu_resp_status,
-  output logic [3:0]                  lsu_resp_buffer
+  output logic [3:0]                  lsu_resp_buffer,
+  output logic                        lsu_resp_forward
 );
 
   localparam logic [1:0] DONE = 2'd0;
@@ -365,11 +366,13 @@ module l1d_pipeline #(
       lsu_resp_id <= '0;
       lsu_resp_status <= '0;
       lsu_resp_buffer <= '0;
+      lsu_resp_forward <= 1'b0;
     end else begin
       lsu_resp_valid <= f_valid | restart_valid;
       lsu_resp_id <= f_valid ? f_stage.id : restart_id;
       lsu_resp_status <= f_valid ? status : DONE;
       lsu_resp_buffer <= (decide_valid & decide_wait) ? decide_buffer : 4'd0;
+      lsu_resp_forward <= ~f_valid & restart_valid;
     end
   end
 

@@ -19,6 +19,7 @@ module wulfenite_l1d #(
   output logic [3:0]   lsu_resp_id,
   output logic [1:0]   lsu_resp_status,
   output logic [3:0]   lsu_resp_buffer,
+  output logic         lsu_resp_forward,
   output logic [63:0]  lsu_resp_data,
   output logic         lsu_wake_valid,
   output logic [3:0]   lsu_wake_buffer,
@@ -391,7 +392,8 @@ module wulfenite_l1d #(
     .lsu_resp_valid(lsu_resp_valid),
     .lsu_resp_id(lsu_resp_id),
     .lsu_resp_status(lsu_resp_status),
-    .lsu_resp_buffer(lsu_resp_buffer)
+    .lsu_resp_buffer(lsu_resp_buffer),
+    .lsu_resp_forward(lsu_resp_forward)
   );
 
   l1d_load_align load_align (

@@ -13,6 +13,7 @@ logic         lsu_resp_valid;
 logic [3:0]   lsu_resp_id;
 logic [1:0]   lsu_resp_status;
 logic [3:0]   lsu_resp_buffer;
+logic         lsu_resp_forward;
 logic [63:0]  lsu_resp_data;
 logic         lsu_wake_valid;
 logic [3:0]   lsu_wake_buffer;

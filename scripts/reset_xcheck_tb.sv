@@ -12,13 +12,14 @@ module reset_xcheck_tb;
   end
 
   // control outputs: readies, valids, response status, wake-up, AXI responses
-  localparam int CONTROLS = 17;
+  localparam int CONTROLS = 18;
   logic [CONTROLS-1:0] controls;
-  assign controls = {lsu_req_ready, lsu_resp_valid, lsu_resp_status, lsu_wake_valid,
+  assign controls = {lsu_req_ready, lsu_resp_valid, lsu_resp_status, lsu_resp_forward, lsu_wake_valid,
                      l2_miss_valid, l2_fill_ready, l2_evict_valid,
                      axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rresp};
   localparam string NAMES [CONTROLS] = '{
-    "lsu_req_ready", "lsu_resp_valid", "lsu_resp_status[1]", "lsu_resp_status[0]", "lsu_wake_valid",
+    "lsu_req_ready", "lsu_resp_valid", "lsu_resp_status[1]", "lsu_resp_status[0]", "lsu_resp_forward",
+    "lsu_wake_valid",
     "l2_miss_valid", "l2_fill_ready", "l2_evict_valid",
     "axi_awready", "axi_wready", "axi_bvalid", "axi_bresp[1]", "axi_bresp[0]", "axi_arready", "axi_rvalid",
     "axi_rresp[1]", "axi_rresp[0]"};

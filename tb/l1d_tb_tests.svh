@@ -840,6 +840,116 @@
       fail("no request served across the AXI reset");
   endtask
 
+  // a reset of one domain alone starts no flush, whatever the number of flushes before it. Both domains are reset
+  // first, so that the count starts at zero on both sides and a command kept as a toggle fails in one parity.
+  task automatic lone_reset_after_flushes(int flushes, bit core_side);
+    bit [31:0] dirty [4];
+    bit [31:0] status;
+    int        loads [$];
+    int        index;
+    int        read_txn;
+    int        done;
+    longint    start;
+    string     what;
+    what = core_side ? "rst_n" : "axi_aresetn";
+    what = $sformatf("%s alone after %0d flush commands", what, flushes);
+    case_reset();
+    for (int f = 0; f < flushes; f++) begin
+      do_store(page(1800 + 8 * flushes + f, 2'(f)), 2'(f), 6'(60 + f), index);
+      flush_and_compare();
+    end
+    for (int k = 0; k < 4; k++) begin
+      dirty[k] = page(1810 + 8 * flushes + k, 2'(k));
+      do_store(dirty[k], 2'(k), 6'(56 + k), index);
+    end
+    settle();
+    evict_log.delete();
+    expect_no_evictions = 1'b1;
+    ready_watch_what = what;
+
+    if (!core_side) begin
+      // hits on the dirty lines in every cycle, through the reset and after it
+      expect_no_misses = 1'b1;
+      strict_order = 1'b1;
+      for (int n = 0; n < 400; n++) begin
+        index = load_op(dirty[n % 4], 2'(n % 4), 6'(56 + n % 4), aligned_offset(2'd3, 6'd0, 6'd63), 2'd3, 1'b0);
+        if (n > 0) begin
+          ops[index].after = loads[n - 1];
+          ops[index].gap = 1;
+        end
+        loads.push_back(index);
+        push_op(index);
+      end
+      while (ops[loads[0]].first_accept_cycle < 0)
+        tick();
+      ready_watch = 1'b1;
+      tick(20);
+      axi_reset_request = 3;
+      while (!axi_reset_prev)
+        tick();
+      read_txn = axi_start(1'b0, REG_FLUSH, '0, '0);
+      while (axi_reset_prev)
+        tick();
+      axi_wait(read_txn);
+      if (axi_txns[read_txn].accept_cycle > axi_release_cycle + 2)
+        fail($sformatf("%s: the first FLUSH read was accepted at cycle %0d, the reset ended at %0d", what,
+                       axi_txns[read_txn].accept_cycle, axi_release_cycle));
+      status = axi_txns[read_txn].rdata;
+      while (live_ops > 0) begin
+        if (status != 32'h0)
+          fail($sformatf("%s: FLUSH reads %h", what, status));
+        read_register(REG_FLUSH, status);
+      end
+      ready_watch = 1'b0;
+      strict_order = 1'b0;
+      expect_no_misses = 1'b0;
+      foreach (loads[n]) begin
+        if (ops[loads[n]].status != STATUS_DONE || ops[loads[n]].tries != 1)
+          fail($sformatf("%s: load %0d of a dirty line answered %0d", what, n, ops[loads[n]].status));
+        if (n > 0 && ops[loads[n]].first_accept_cycle != ops[loads[n - 1]].first_accept_cycle + 1)
+          fail($sformatf("%s: load %0d accepted at cycle %0d, one cycle after the previous expected", what, n,
+                         ops[loads[n]].first_accept_cycle));
+      end
+      if (ops[loads[0]].first_accept_cycle > axi_release_cycle
+          || ops[loads[loads.size() - 1]].first_accept_cycle <= axi_release_cycle)
+        fail($sformatf("%s: the loads did not span the reset", what));
+      expect_no_evictions = 1'b0;
+      if (evict_log.size() != 0)
+        fail($sformatf("%s: %0d evictions", what, evict_log.size()));
+      flush_and_compare();
+    end else begin
+      // a request offered from the first edge of the reset is accepted as the sweep ends
+      done = sweeps_done;
+      core_reset_request = 4;
+      while (!core_reset_prev)
+        tick();
+      index = load_op(dirty[1], 2'd1, 6'd57, 6'd8, 2'd3, 1'b1);
+      ready_list.push_front(index);
+      live_ops++;
+      while (sweeps_done == done) begin
+        read_register(REG_FLUSH, status);
+        if (status[0])
+          fail($sformatf("%s: FLUSH reads %h before lsu_req_ready rose", what, status));
+      end
+      if (ops[index].first_accept_cycle != sweep_end)
+        fail($sformatf("%s: the request offered through the sweep was accepted at cycle %0d, the sweep ended at %0d",
+                       what, ops[index].first_accept_cycle, sweep_end));
+      wait_op(index);
+      settle();
+      ready_watch = 1'b1;
+      start = cycle;
+      while (cycle - start < 300) begin
+        read_register(REG_FLUSH, status);
+        if (status != 32'h0)
+          fail($sformatf("%s: FLUSH reads %h after the sweep", what, status));
+      end
+      ready_watch = 1'b0;
+      expect_no_evictions = 1'b0;
+      if (evict_log.size() != 0)
+        fail($sformatf("%s: %0d evictions", what, evict_log.size()));
+    end
+  endtask
+
   task automatic test_resets();
     setup_pool(16, 3);
     miss_ready_pct = 85;
@@ -859,6 +969,16 @@
     axi_reset_in_traffic(1'b1);
     tick(random_range(300, 500));
     lsu_random = 1'b0;
+    wait_ops_done();
+    settle();
+    miss_ready_pct = 100;
+    evict_ready_pct = 100;
+    fill_ready_min = 2;
+    fill_ready_max = 6;
+    for (int flushes = 1; flushes <= 3; flushes++) begin
+      lone_reset_after_flushes(flushes, 1'b0);
+      lone_reset_after_flushes(flushes, 1'b1);
+    end
   endtask
 
   // O2: loads and stores to a line in every cycle around its fill
@@ -1090,6 +1210,266 @@
     strict_order = 1'b0;
   endtask
 
+  function automatic int evictions_of(bit [37:0] line);
+    int count;
+    count = 0;
+    foreach (evict_log[i])
+      if (evict_log[i] == line)
+        count++;
+    return count;
+  endfunction
+
+  task automatic expect_counter(bit [7:0] address, bit [31:0] expected, string what);
+    bit [31:0] value;
+    read_register(address, value);
+    if (value != expected)
+      fail($sformatf("%s: counter %h reads %0d, expected %0d", what, address, value, expected));
+  endtask
+
+  // a load that must miss and bring the line back from L2, whose copy the model checks
+  task automatic reload(bit [31:0] ppn, bit [1:0] color, bit [5:0] line, string what);
+    int index;
+    do_load(ppn, color, line, index);
+    if (ops[index].first_status != STATUS_WAIT)
+      fail($sformatf("%s: line %h answered %0d after its eviction, expected WAIT", what, {ppn, line},
+                     ops[index].first_status));
+  endtask
+
+  // a line made dirty in its only enabled way, by a store that hits it clean or by the store that fetches it
+  task automatic dirty_line(bit [31:0] ppn, bit [1:0] color, bit [5:0] line, int way, bit store_hit);
+    int index;
+    set_way_mask(4'b1111 & ~(4'b0001 << way));
+    if (store_hit) begin
+      do_load(ppn, color, line, index);
+      do_store(ppn, color, line, index);
+      if (ops[index].tries != 1 || ops[index].status != STATUS_DONE)
+        fail($sformatf("store to the clean line %h did not hit", {ppn, line}));
+    end else begin
+      do_store(ppn, color, line, index);
+    end
+    settle();
+  endtask
+
+  // the dirty bit lives only in the tag macro, so a move must read it before the move read invalidates the tag,
+  // and a paired victim, whose set the miss never read, needs a tag read of its own
+  task automatic hazard_move_dirty();
+    for (int k = 0; k < 4; k++) begin
+      bit [31:0] moved;
+      bit [31:0] other;
+      bit [31:0] moves;
+      bit [5:0]  line;
+      bit [1:0]  status;
+      int        index;
+      string     what;
+      line = 6'(36 + k);
+      moved = page(1700 + 4 * k, 2'(k));
+      other = page(1701 + 4 * k, 2'(k + 1));
+      what = $sformatf("dirty line moved from way %0d", k);
+      flush_and_compare();
+      dirty_line(moved, 2'd1, line, k, k % 2 == 0);
+      set_way_mask(4'b0000);
+      read_register(REG_ALIAS_MOVES, moves);
+      evict_log.delete();
+      expect_no_misses = 1'b1;
+      expect_no_evictions = 1'b1;
+      do_load(moved, 2'd0, line, index);
+      settle();
+      expect_no_misses = 1'b0;
+      expect_no_evictions = 1'b0;
+      if (ops[index].first_status != STATUS_WAIT)
+        fail($sformatf("%s: the load at color 0 answered %0d, expected WAIT on the move", what,
+                       ops[index].first_status));
+      expect_counter(REG_ALIAS_MOVES, moves + 1, what);
+      probe(moved, 2'd0, line, status);
+      if (status != STATUS_DONE)
+        fail($sformatf("%s: no hit at its new color", what));
+
+      // out by a miss into its way, or by a flush
+      if (k < 2) begin
+        set_way_mask(4'b1111 & ~(4'b0001 << k));
+        probe(other, 2'd0, line, status);
+        settle();
+        set_way_mask(4'b0000);
+      end else begin
+        flush_and_compare();
+      end
+      if (evictions_of({moved, line}) != 1)
+        fail($sformatf("%s: written back %0d times, expected once", what, evictions_of({moved, line})));
+      reload(moved, 2'd0, line, what);
+      reload(moved, 2'd2, line, what);
+      settle();
+    end
+
+    for (int k = 0; k < 4; k++) begin
+      bit [31:0] victim;
+      bit [31:0] newer;
+      bit [31:0] paired;
+      bit [5:0]  line;
+      bit [1:0]  color;
+      int        index;
+      string     what;
+      line = 6'(40 + k);
+      color = 2'(k + 1);
+      victim = page(1720 + 2 * k, 2'(k));
+      newer = page(1721 + 2 * k, 2'(k));
+      what = $sformatf("dirty paired victim in way %0d", k);
+      flush_and_compare();
+      dirty_line(victim, color, line, k, k % 2 == 1);
+      read_register(REG_PAIRED_EVICTS, paired);
+      evict_log.delete();
+      do_load(newer, 2'(color + 2), line, index);
+      settle();
+      expect_counter(REG_PAIRED_EVICTS, paired + 1, what);
+      if (evict_log.size() != 1 || evict_log[0] != {victim, line})
+        fail($sformatf("%s: %0d evictions (first %h), expected line %h", what, evict_log.size(),
+                       evict_log.size() > 0 ? evict_log[0] : 38'd0, {victim, line}));
+      set_way_mask(4'b0000);
+      reload(victim, color, line, what);
+      settle();
+    end
+  endtask
+
+  // an alias move into way k waits while a pending fill holds that way, then takes the filled line as its victim.
+  // The fill is for a store, so its line is written dirty and its eviction shows. The store is not issued again,
+  // because it would race the move for the one enabled way.
+  task automatic hazard_move_held();
+    for (int k = 0; k < 4; k++) begin
+      bit [31:0] moved;
+      bit [31:0] pending;
+      bit [31:0] moves;
+      bit [5:0]  line;
+      bit [1:0]  status;
+      int        fill_op;
+      int        move_op;
+      string     what;
+      line = 6'(44 + k);
+      moved = page(1740 + 2 * k, 2'(k));
+      pending = page(1741 + 2 * k, 2'(k + 1));
+      what = $sformatf("alias move into way %0d held by a fill", k);
+      flush_and_compare();
+      dirty_line(moved, 2'd1, line, k, 1'b0);
+      read_register(REG_ALIAS_MOVES, moves);
+      evict_log.delete();
+      park_fills();
+      fill_op = store_op(pending, 2'd0, line, aligned_offset(2'd3, 6'd0, 6'd63), 2'd3, 1'b0);
+      push_op(fill_op);
+      wait_fill_job({pending, line});
+      move_op = load_op(moved, 2'd0, line, aligned_offset(2'd3, 6'd0, 6'd63), 2'd3, 1'b1);
+      push_op(move_op);
+      tick(60);
+      if (ops[move_op].first_accept_cycle < 0 || ops[move_op].first_status != STATUS_RETRY
+          || ops[move_op].state == OP_WAITING || ops[move_op].state == OP_COMPLETE)
+        fail($sformatf("%s: the move was answered %0d while the fill was pending, expected RETRY", what,
+                       ops[move_op].first_status));
+      expect_counter(REG_ALIAS_MOVES, moves, what);
+      release_all_fills();
+      wait_ops_done();
+      settle();
+      expect_counter(REG_ALIAS_MOVES, moves + 1, what);
+      if (evict_log.size() != 1 || evict_log[0] != {pending, line})
+        fail($sformatf("%s: %0d evictions (first %h), expected the filled line %h", what, evict_log.size(),
+                       evict_log.size() > 0 ? evict_log[0] : 38'd0, {pending, line}));
+
+      // moved line at both colors, filled line from L2, both after a flush
+      probe(moved, 2'd0, line, status);
+      if (status != STATUS_DONE)
+        fail($sformatf("%s: no hit at its new color", what));
+      probe(moved, 2'd1, line, status);
+      settle();
+      expect_counter(REG_ALIAS_MOVES, moves + 2, what);
+      reload(pending, 2'd0, line, what);
+      settle();
+      set_way_mask(4'b0000);
+      flush_and_compare();
+      reload(moved, 2'd0, line, what);
+      reload(moved, 2'd1, line, what);
+      reload(pending, 2'd2, line, what);
+      settle();
+    end
+  endtask
+
+  // a store to a clean line X, then one cycle later a miss that must evict X whatever the pseudo-LRU bits say,
+  // because the new line takes X's reverse-index entry (one eviction) and every other way costs two. The miss
+  // reads its tags before the store writes the dirty bit.
+  task automatic hazard_store_then_miss();
+    for (int round = 0; round < 8; round++) begin
+      bit [31:0] stored;
+      bit [31:0] missed;
+      bit [31:0] others [4];
+      bit [31:0] paired [4];
+      bit [1:0]  physical;
+      bit [1:0]  color;
+      bit [1:0]  color_paired;
+      bit [5:0]  line;
+      int        way;
+      int        store_bank;
+      int        miss_bank;
+      int        store;
+      int        miss;
+      int        index;
+      string     what;
+      way = round % 4;
+      physical = 2'(round / 2);
+      color = 2'(round + 1);
+      color_paired = 2'(round + 2);
+      line = 6'(50 + round);
+      store_bank = round % 4;
+      miss_bank = round < 4 ? (store_bank + 1) % 4 : store_bank;
+      stored = page(1760 + 16 * round, physical);
+      missed = page(1761 + 16 * round, physical);
+      what = $sformatf("store to a clean line in way %0d one cycle ahead of the miss that evicts it", way);
+      flush_and_compare();
+
+      // X and the new line share a reverse-index set whose other entries hold lines of another color. Ways are
+      // enabled one by one, so that each line goes to the one empty way.
+      for (int j = 0; j < 4; j++) begin
+        set_way_mask(4'b1110 << j);
+        if (j == way) begin
+          do_load(stored, color, line, index);
+        end else begin
+          paired[j] = page(1762 + 16 * round + j, physical);
+          others[j] = page(1766 + 16 * round + j, 2'(physical + 1 + j % 3));
+          do_load(paired[j], color_paired, line, index);
+          do_load(others[j], color, line, index);
+        end
+      end
+      set_way_mask(4'b0000);
+
+      // pseudo-LRU away from X, which is used last
+      for (int j = 0; j < 4; j++)
+        if (j != way)
+          do_load(others[j], color, line, index);
+      do_load(stored, color, line, index);
+      settle();
+
+      evict_log.delete();
+      strict_order = 1'b1;
+      store = store_op(stored, color, line, aligned_offset(2'd3, 6'(16 * store_bank), 6'(16 * store_bank + 15)), 2'd3,
+                       1'b0);
+      miss = load_op(missed, color, line, aligned_offset(2'd3, 6'(16 * miss_bank), 6'(16 * miss_bank + 15)), 2'd3,
+                     1'b1);
+      ops[miss].after = store;
+      ops[miss].gap = 1;
+      push_op(store);
+      push_op(miss);
+      wait_ops_done();
+      settle();
+      strict_order = 1'b0;
+      if (ops[store].status != STATUS_DONE)
+        fail($sformatf("%s: the store answered %0d, expected a hit", what, ops[store].status));
+      if (ops[miss].first_accept_cycle != ops[store].first_accept_cycle + 1)
+        fail($sformatf("%s: the miss was accepted at cycle %0d, the store at %0d", what, ops[miss].first_accept_cycle,
+                       ops[store].first_accept_cycle));
+      if (ops[miss].first_status != STATUS_WAIT)
+        fail($sformatf("%s: the miss answered %0d at once, expected WAIT", what, ops[miss].first_status));
+      if (evict_log.size() != 1 || evict_log[0] != {stored, line})
+        fail($sformatf("%s: %0d evictions (first %h), expected the stored line %h", what, evict_log.size(),
+                       evict_log.size() > 0 ? evict_log[0] : 38'd0, {stored, line}));
+      reload(stored, color, line, what);
+      settle();
+    end
+  endtask
+
   task automatic test_hazards();
     miss_ready_pct = 100;
     evict_ready_pct = 100;
@@ -1098,6 +1478,11 @@
     hazard_move_victim();
     hazard_victim_miss();
     hazard_evict_store();
+    fill_ready_min = 2;
+    fill_ready_max = 6;
+    hazard_move_dirty();
+    hazard_move_held();
+    hazard_store_then_miss();
   endtask
 
   // line buffers and the victim order

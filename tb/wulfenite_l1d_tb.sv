@@ -40,6 +40,7 @@ module wulfenite_l1d_tb;
   logic [3:0]   lsu_resp_id;
   logic [1:0]   lsu_resp_status;
   logic [3:0]   lsu_resp_buffer;
+  logic         lsu_resp_forward;
   logic [63:0]  lsu_resp_data;
   logic         lsu_wake_valid;
   logic [3:0]   lsu_wake_buffer;
@@ -192,6 +193,11 @@ module wulfenite_l1d_tb;
   real          high_ns;
   real          low_ns;
 
+  // revision, from INFO
+  bit           info_read;
+  bit           restart_revision;
+  longint       forward_before_info;
+
   // resets
   int           core_reset_request;
   int           axi_reset_request;
@@ -200,6 +206,8 @@ module wulfenite_l1d_tb;
   bit           axi_reset_prev;
   bit           axi_reset_acted;
   bit           sweep_active;
+  bit           ready_watch;
+  string        ready_watch_what;
   longint       sweep_start;
   longint       sweep_end;
   int           sweeps_done;
@@ -556,15 +564,29 @@ module wulfenite_l1d_tb;
                      lsu_req_ready, lsu_resp_valid, lsu_wake_valid, l2_miss_valid, l2_fill_ready, l2_evict_valid));
   endfunction
 
+  // the base revision never forwards a fill's word, so the flag stays 0 in every cycle. A flag seen before INFO
+  // is read is judged once INFO names the revision.
+  function automatic void forward_step();
+    if (lsu_resp_forward === 1'b0)
+      return;
+    if (!info_read) begin
+      if (forward_before_info < 0)
+        forward_before_info = cycle;
+    end else if (!restart_revision) begin
+      fail($sformatf("lsu_resp_forward is %b while INFO bit 8 reads 0 (response valid %b, id %0d)",
+                     lsu_resp_forward, lsu_resp_valid, lsu_resp_id));
+    end
+  endfunction
+
   function automatic void response_step();
     request_t request;
     int       index;
     bit [1:0] status;
     int       latency;
     if (lsu_resp_valid !== 1'b1) begin
-      if ({lsu_resp_id, lsu_resp_status, lsu_resp_buffer, lsu_resp_data} !== '0)
-        fail($sformatf("response fields not zero without a response: id %h status %h buffer %h data %h",
-                       lsu_resp_id, lsu_resp_status, lsu_resp_buffer, lsu_resp_data));
+      if ({lsu_resp_id, lsu_resp_status, lsu_resp_buffer, lsu_resp_forward, lsu_resp_data} !== '0)
+        fail($sformatf("response fields not zero without a response: id %h status %h buffer %h forward %b data %h",
+                       lsu_resp_id, lsu_resp_status, lsu_resp_buffer, lsu_resp_forward, lsu_resp_data));
       return;
     end
     if ($isunknown({lsu_resp_id, lsu_resp_status, lsu_resp_buffer, lsu_resp_data})) begin
@@ -930,6 +952,8 @@ module wulfenite_l1d_tb;
       sweep_start = cycle;
     end
     check_controls();
+    if (ready_watch && lsu_req_ready !== 1'b1)
+      fail($sformatf("%s: lsu_req_ready low", ready_watch_what));
     if (sweep_active) begin
       if (lsu_req_ready === 1'b1) begin
         sweep_active = 1'b0;
@@ -1155,6 +1179,8 @@ module wulfenite_l1d_tb;
         && {lsu_req_ready, l2_fill_ready, axi_awready, axi_wready, axi_arready} !== ready_sample)
       fail($sformatf("a ready changed between clock edges: %b, then %b (lsu, fill, aw, w, ar)", ready_sample,
                      {lsu_req_ready, l2_fill_ready, axi_awready, axi_wready, axi_arready}));
+    if (core_reset_acted)
+      forward_step();
     if (rst_n === 1'b0)
       core_reset_edge();
     else
@@ -1389,6 +1415,10 @@ module wulfenite_l1d_tb;
     expect_read(REG_INFO, INFO_VALUE, OKAY);
     read_register(REG_INFO, info);
     model.line_buffers = int'(info[3:0]);
+    info_read = 1'b1;
+    restart_revision = info[8];
+    if (!restart_revision && forward_before_info >= 0)
+      fail($sformatf("lsu_resp_forward was set at cycle %0d, and INFO bit 8 reads 0", forward_before_info));
     expect_read(REG_ALIAS_MOVES, 32'h0, OKAY);
     expect_read(REG_PAIRED_EVICTS, 32'h0, OKAY);
     expect_read(REG_SAME_SET, 32'h0, OKAY);
@@ -1418,6 +1448,9 @@ module wulfenite_l1d_tb;
   initial begin
     finished = 1'b0;
     cycle = 0;
+    info_read = 1'b0;
+    restart_revision = 1'b0;
+    forward_before_info = -1;
     seed = 1;
     test_name = "random";
     void'($value$plusargs("test=%s", test_name));
@@ -1493,6 +1526,8 @@ module wulfenite_l1d_tb;
     axi_reset_prev = 1'b0;
     axi_reset_acted = 1'b0;
     sweep_active = 1'b0;
+    ready_watch = 1'b0;
+    ready_watch_what = "";
     sweep_start = 0;
     sweep_end = 0;
     sweeps_done = 0;
