@@ -21,7 +21,7 @@ Parameters
 ================= ======= =====================================================
 name              default meaning
 ================= ======= =====================================================
-``LINE_BUFFERS``  3       fill buffers and victim buffers, each; 2 to 6
+``LINE_BUFFERS``  4       fill buffers and victim buffers, each; 2 to 6
 ``EARLY_RESTART`` 0       1 in the restart revision: a load miss can be answered
                           with the critical word of its fill
 ================= ======= =====================================================

@@ -60,9 +60,12 @@ module                  function
 ======================= ============================================================================
 
 ``LINE_BUFFERS`` sets the number of fill buffers and, equally, of victim
-buffers. The requirements accept 2 to 6 and the plan named 4. It was set to 3
-from the first synthesis and placement, as the value that brings the instance
-count nearest the plan once hold repair is counted.
+buffers. The requirements accept 2 to 6 and the plan named 4. It is 4, the
+value that brings the routed instance count nearest the planned 48,000. A first
+setting of 3 rested on the growth of the first placement, about 9,800 hold
+buffers on the SRAM inputs. Clocking the data macros early removed nearly all
+of them, and the routed base then had 41,568 instances at 3 buffers against
+46,762 at 4.
 
 Clocks and resets
 -----------------
@@ -420,32 +423,33 @@ at the south end of each channel, nearest the word registers.
 ============================ ====================================== ========================================
 quantity                     derivation                             value
 ============================ ====================================== ========================================
-die                          outline of about 2:1                   359.856 x 178.200 um (2.02:1)
-core                         die less 2.160 um on each side         355.536 x 173.880 um, 61,821 um2
+die                          outline of about 2:1                   359.856 x 183.060 um (1.97:1)
+core                         die less 2.160 um on each side         355.536 x 178.740 um, 63,548 um2
 data macro                   fakeram_256x128                        16.72 x 84.0 um
 tag and reverse-index macro  fakeram7_256x34                        8.93 x 42.0 um
 data channel                 (355.536 - 16 x 16.72) / 8, in sites   10.962 um (203 sites of 0.054 um)
                              of 0.054 um
 data row                     16 x 16.72 + 8 x 10.962                355.216 um of the 355.536 um core width
-data row height              one macro, its base on a row           84.0 um, from y 91.80 to 175.80 um
-logic area below the row     91.80 - 2.16                           89.64 um high
+data row height              one macro, its base on a row           84.0 um, from y 96.67 to 180.67 um
+logic area below the row     96.67 - 2.16                           94.51 um high
 tag cluster                  8 x 8.93 + 4 x 10.962                  115.288 um wide, 42.0 um high, centred in
-                                                                    x, from y 24.57 to 66.57 um
-space around the cluster     24.57 - 2.16, 91.80 - 66.57            22.41 um below, 25.23 um to the data row
-longest read-data wire       outer channel (x 24.5, y 91.8) to the  about 245 um
+                                                                    x, from y 25.68 to 67.68 um
+space around the cluster     25.68 - 2.16, 96.67 - 67.68            23.52 um below, 28.99 um to the data row
+longest read-data wire       outer channel (x 24.5, y 96.7) to the  about 250 um
                              south centre (x 179.9, y 2.2)
-macro area                   16 x 16.72 x 84.0 + 8 x 8.93 x 42.0    22,472 + 3,000 = 25,472 um2, 41.2% of
+macro area                   16 x 16.72 x 84.0 + 8 x 8.93 x 42.0    22,472 + 3,000 = 25,472 um2, 40.1% of
                                                                     the core
-cells and taps at 51%        0.51 x 61,821 - 25,472                 6,056 um2
-restart revision             cells 8% larger: (25,472 + 1.08 x      51.8%
-                             6,056) / 61,821
+cells and taps at 51%        0.51 x 63,548 - 25,472                 6,938 um2
+restart revision             cells 8% larger: (25,472 + 1.08 x      51.9%
+                             6,938) / 63,548
 ============================ ====================================== ========================================
 
 Utilization is standard cells, taps and macros over the core area, as the
 floorplan and area reports of OpenROAD count it, measured by the project's own
 script. The outline was fixed at RTL freeze so that the routed base revision
 is near 51%. The height is what is adjusted, since the data row sets the
-width. The restart revision keeps the outline and reaches about 52% rather
+width. It was set again, 18 rows taller, when ``LINE_BUFFERS`` went from 3 to
+4, before any restart layout existed. The restart revision keeps the outline and reaches about 52% rather
 than the 55% of scaling 51% by 8%, because the macros do not grow.
 
 The sixteen data macros form one row along the north core edge, in four bank
@@ -721,7 +725,6 @@ examined, differs from it in these points.
 ====================================== =================================================================
 plan                                   decision
 ====================================== =================================================================
-``LINE_BUFFERS`` 4                     3, from the instance count after synthesis and placement
 data macros mirrored about the x axis  facing pairs in MY and R0; pins face east or west
 same-set stall of a following miss     the following miss is refused with RETRY in the same cycle, which
                                        case 5 of the outcomes allows

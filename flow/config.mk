@@ -26,10 +26,10 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 # floorplan
 # the width holds the data macro row (16 macros and 8 channels of 11 um). The
-# height, 644 rows, gives 51% for the routed layout's 6,095 um2 of cells and
+# height, 662 rows, gives 51% for the routed layout's 6,950 um2 of cells and
 # taps beside the macros' 25,472 um2.
-export DIE_AREA  = 0 0 359.856 178.200
-export CORE_AREA = 2.160 2.160 357.696 176.040
+export DIE_AREA  = 0 0 359.856 183.060
+export CORE_AREA = 2.160 2.160 357.696 180.900
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export PIN_TABLE = $(FLOW_DIR)/pins.txt

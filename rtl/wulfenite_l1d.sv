@@ -1,5 +1,5 @@
 module wulfenite_l1d #(
-  parameter int LINE_BUFFERS = 3,
+  parameter int LINE_BUFFERS = 4,
   parameter bit EARLY_RESTART = 1'b0
 ) (
   input  logic         clk,
