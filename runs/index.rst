@@ -22,8 +22,10 @@ E1  2026-12-20 35,034        ECO        +48.4 ps       0              +6.77 ps 0
 E4  2026-12-20 35,034        ECO        +35.45 ps      0              +6.03 ps 1 track        0          6,072         2026-12-20-e4-outline-51
 S1  2026-12-20 35,010        sign-off   +37.9 ps       0              +5.25 ps n.m.           0          5,804         2026-12-20-s1-clean-signoff
 S2  2026-12-20 35,010        sign-off   +37.9 ps       0              +5.25 ps n.m.           0          5,804         2026-12-20-s2-signoff-pass
+S3  2026-12-20 38,679        sign-off   +44.6 ps       0              +8.42 ps 1 track        0          6,677         2026-12-20-s3-four-buffers
 === ========== ============= ========== ============== ============== ======== ============== ========== ============= ==================================
 
 The cell areas of C2 to E4 are the layout's cells, taps and macros less the
-macros' 25,472 um2, and that of S1 is the sign-off command's cell area
-without taps.
+macros' 25,472 um2, and those of S1 to S3 are the sign-off command's cell
+area without taps. S3 and the runs after it have four line buffers and the
+taller outline, the runs before it three.

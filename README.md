@@ -9,30 +9,34 @@ implemented flat in ASAP7 at 900 MHz as the level `wulfenite_l1d`. The ports
 and registers are specified in doc/interface.rst, and the design in
 doc/specification.rst.
 
-![routed base revision, run E4](runs/images/e4_routed.png)
+![routed base revision, run S3](runs/images/s3_routed.png)
 
-**The design is not signed off.** The sign-off command gives SIGNOFF PASS
-on the base revision (run S2, on the layout that `make signoff` rebuilt from a
-clean checkout of commit 2bd0163, with the pending list of commit 23d5bdb),
-and the project's own checks pass except the instance count: 41,568 placed
-instances against the planned 48,000. That item stays open in signoff/pending
-with its cause. The restart revision (early restart, `EARLY_RESTART = 1`) has
-RTL but no testbench run, layout or sign-off configuration yet.
+**The design is not signed off yet.** `make signoff` from a clean checkout
+of commit 418aab5 (run S3) passed every check of the sign-off command but
+`record`, whose figures were still those of the three-buffer layout, and
+every one of the project's own checks, the instance count included (46,762
+against the planned 48,000). The figures are recorded by a whole run of
+their own once the testbench for the mutant survivors has landed. The
+restart revision (early restart, `EARLY_RESTART = 1`) has RTL and its
+forwarded-response pin in the base pin table, but no testbench run, layout
+or sign-off configuration yet.
 
-The RTL is frozen from commit 5931372 on. Later changes to rtl/ name the
-report, review or failing test that calls for them.
+The RTL was frozen at commit 5931372. Later changes to rtl/ name the report,
+review or failing test that calls for them: the forwarded-response flag
+(`lsu_resp_forward`) and `LINE_BUFFERS` = 4, both in the commits that made
+them.
 
 ## Targets and results
 
-Figures of the base revision. "sign-off" is the whole run S2 (S1 gave the
-same figures), "own script" the project's checks on the same layout in S1,
-"E4" the routed run recorded in runs/2026-12-20-e4-outline-51.rst, and
-"bench" the testbench on the RTL. The records are in runs/.
+Figures of the base revision. "sign-off" is the whole run S3 on the
+layout that `make signoff` rebuilt from a clean checkout of commit 418aab5,
+"own script" the project's checks on the same layout in S3, and "bench" the
+testbench on the RTL. The records are in runs/.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C with 5% OCV | 1.111 ns | +37.9 ps slack at SS in `func`, +4,426 ps in `shift` | sign-off |
-| hold at FF, every mode | 0 ps slack | +8.6 ps in `func`, +5.25 ps in `shift`, at FF | sign-off |
+| core clock, setup at SS 0.63 V 100 C with 5% OCV | 1.111 ns | +44.6 ps slack at SS in `func`, +4,422 ps in `shift` | sign-off |
+| hold at FF, every mode | 0 ps slack | +8.5 ps in `func`, +8.42 ps in `shift`, at FF | sign-off |
 | AXI4-Lite clock, divided and synchronous | 2.222 ns | timed in `func` | sign-off |
 | scan shift | 10 ns | timed in `shift` | sign-off |
 | LSU request in, load data out | 722 ps each | in the constraints, met | sign-off |
@@ -40,19 +44,19 @@ same figures), "own script" the project's checks on the same layout in S1,
 | L2 fill in, miss and eviction out | 445 ps | in the constraints, met | sign-off |
 | AXI4-Lite in and out | 1,110 ps | in the constraints, met | sign-off |
 | clock uncertainty, setup and hold | 33 ps, 8 ps | in the constraints | sign-off |
-| SLVT share of cells | at most 35% | 3.4% | own script |
-| instances (placed cells and macros, no taps or fill) | about 48,000 | 41,568 (open) | own script |
+| SLVT share of cells | at most 35% | 3.1% | own script |
+| instances (placed cells and macros, no taps or fill) | about 48,000 | 46,762 | own script |
 | throughput on hits without bank conflict | 100% | 100% | bench |
 | load-to-use, counting the request cycle | at most 5 cycles | 5 cycles | bench |
 | throughput of stores to clean lines | no limit | 50% | bench |
-| static IR drop per rail | at most 3% | 2.12% (estimate: typical-only SRAM model) | sign-off |
-| utilization (cells, taps and macros over the core) | 51% | 51.03% | own script |
-| outline | about 2:1, fixed | 359.856 x 178.200 um die, core 355.536 x 173.880 um | E4 |
+| static IR drop per rail | at most 3% | 1.96% (estimate: typical-only SRAM model) | sign-off |
+| utilization (cells, taps and macros over the core) | 51% | 51.02% | own script |
+| outline | about 2:1, fixed | 359.856 x 183.060 um die (1.97:1), core 355.536 x 178.740 um | own script |
 | pins | LSU and TLB south, L2 north, AXI4-Lite west | every pin from one table | own script |
 | signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 | own script |
-| clock skew, insertion delay of `clk` | bounded | 34.9 ps skew, 252.3 ps insertion | own script |
+| clock skew, insertion delay of `clk` | bounded | 23.9 ps skew, 252.9 ps insertion | own script |
 
-The die is 64,126 um2 and the core 61,821 um2. The design has one level, so
+The die is 65,875 um2 and the core 63,549 um2. The design has one level, so
 flat timing across a hierarchy does not apply.
 
 ## Building and testing
@@ -79,7 +83,7 @@ The test command, which CI runs through `.ci/run`, is `make test`.
 | `make model` | the protocol models, outside CI |
 | `make signoff` | a clean rebuild to GDS through the ECO, the whole sign-off run and the own checks |
 
-`make signoff` took 58 minutes (run S1) on this machine with `THREADS=6`. CI runs
+`make signoff` took 61 minutes (run S3) on this machine with `THREADS=6`. CI runs
 `.ci/run`, which installs what it needs and then runs `make test` and
 `make ci-flow`, in about 20 minutes. A stage is redone only when the content
 of its inputs changes, not their dates. `THREADS` (default 4) sets the
