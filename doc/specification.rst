@@ -566,7 +566,12 @@ hazards          loads and stores around fills, moves and evictions (the failing
                  design review), victim order, held ways, victim buffers, stores racing an
                  eviction. Dirty lines moved or evicted as paired victims, which must be written
                  back, an alias move refused while a pending fill holds its target way, and a
-                 store to a clean line one cycle ahead of the miss that must evict it
+                 store to a clean line one cycle ahead of the miss that must evict it. A second
+                 miss to a line waiting in each fill buffer, from its own color and another, with
+                 the page all ones or all zeros above bit 7, and while every fill buffer is taken
+                 a miss to each line one address bit away, which must be refused. Two misses to
+                 one set from different physical sets in consecutive cycles, with each way
+                 enabled alone, the second refused
 cases            the directed cases of tests/cases/, each after both resets and ended by a flush
                  compared with the reference model
 ================ ===============================================================================
@@ -594,6 +599,46 @@ chain, a four-state simulation in which no control output is unknown after
 reset, and scripts for utilization, skew, insertion delay, the Vt mix, pin
 positions and the instance count. The directed cases in tests/cases/ come from
 the protocol models and are described there.
+
+The mutant check of the sign-off draws its mutants from the synthesized design,
+and a mutant that survives gets a directed test where a port can show it. The
+survivors below change nothing at the ports, for the reason given. Where the
+reason is an invariant of one unit, it was proved for that unit alone by model
+checking, with unconstrained inputs, from any state after a reset. The counts
+come from the twelve runs on a copy of the RTL with monitors added. Neither
+the properties nor that copy are kept in the repository, and the rows without
+a proof rest on the argument and the counts alone.
+
+================== ==================================== ========================================================
+logic              change                               reason
+================== ==================================== ========================================================
+``fill_waited``    a WAIT on a fill buffer no longer    The allocation sets it, and every fill buffer is
+                   sets it                              allocated by a miss answered WAIT on it, so it is set in
+                                                        every valid buffer (proved). The removed path fired
+                                                        2,193 times, always on a buffer already marked.
+``fill_free``      a finished fill buffer is freed      Each line write takes a slot of its own, and a fill
+                   whether woken or not                 buffer finishes three cycles after its line write, so at
+                                                        most one fill buffer finishes in a cycle (proved), and
+                                                        the wake-up of that cycle names it.
+``victim_valid``   the flush walk offers a victim in    Victims are pending only in the eviction state (proved).
+                   any state while one is pending
+``last_victim[1]`` not reset                            Only a miss decision reads it. The pipeline is reset by
+                                                        the same register, so no miss is decided in the first
+                                                        cycle after a reset, and it is written with 0 at the end
+                                                        of that cycle.
+``victim_dirty``   a store that hits the victim's       The store writes the dirty bit into the tag macro in the
+                   location before its eviction read no cycle after its compare, when no line-buffer slot can be
+                   longer sets it                       granted, and the victim's own tag read copies it. From
+                                                        that tag read until the eviction read ``lsu_req_ready``
+                                                        stays low, so no store comes in between. 84 stores met a
+                                                        victim before its tag read and none after.
+``held_color``     for way 2 and color 3, the way of    Each location has one reverse-index entry, so a miss
+                   the previous decision compared in    whose entry names a location that the miss one cycle
+                   bit 0 only                           ahead took shares its physical set with that miss or
+                                                        with a line of its set. The one-cycle alias loop refuses
+                                                        it before the hold is used, and no decision in the runs
+                                                        needed the hold.
+================== ==================================== ========================================================
 
 Protocol models
 ---------------

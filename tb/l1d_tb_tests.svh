@@ -1758,6 +1758,129 @@
     set_way_mask(4'b0000);
   endtask
 
+  // a second miss to a line in a fill buffer waits on that buffer, whichever buffer holds it. The line address is
+  // mostly zeros and then its complement, so that every bit of it is seen at both values in each buffer, and while
+  // every fill buffer is taken each line one bit away from it must be refused.
+  task automatic fill_buffer_match();
+    int round;
+    round = 0;
+    for (int buffer = 0; buffer < model.line_buffers; buffer++)
+      for (int ones = 0; ones < 2; ones++) begin
+        bit [31:0] target;
+        bit [5:0]  line;
+        bit [1:0]  color;
+        bit [37:0] address;
+        int        first;
+        int        second;
+        int        index;
+        color = 2'(round + 2);
+        address = {24'h00_0000, 6'(buffer), 2'(buffer), 6'(9 + 5 * buffer)};
+        if (ones)
+          address = ~address;
+        target = address[37:6];
+        line = address[5:0];
+        park_fills();
+
+        // other lines in the buffers below, the target, then the rest
+        for (int g = 0; g < model.line_buffers; g++) begin
+          bit [31:0] other;
+          bit [5:0]  other_line;
+          if (g == buffer) begin
+            first = load_op(target, color, line, aligned_offset(2'd3, 6'd0, 6'd31), 2'd3, 1'b1);
+            push_op(first);
+            wait_fill_job(address);
+            wait_response(first);
+            continue;
+          end
+          other = page(1600 + 4 * round + g, 2'(g));
+          other_line = 6'(48 + g);
+          index = load_op(other, 2'(g), other_line, 6'd0, 2'd3, 1'b1);
+          push_op(index);
+          wait_fill_job({other, other_line});
+        end
+        if (ops[first].status != STATUS_WAIT || ops[first].buffer >= model.line_buffers) begin
+          fail($sformatf("miss to line %h answered %0d on buffer %0d, expected WAIT on a fill buffer", address,
+                         ops[first].status, ops[first].buffer));
+        end else begin
+          // from the target's own color and from another one
+          for (int shift = 0; shift < 2; shift++) begin
+            second = load_op(target, 2'(color + shift), line, aligned_offset(2'd2, 6'd32, 6'd63), 2'd2, 1'b0);
+            run_op(second);
+            if (ops[second].status != STATUS_WAIT || ops[second].buffer != ops[first].buffer)
+              fail($sformatf("second miss to line %h answered %0d on buffer %0d, expected WAIT on fill buffer %0d",
+                             address, ops[second].status, ops[second].buffer, ops[first].buffer));
+          end
+          for (int bit_index = 0; bit_index < 38; bit_index++) begin
+            bit [37:0] neighbour;
+            neighbour = address ^ (38'd1 << bit_index);
+            index = load_op(neighbour[37:6], color, neighbour[5:0], 6'd0, 2'd3, 1'b0);
+            run_op(index);
+            if (ops[index].status != STATUS_RETRY)
+              fail($sformatf("miss to line %h, one bit from line %h in fill buffer %0d, answered %0d on buffer %0d with every fill buffer taken, expected RETRY",
+                             neighbour, address, ops[first].buffer, ops[index].status, ops[index].buffer));
+          end
+        end
+        release_all_fills();
+        wait_ops_done();
+        settle();
+        round++;
+      end
+  endtask
+
+  // two misses to one set from different physical sets in consecutive cycles, with each way enabled alone: the
+  // second is decided before the first one's fill buffer is registered, and must still find the way held
+  task automatic held_way_pairs();
+    int round;
+    round = 0;
+    flush_and_compare();
+    strict_order = 1'b1;
+    for (int way = 0; way < 4; way++) begin
+      set_way_mask(4'b1111 & ~(4'b0001 << way));
+      for (int order = 0; order < 2; order++) begin
+        bit [31:0] first_page;
+        bit [31:0] second_page;
+        bit [5:0]  line;
+        bit [1:0]  color;
+        int        first;
+        int        second;
+        int        index;
+        color = 2'(way + order);
+        line = 6'(30 + round);
+        first_page = page(1700 + 2 * round, 2'(color + 1));
+        second_page = page(1701 + 2 * round, 2'(color + 2));
+        if (order == 0) begin
+          first = store_op(first_page, color, line, aligned_offset(2'd3, 6'd0, 6'd63), 2'd3, 1'b1);
+          second = load_op(second_page, color, line, aligned_offset(2'd3, 6'd0, 6'd63), 2'd3, 1'b1);
+        end else begin
+          first = load_op(first_page, color, line, aligned_offset(2'd3, 6'd0, 6'd63), 2'd3, 1'b1);
+          second = store_op(second_page, color, line, aligned_offset(2'd3, 6'd0, 6'd63), 2'd3, 1'b1);
+        end
+        ops[second].after = first;
+        ops[second].gap = 1;
+        push_op(first);
+        push_op(second);
+        wait_response(second);
+        if (ops[second].first_accept_cycle != ops[first].first_accept_cycle + 1)
+          fail($sformatf("held way %0d: second miss accepted %0d cycles after the first, expected 1", way,
+                         ops[second].first_accept_cycle - ops[first].first_accept_cycle));
+        if (ops[first].first_status != STATUS_WAIT)
+          fail($sformatf("held way %0d: first miss to line %h answered %0d, expected WAIT", way,
+                         {first_page, line}, ops[first].first_status));
+        if (ops[second].first_status != STATUS_RETRY)
+          fail($sformatf("held way %0d: second miss to line %h answered %0d while the first miss's fill holds the only enabled way, expected RETRY",
+                         way, {second_page, line}, ops[second].first_status));
+        wait_ops_done();
+        settle();
+        do_load(first_page, color, line, index);
+        do_load(second_page, color, line, index);
+        settle();
+        round++;
+      end
+    end
+    strict_order = 1'b0;
+    set_way_mask(4'b0000);
+  endtask
+
   task automatic test_buffers();
     miss_ready_pct = 100;
     evict_ready_pct = 100;
@@ -1767,6 +1890,8 @@
     paired_hold();
     victim_waits();
     evict_store_race();
+    fill_buffer_match();
+    held_way_pairs();
   endtask
 
   // directed cases from the protocol models, read from tests/cases

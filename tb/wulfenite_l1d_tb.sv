@@ -10,7 +10,7 @@ module wulfenite_l1d_tb;
   localparam bit [7:0] REG_ALIAS_MOVES   = 8'h10;
   localparam bit [7:0] REG_PAIRED_EVICTS = 8'h14;
   localparam bit [7:0] REG_SAME_SET      = 8'h18;
-  // INFO of the base revision: three line buffers of each kind, no early restart
+  // INFO of the base revision: four line buffers of each kind, no early restart
   localparam bit [31:0] INFO_VALUE = 32'h0000_0004;
 
   localparam bit [1:0] OKAY   = 2'd0;
