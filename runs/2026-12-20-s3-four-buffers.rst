@@ -61,8 +61,9 @@ Global routing ended with one gcell edge one track over the reserved
 capacity and none over the real capacity, as in E4. The SRAM figures of
 power, IR drop and the paths through the macros rest on their typical-only
 model and are estimates. The mutant draw follows the synthesized design, so
-the fourth buffer drew other mutants; the seven survivors are listed in the
-README with what was done about them. The figures were recorded by a later
+the fourth buffer drew other mutants. One of the seven survivors got a test
+that catches it (S4), and the specification's verification section gives the
+reason why each of the other six cannot be seen at the ports. The figures were recorded by a later
 whole run once the testbench for the survivors had landed.
 
 .. image:: images/s3_routed.png

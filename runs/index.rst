@@ -23,6 +23,8 @@ E4  2026-12-20 35,034        ECO        +35.45 ps      0              +6.03 ps 1
 S1  2026-12-20 35,010        sign-off   +37.9 ps       0              +5.25 ps n.m.           0          5,804         2026-12-20-s1-clean-signoff
 S2  2026-12-20 35,010        sign-off   +37.9 ps       0              +5.25 ps n.m.           0          5,804         2026-12-20-s2-signoff-pass
 S3  2026-12-20 38,679        sign-off   +44.6 ps       0              +8.42 ps 1 track        0          6,677         2026-12-20-s3-four-buffers
+S4  2026-12-20 38,679        sign-off   +44.6 ps       0              +8.42 ps n.m.           0          6,677         2026-12-20-s4-record
+S5  2026-12-20 38,679        sign-off   +44.6 ps       0              +8.42 ps 1 track        0          6,677         2026-12-20-s5-clean-signoff
 === ========== ============= ========== ============== ============== ======== ============== ========== ============= ==================================
 
 The cell areas of C2 to E4 are the layout's cells, taps and macros less the

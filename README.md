@@ -9,17 +9,16 @@ implemented flat in ASAP7 at 900 MHz as the level `wulfenite_l1d`. The ports
 and registers are specified in doc/interface.rst, and the design in
 doc/specification.rst.
 
-![routed base revision, run S3](runs/images/s3_routed.png)
+![routed base revision, runs S3 and S5](runs/images/s3_routed.png)
 
-**The design is not signed off yet.** `make signoff` from a clean checkout
-of commit 418aab5 (run S3) passed every check of the sign-off command but
-`record`, whose figures were still those of the three-buffer layout, and
-every one of the project's own checks, the instance count included (46,762
-against the planned 48,000). The figures are recorded by a whole run of
-their own once the testbench for the mutant survivors has landed. The
-restart revision (early restart, `EARLY_RESTART = 1`) has RTL and its
-forwarded-response pin in the base pin table, but no testbench run, layout
-or sign-off configuration yet.
+**The base revision is signed off.** `make signoff` from a clean checkout of
+commit 8dde3d0 (run S5) gave SIGNOFF PASS, with 29 checks passed and the
+recorded figures matched, and every one of the project's own checks passed,
+the instance count included (46,762 against the planned 48,000). Nothing
+stands in signoff/pending. The restart revision (early restart,
+`EARLY_RESTART = 1`) has RTL and its forwarded-response pin in the base pin
+table, but no testbench run, layout or sign-off configuration yet, so it is
+not signed off.
 
 The RTL was frozen at commit 5931372. Later changes to rtl/ name the report,
 review or failing test that calls for them: the forwarded-response flag
@@ -28,10 +27,12 @@ them.
 
 ## Targets and results
 
-Figures of the base revision. "sign-off" is the whole run S3 on the
-layout that `make signoff` rebuilt from a clean checkout of commit 418aab5,
-"own script" the project's checks on the same layout in S3, and "bench" the
-testbench on the RTL. The records are in runs/.
+Figures of the base revision. "sign-off" is the whole run S5 of
+`make signoff` on a clean checkout of commit 8dde3d0, "own script" the
+project's checks on the same layout in S5, and "bench" the testbench on the
+RTL. The records are in runs/. The mutant check catches 27 of 30 mutants and
+17 of 20 control mutants, and the six survivors are explained in the
+specification's verification section.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -83,7 +84,7 @@ The test command, which CI runs through `.ci/run`, is `make test`.
 | `make model` | the protocol models, outside CI |
 | `make signoff` | a clean rebuild to GDS through the ECO, the whole sign-off run and the own checks |
 
-`make signoff` took 61 minutes (run S3) on this machine with `THREADS=6`. CI runs
+`make signoff` took 56 minutes (run S5) on this machine with `THREADS=6`. CI runs
 `.ci/run`, which installs what it needs and then runs `make test` and
 `make ci-flow`, in about 20 minutes. A stage is redone only when the content
 of its inputs changes, not their dates. `THREADS` (default 4) sets the
