@@ -15,7 +15,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $top {*}$::env(SYNTH_RTL)
+set defines {}
+foreach define $::env(SYNTH_DEFINES) {
+    lappend defines -define $define
+}
+read_rtl -top $top {*}$defines {*}$::env(SYNTH_RTL)
 link_design $top
 
 # a clock gate is kept even where its enable looks constant

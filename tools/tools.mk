@@ -10,11 +10,11 @@ SIGNOFF_SDC_HELPER ?= $(abspath $(dir $(realpath $(shell command -v signoff)))..
 export SIGNOFF_SDC_HELPER
 
 # synthesis: top, sources, Liberty files (macros last), SDC, output folder, cells not to use
-synthesize = SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_LIBS="$(3)" SYNTH_SDC=$(4) SYNTH_OUT=$(5) SYNTH_DONT_USE='$(6)' SYNTH_THREADS=$(THREADS) \
+synthesize = SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_DEFINES="$(DEFINES)" SYNTH_LIBS="$(3)" SYNTH_SDC=$(4) SYNTH_OUT=$(5) SYNTH_DONT_USE='$(6)' SYNTH_THREADS=$(THREADS) \
 	$(SYNTH_EXE) tools/synth.tcl
 
 # equivalence reference of the RTL: top, sources, Liberty files, output file, outputs that the netlist drives otherwise
-equiv_reference = $(SYNTH_EXE) ref --top $(1) $(addprefix --lib ,$(3)) $(addprefix --remove-port ,$(5)) \
+equiv_reference = $(SYNTH_EXE) ref --top $(1) $(addprefix -D ,$(DEFINES)) $(addprefix --lib ,$(3)) $(addprefix --remove-port ,$(5)) \
 	--threads $(THREADS) --findings $(4).findings -o $(4) $(2)
 
 empty :=
