@@ -1,18 +1,42 @@
 TOP := wulfenite_l1d
 THREADS ?= 4
 BUILD := build
+
+# revision: base (first stepping) or restart (early restart, production stepping), each with its own design
+# description, sign-off configuration and build folder; the base keeps the folders it was signed off in
+REVISION ?= base
+ifeq ($(REVISION),base)
+DESIGN_JSON := design.json
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+REVISION_DIR := $(BUILD)
+CHECK_FIGURES ?= runs/figures
+CHECK_PLANNED ?= 48000
+CHECK_LAYOUT_UTILIZATION := 50 52
+else ifeq ($(REVISION),restart)
+DESIGN_JSON := design_restart.json
+SIGNOFF_CONFIG := signoff/$(TOP)_restart.toml
+REVISION_DIR := $(BUILD)/restart
+CHECK_FIGURES ?= runs/figures/restart
+CHECK_PLANNED ?= 52000
+CHECK_LAYOUT_UTILIZATION := 51 53
+else
+$(error REVISION is base or restart)
+endif
+CHECKS_DIR := $(REVISION_DIR)/checks
+export CHECK_PLANNED
 
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
+.PHONY: signoff-revision check-power-sources
 .PHONY: all test synth early-synth equivalence-check synth_db floorplan globalplace place cts route finish eco \
 	early-place equivalence-place check-floorplan check-layout ci-flow signoff clean FORCE
 
 all: synth
 
-# sources, as design.json lists them
-RTL := $(wildcard $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+# sources and macro definitions, as the design description lists them
+RTL := $(wildcard $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'))
+DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("defines") or []))')
 FUNC_SDC := constraints/func.sdc
 
 # slow corner, every threshold; the macros come last because their Liberty is in ns
@@ -40,11 +64,11 @@ test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/ci/test -j $(THREADS)
 
 # synthesis
-SYNTH_DIR := $(BUILD)/synth
+SYNTH_DIR := $(REVISION_DIR)/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
-$(SYNTH_DIR)/inputs.sha: $(RTL) $(FUNC_SDC) design.json tools/synth.tcl tools/tools.mk FORCE
-	$(call content_stamp,$(SYNTH_LIBS) $(DONT_USE))
+$(SYNTH_DIR)/inputs.sha: $(RTL) $(FUNC_SDC) $(DESIGN_JSON) tools/synth.tcl tools/tools.mk FORCE
+	$(call content_stamp,$(SYNTH_LIBS) $(DONT_USE) $(DEFINES))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	@echo "synthesis of $(TOP), log in $(SYNTH_DIR)/synth.log"
@@ -78,7 +102,7 @@ equivalence-check: $(NETLIST)
 	$(call equivalence,$(SYNTH_DIR)/equivalence,$(NETLIST),$(SYNTH_DIR)/stages)
 
 # layout, by OpenROAD-flow-scripts on the router
-LAYOUT_DIR := $(BUILD)/flow
+LAYOUT_DIR := $(REVISION_DIR)/flow
 FLOW_WORK := $(CURDIR)/$(LAYOUT_DIR)
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/base
 FLOW_STAMPS := $(LAYOUT_DIR)/stamps
@@ -162,9 +186,13 @@ check-floorplan: globalplace
 
 # the same targets on the signed-off layout, where utilization must have reached 51%
 check-layout:
-	CHECK_DEF=$(LAYOUT_DIR)/eco.def CHECK_UTILIZATION="50 52" CHECK_FIGURES=runs/figures openroad -exit scripts/check_floorplan.tcl
+	CHECK_DEF=$(LAYOUT_DIR)/eco.def CHECK_UTILIZATION="$(CHECK_LAYOUT_UTILIZATION)" CHECK_FIGURES=$(CHECK_FIGURES) openroad -exit scripts/check_floorplan.tcl
 
-ci-flow: early-place equivalence-place check-floorplan
+# the supply points in the sign-off configuration are those that the grid script writes
+check-power-sources: floorplan
+	cmp signoff/$(TOP).power.toml $(FLOW_RESULTS)/power_sources.toml
+
+ci-flow: early-place equivalence-place check-floorplan check-power-sources
 	$(MAKE) check-reset CHECK_NETLIST=$(NETLIST) BUILD=$(BUILD)
 
 # the project's own checks of a finished layout: threshold mix, instances, skew, scan shift, reset
@@ -174,14 +202,25 @@ include scripts/checks.mk
 -include model/model.mk
 
 # every level from a clean checkout to GDS, then sign-off and the project's own checks, which run whatever
-# the verdict; the status is kept in a file so that no line that runs the sign-off also starts a make
+# the verdict; the status is kept in a file so that no line that runs the sign-off also starts a make. Both
+# revisions are built, the base first, since the restart's frozen outline and pins are compared with it.
+# SIGNOFF_FLAGS=--release gives the release run.
+SIGNOFF_FLAGS ?=
+SIGNOFF_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
+SIGNOFF_STATUS := $(BUILD)/signoff/$(SIGNOFF_NAME)
+
 signoff:
+	$(MAKE) signoff-revision REVISION=base THREADS=$(THREADS); echo $$? > $(BUILD)/signoff.base.status
+	$(MAKE) signoff-revision REVISION=restart THREADS=$(THREADS); echo $$? > $(BUILD)/signoff.restart.status
+	exit $$(( $$(cat $(BUILD)/signoff.base.status) | $$(cat $(BUILD)/signoff.restart.status) ))
+
+signoff-revision:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR)
-	$(MAKE) eco LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(THREADS)
+	$(MAKE) eco REVISION=$(REVISION) THREADS=$(THREADS)
 	mkdir -p $(BUILD)/signoff
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP) -j $(THREADS); echo $$? > $(BUILD)/signoff/$(TOP).status
-	$(MAKE) -k checks check-layout CHECK_STAGE=eco LAYOUT_DIR=$(LAYOUT_DIR); echo $$? > $(BUILD)/signoff/checks.status
-	exit $$(( $$(cat $(BUILD)/signoff/$(TOP).status) | $$(cat $(BUILD)/signoff/checks.status) ))
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SIGNOFF_NAME) -j $(THREADS); echo $$? > $(SIGNOFF_STATUS).status
+	$(MAKE) -k checks check-layout REVISION=$(REVISION) CHECK_STAGE=eco; echo $$? > $(SIGNOFF_STATUS).checks.status
+	exit $$(( $$(cat $(SIGNOFF_STATUS).status) | $$(cat $(SIGNOFF_STATUS).checks.status) ))
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/ci

@@ -1,6 +1,11 @@
+// the restart revision is built with L1D_EARLY_RESTART defined as 1
+`ifndef L1D_EARLY_RESTART
+`define L1D_EARLY_RESTART 0
+`endif
+
 module wulfenite_l1d #(
   parameter int LINE_BUFFERS = 4,
-  parameter bit EARLY_RESTART = 1'b0
+  parameter bit EARLY_RESTART = 1'(`L1D_EARLY_RESTART)
 ) (
   input  logic         clk,
   input  logic         rst_n,

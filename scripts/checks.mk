@@ -1,6 +1,6 @@
 BUILD ?= build
 LAYOUT_DIR ?= $(BUILD)/flow
-CHECKS_DIR := $(BUILD)/checks
+CHECKS_DIR ?= $(BUILD)/checks
 CHECK_THREADS ?= 2
 CHECK_OPENROAD ?= openroad
 CHECK_FIGURES ?= runs/figures

@@ -94,3 +94,15 @@ min = 100
 [[goal]]
 figure = "bench_load_to_use_cycles"
 max = 5
+
+# outline fixed at RTL freeze: 359.856 x 183.060 um die at 51% utilization of the base netlist
+[[goal]]
+figure = "die_area_um2"
+min = 65875
+max = 65876
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.9
+max = 2.1
