@@ -58,13 +58,12 @@ module l1d_flush (
   logic [1:0] pending_way;
   logic       flush_pending;
   logic       flush_wanted;
-  logic       walk_cancelled;
 
+  // A walk runs to its last set even when a register reset withdraws the mask it walks. Each reverse-index set
+  // that it has cleared also describes lines in main sets that it has not reached yet, and those lines must
+  // be evicted too, or a miss through another color would fetch a second copy.
   assign newly_disabled = way_disable_request & ~way_disable_applied;
   assign flush_wanted = flush_request | flush_pending;
-
-  // a register reset that withdraws the disable of the ways being walked ends the walk at once
-  assign walk_cancelled = disabling & ((way_disable_request & walk_mask) == 4'd0) & (state != SWEEP) & (state != IDLE);
 
   always_comb begin
     pending_way = 2'd0;
@@ -115,9 +114,6 @@ module l1d_flush (
         end
       end
     endcase
-    if (walk_cancelled) begin
-      state_next = IDLE;
-    end
   end
 
   assign hold_next = state_next != IDLE;
@@ -187,10 +183,6 @@ module l1d_flush (
         flush_pending <= 1'b0;
       end else if ((state != SWEEP) & ~flush_busy & flush_request) begin
         flush_pending <= 1'b1;
-      end
-      if (walk_cancelled) begin
-        pending <= 4'd0;
-        disabling <= 1'b0;
       end
 
       // ways that are only enabled again apply at once

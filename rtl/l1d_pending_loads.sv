@@ -37,6 +37,7 @@ module l1d_pending_loads (
   // free entry for a load answered WAIT on a fill buffer
   logic       free_any;
   logic [1:0] free_index;
+  logic       take;
 
   always_comb begin
     free_any = 1'b0;
@@ -48,6 +49,10 @@ module l1d_pending_loads (
       end
     end
   end
+
+  // a load decided in the cycle of the beat that holds its word would wait for a beat that has passed, so it
+  // takes no entry and is woken as in the base revision
+  assign take = enter & free_any & ~(beat_valid & (beat_buffer == enter_buffer) & (beat_half == enter_offset[5]));
 
   // the word of each waiting load in the beat that arrives, aligned as a hit would be
   logic [ENTRIES-1:0] hit;
@@ -108,7 +113,7 @@ module l1d_pending_loads (
           ready[entry] <= 1'b1;
         end
       end
-      if (enter & free_any) begin
+      if (take) begin
         waiting[free_index] <= 1'b1;
       end
     end
