@@ -35,6 +35,15 @@ package l1d_ref_pkg;
     longint      cycle;
   } waiter_t;
 
+  // a load answered WAIT on a fill buffer, until its forwarded response or the wake-up; eligible when no beat of
+  // the fill came before the edge of its WAIT response, but for the other half at the edge before
+  typedef struct {
+    request_t    request;
+    int          buffer;
+    longint      cycle;
+    bit          eligible;
+  } pending_t;
+
   // a comparison that waits until every request accepted before it is answered
   typedef struct {
     int          kind;
@@ -85,6 +94,15 @@ package l1d_ref_pkg;
     int unsigned waits;
     int unsigned retries;
     int unsigned faults;
+    int unsigned forwards;
+    longint      forward_beat;
+
+    // restart revision
+    bit          restart;
+    pending_t    pending [$];
+    longint      beat_cycle [8][2];
+    bit          load_waited [8];
+    longint      quiet_cycle;
 
     // fill buffers, one tenure from allocation to wake-up
     int          fill_state [8];
@@ -137,7 +155,11 @@ package l1d_ref_pkg;
         fill_first_half[i] = 1'b0;
         fill_first_seen[i] = 1'b0;
         fill_waits[i] = 0;
+        beat_cycle[i] = '{-1, -1};
+        load_waited[i] = 1'b0;
       end
+      pending.delete();
+      quiet_cycle = -1;
     endfunction
 
     // memory image
@@ -219,6 +241,11 @@ package l1d_ref_pkg;
       case (status)
         STATUS_DONE: begin
           if (request.store) begin
+            if (restart)
+              for (int b = 0; b < line_buffers; b++)
+                if (load_waited[b] && fill_missed[b] && fill_line[b] == pa[43:6])
+                  fail($sformatf("%s answered DONE before the wake-up of fill buffer %0d, which fetches the line for a waiting load",
+                                 what, b));
             store_value(pa, request.size, request.wdata);
             maybe_dirty[pa[43:6]] = 1'b1;
             done_stores++;
@@ -257,6 +284,10 @@ package l1d_ref_pkg;
         fill_waits[buffer]++;
         if (request.store)
           maybe_dirty[pa[43:6]] = 1'b1;
+        if (restart && !request.store) begin
+          load_waited[buffer] = 1'b1;
+          add_pending(request, buffer, pa[5]);
+        end
       end else if (buffer >= 8 && buffer < 8 + line_buffers) begin
         // its line must be gone once the buffer is woken, which the bench tracks
       end else begin
@@ -275,6 +306,11 @@ package l1d_ref_pkg;
       if (buffer < line_buffers) begin
         if (fill_state[buffer] == FILL_MISSED)
           fail($sformatf("fill buffer %0d woken before both fill beats arrived", buffer));
+        else if (restart && beat_cycle[buffer][0] >= 0 && beat_cycle[buffer][1] >= 0
+                 && (cycle - beat_cycle[buffer][0] < 7 || cycle - beat_cycle[buffer][1] < 7))
+          fail($sformatf("fill buffer %0d woken %0d cycles after its second beat, at least 7 expected", buffer,
+                         cycle - (beat_cycle[buffer][0] > beat_cycle[buffer][1] ? beat_cycle[buffer][0]
+                                                                                : beat_cycle[buffer][1])));
         else if (fill_state[buffer] == FILL_FREE && fill_waits[buffer] == 0)
           fail($sformatf("fill buffer %0d woken with no fill and no request waiting", buffer));
         fill_state[buffer] = FILL_FREE;
@@ -282,6 +318,9 @@ package l1d_ref_pkg;
         fill_missed[buffer] = 1'b0;
         fill_first_seen[buffer] = 1'b0;
         fill_waits[buffer] = 0;
+        beat_cycle[buffer] = '{-1, -1};
+        load_waited[buffer] = 1'b0;
+        drop_pending(buffer);
       end else if (buffer >= 8 && buffer < 8 + line_buffers) begin
         // a clean victim leaves without an eviction, so only its absence can be checked
         foreach (waiters[i])
@@ -304,6 +343,96 @@ package l1d_ref_pkg;
           waiters.delete(i);
           return;
         end
+    endfunction
+
+    // forwarded responses
+
+    // the LSU keeps the id of a waiting load for that load alone, so two waiting loads never share one
+    function void add_pending(request_t request, int buffer, bit half);
+      pending_t entry;
+      foreach (pending[i])
+        if (pending[i].request.id == request.id)
+          fail($sformatf("id %0d answered WAIT while another load with that id waits", request.id));
+      entry.request = request;
+      entry.buffer = buffer;
+      entry.cycle = cycle;
+      // a response seen at cycle c was registered at edge c - 1, and beats are counted by the edge that takes them
+      entry.eligible = !(beat_cycle[buffer][0] >= 0 && beat_cycle[buffer][0] <= cycle - 3)
+                       && !(beat_cycle[buffer][1] >= 0 && beat_cycle[buffer][1] <= cycle - 3)
+                       && beat_cycle[buffer][half] != cycle - 2;
+      pending.push_back(entry);
+    endfunction
+
+    // the wake-up is the answer of every load still waiting on the buffer
+    function void drop_pending(int buffer);
+      pending_t kept [$];
+      foreach (pending[i])
+        if (pending[i].buffer != buffer)
+          kept.push_back(pending[i]);
+      pending = kept;
+    endfunction
+
+    function bit id_waiting(bit [3:0] id);
+      foreach (pending[i])
+        if (pending[i].request.id == id)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    function void fill_beat(bit [2:0] buffer, bit half);
+      if (buffer < line_buffers)
+        beat_cycle[buffer][half] = cycle;
+    endfunction
+
+    // a forwarded response answers one waiting load, after the beat that holds its word, in the first cycle
+    // from then on left free by other responses, and before the buffer's wake-up, with the data that the line
+    // holds when the response is seen. The load's request is returned, with op -1 where none waits.
+    function request_t forward(bit [3:0] id, bit [1:0] status, bit [3:0] buffer, bit [63:0] data,
+                               bit wake, bit [3:0] wake_buffer);
+      request_t  request;
+      pending_t  entry;
+      int        found;
+      bit [43:0] pa;
+      bit [63:0] expected;
+      string     what;
+      request.op = -1;
+      found = -1;
+      foreach (pending[i])
+        if (pending[i].request.id == id)
+          found = i;
+      if (found < 0) begin
+        fail($sformatf("forwarded response with id %0d, which no load waiting on a fill buffer holds", id));
+        return request;
+      end
+      entry = pending[found];
+      pending.delete(found);
+      request = entry.request;
+      pa = physical_address(request.ppn, request.vaddr);
+      what = $sformatf("forwarded response to the load id %0d va %h pa %h size %0d, waiting on fill buffer %0d",
+                       id, request.vaddr, pa, 1 << request.size, entry.buffer);
+      forwards++;
+      done_loads++;
+      if (status != STATUS_DONE)
+        fail($sformatf("%s has status %0d, expected DONE", what, status));
+      if (buffer != 4'd0)
+        fail($sformatf("%s names buffer %0d", what, buffer));
+      if (wake && int'(wake_buffer) == entry.buffer)
+        fail($sformatf("%s comes in the cycle of the buffer's wake-up", what));
+      if (!entry.eligible)
+        fail($sformatf("%s, although a beat of the fill came before its WAIT response", what));
+      forward_beat = beat_cycle[entry.buffer][pa[5]];
+      if (forward_beat < 0)
+        fail($sformatf("%s comes before the beat of half %0d", what, pa[5]));
+      else if (cycle - forward_beat < 3)
+        fail($sformatf("%s comes %0d cycles after the beat of its word, at least 3 expected", what,
+                       cycle - forward_beat));
+      else if (quiet_cycle >= forward_beat + 3)
+        fail($sformatf("%s comes %0d cycles after the beat of its word, but no response was seen at cycle %0d",
+                       what, cycle - forward_beat, quiet_cycle));
+      expected = load_value(pa, request.size, request.sign);
+      if (data !== expected)
+        fail($sformatf("%s returned %h, expected %h", what, data, expected));
+      return request;
     endfunction
 
     // L2 side

@@ -157,6 +157,55 @@
       if (load_to_use_max == 0)
         fail("the workload measured no load");
     end
+    if (restart_revision)
+      forward_load_to_use();
+  endtask
+
+  // loads to absent lines, one at a time in an idle cache, each forwarded from its fill. L2 accepts the miss
+  // request at once and sends the critical half in the next cycle and the other half in the cycle after. The
+  // figure counts from the load's request cycle to its forwarded response, as load_to_use_cycles counts a hit.
+  task automatic forward_load_to_use();
+    int longest;
+    int miss_delay;
+    int beat_delay;
+    int response_delay;
+    longest = 0;
+    fill_ready_min = 0;
+    fill_ready_max = 0;
+    for (int i = 0; i < 16; i++) begin
+      bit [31:0] ppn;
+      bit [5:0]  line;
+      bit [1:0]  size;
+      int        index;
+      int        latency;
+      ppn = page(3000 + i, 2'(i));
+      line = 6'(40 + i);
+      size = 2'(i);
+      index = load_op(ppn, 2'(i), line, aligned_offset(size, 6'd0, 6'd63), size, 1'b1);
+      run_op(index);
+      if (!ops[index].forwarded || ops[index].tries != 1) begin
+        fail($sformatf("forwarded load-to-use: the load of line %h was %s after %0d tries", {ppn, line},
+                       ops[index].forwarded ? "forwarded" : "not forwarded", ops[index].tries));
+      end else begin
+        latency = int'(ops[index].forward_cycle - ops[index].accept_cycle) + 1;
+        if (latency > longest) begin
+          longest = latency;
+          miss_delay = int'(last_miss[{ppn, line}] - ops[index].accept_cycle);
+          beat_delay = int'(ops[index].beat_cycle - last_miss[{ppn, line}]);
+          response_delay = int'(ops[index].forward_cycle - ops[index].beat_cycle);
+        end
+      end
+      settle();
+    end
+    fill_ready_min = 2;
+    fill_ready_max = 6;
+    if (longest == 0) begin
+      fail("no forwarded load was measured");
+    end else begin
+      $display("forwarded load: miss request accepted %0d cycles after the load, critical half %0d cycles after that, response %0d cycles after the beat",
+               miss_delay, beat_delay, response_delay);
+      $display("FIGURE forward_load_to_use_cycles %0d", longest);
+    end
   endtask
 
   // random requests over all four colors: a mixed pool, a few physical lines
@@ -570,10 +619,10 @@
     unmapped = '{8'h0c, 8'h1c, 8'h20, 8'h3c, 8'h80, 8'h84, 8'h88, 8'h90, 8'h94, 8'h98, 8'h48, 8'h28, 8'hfc};
 
     // map
-    expect_read(8'h01, INFO_VALUE, OKAY);
-    expect_read(8'h03, INFO_VALUE, OKAY);
+    expect_read(8'h01, info_value, OKAY);
+    expect_read(8'h03, info_value, OKAY);
     expect_write(REG_INFO, 32'hffff_ffff, 4'hf, SLVERR);
-    expect_read(REG_INFO, INFO_VALUE, OKAY);
+    expect_read(REG_INFO, info_value, OKAY);
     foreach (unmapped[i]) begin
       expect_read(unmapped[i], 32'h0, SLVERR);
       expect_write(unmapped[i], 32'h1, 4'hf, SLVERR);
@@ -800,6 +849,7 @@
     int          read_txn;
     int unsigned served;
     bit [31:0]   status;
+    longint      released;
     if (during_flush) begin
       expect_write(REG_FLUSH, 32'h1, 4'hf, OKAY);
       flush_watch = 1'b1;
@@ -835,9 +885,46 @@
         end
       end
     end
-    tick(100);
+    // a way-disable walk goes on to its last set after the reset, with the LSU held off until then
+    released = cycle;
+    while (accepted_total == served && cycle - released < (during_flush ? 100 : 6000))
+      tick();
     if (accepted_total == served)
       fail("no request served across the AXI reset");
+  endtask
+
+  // An AXI reset in the middle of a way-disable walk. The walk goes on to its last set, because the
+  // reverse-index set cleared with the first main set also holds the entry of a dirty line of the walked way
+  // in a main set that the walk reaches later. That line must be written back before it is fetched again
+  // through another color, and never kept as a second copy.
+  task automatic axi_reset_in_walk();
+    bit [31:0] ppn;
+    int        index;
+    int        txn;
+    ppn = page(1900, 2'd0);
+    flush_and_compare();
+    set_way_mask(4'b1110);
+    do_store(ppn, 2'd3, 6'd0, index);
+    set_way_mask(4'b0000);
+    settle();
+    evict_log.delete();
+    txn = axi_start(1'b1, REG_WAY_DISABLE, 32'h1, 4'hf);
+    tick(300);
+    axi_reset_request = 2;
+    while (!axi_reset_prev)
+      tick();
+    if (evictions_of({ppn, 6'd0}) != 0)
+      fail("AXI reset in a walk: the walk reached the line before the reset");
+    while (axi_reset_prev)
+      tick();
+    do_store(ppn, 2'd1, 6'd0, index);
+    do_load(ppn, 2'd3, 6'd0, index);
+    do_load(ppn, 2'd1, 6'd0, index);
+    settle();
+    if (evictions_of({ppn, 6'd0}) != 1)
+      fail($sformatf("AXI reset in a walk: the line of the walked way was written back %0d times, expected once",
+                     evictions_of({ppn, 6'd0})));
+    expect_read(REG_WAY_DISABLE, 32'h0, OKAY);
   endtask
 
   // a reset of one domain alone starts no flush, whatever the number of flushes before it. Both domains are reset
@@ -975,6 +1062,7 @@
     evict_ready_pct = 100;
     fill_ready_min = 2;
     fill_ready_max = 6;
+    axi_reset_in_walk();
     for (int flushes = 1; flushes <= 3; flushes++) begin
       lone_reset_after_flushes(flushes, 1'b0);
       lone_reset_after_flushes(flushes, 1'b1);
@@ -1229,6 +1317,10 @@
   // a load that must miss and bring the line back from L2, whose copy the model checks
   task automatic reload(bit [31:0] ppn, bit [1:0] color, bit [5:0] line, string what);
     int index;
+    // in the restart revision the load before can complete by a forwarded response ahead of its buffer's
+    // wake-up, and the holds of that fill would then refuse a move with RETRY
+    if (restart_revision)
+      settle();
     do_load(ppn, color, line, index);
     if (ops[index].first_status != STATUS_WAIT)
       fail($sformatf("%s: line %h answered %0d after its eviction, expected WAIT", what, {ppn, line},
@@ -1621,49 +1713,106 @@
     settle();
   endtask
 
+  // one parked miss in every fill buffer, each placed by the buffer id of its miss request
+  int        parked_op [8];
+  bit [37:0] parked_line [8];
+
+  function automatic int fill_job_buffer(bit [37:0] line);
+    foreach (fill_jobs[i])
+      if (fill_jobs[i].line == line)
+        return int'(fill_jobs[i].buffer);
+    if (fill_active && fill_current.line == line)
+      return int'(fill_current.buffer);
+    return -1;
+  endfunction
+
+  task automatic park_every_buffer(int first_page, bit [5:0] first_line, bit store, string what);
+    park_fills();
+    foreach (parked_op[b])
+      parked_op[b] = -1;
+    for (int g = 0; g < model.line_buffers; g++) begin
+      bit [31:0] ppn;
+      bit [5:0]  line;
+      int        index;
+      int        buffer;
+      ppn = page(first_page + g, 2'(g));
+      line = first_line + 6'(g);
+      if (store)
+        index = store_op(ppn, 2'(g), line, 6'd0, 2'd3, 1'b1);
+      else
+        index = load_op(ppn, 2'(g), line, 6'd0, 2'd3, 1'b1);
+      push_op(index);
+      wait_fill_job({ppn, line});
+      buffer = fill_job_buffer({ppn, line});
+      if (buffer < 0 || buffer >= model.line_buffers || parked_op[buffer] >= 0)
+        fail($sformatf("%s: the miss request for line %h named fill buffer %0d, which is taken or absent", what,
+                       {ppn, line}, buffer));
+      else begin
+        parked_op[buffer] = index;
+        parked_line[buffer] = {ppn, line};
+      end
+    end
+  endtask
+
+  // the parked miss of one buffer completes and the buffer is woken, so the next miss can take only that one
+  task automatic free_parked_buffer(int buffer);
+    longint start;
+    if (parked_op[buffer] < 0)
+      return;
+    release_fill(parked_line[buffer]);
+    wait_op(parked_op[buffer]);
+    start = cycle;
+    while (model.fill_state[buffer] != FILL_FREE && cycle - start < 2000)
+      tick();
+    parked_op[buffer] = -1;
+  endtask
+
+  task automatic release_parked();
+    foreach (parked_op[b])
+      if (parked_op[b] >= 0) begin
+        release_fill(parked_line[b]);
+        wait_op(parked_op[b]);
+        parked_op[b] = -1;
+      end
+  endtask
+
   // a pending fill holds its way for the paired choice of a miss from another color of the same physical set;
   // one way is enabled, and every color, way and fill buffer is tried for the pending fill, whose line must
-  // keep its reverse-index entry so that a third color finds the stored data
+  // keep its reverse-index entry so that a third color finds the stored data. The pending fill is placed in a
+  // buffer by leaving only that one free.
   task automatic paired_hold();
     int round;
     round = 0;
     for (int way = 0; way < 4; way++) begin
       set_way_mask(4'b1111 & ~(4'b0001 << way));
       for (int color = 0; color < 4; color++)
-        for (int buffer = 0; buffer < 3; buffer++) begin
+        for (int buffer = 0; buffer < model.line_buffers; buffer++) begin
           bit [31:0] filled;
           bit [31:0] other;
-          bit [31:0] parked [2];
           bit [1:0]  physical;
           bit [1:0]  color_other;
           bit [1:0]  color_probe;
           bit [5:0]  line;
-          bit [5:0]  parked_line [2];
-          int        parked_op [2];
           int        fill_op;
           int        other_op;
           int        index;
+          string     what;
           physical = 2'(color + 2);
           color_other = 2'(color + 1);
           color_probe = 2'(color + 3);
           line = 6'((21 + round) % 64);
           filled = page(1300 + 2 * round, physical);
           other = page(1301 + 2 * round, physical);
-          park_fills();
-          for (int g = 0; g < buffer; g++) begin
-            parked_line[g] = 6'(5 + (2 * round + g) % 15);
-            parked[g] = page(1100 + 2 * round + g, 2'(g));
-            parked_op[g] = store_op(parked[g], 2'(g), parked_line[g], 6'd0, 2'd3, 1'b1);
-            push_op(parked_op[g]);
-            wait_fill_job({parked[g], parked_line[g]});
-          end
+          what = $sformatf("paired hold of fill buffer %0d", buffer);
+          park_every_buffer(4000 + 8 * round, line + 6'd16, 1'b1, what);
+          free_parked_buffer(buffer);
           fill_op = store_op(filled, 2'(color), line, aligned_offset(2'd3, 6'd0, 6'd63), 2'd3, 1'b1);
           push_op(fill_op);
           wait_fill_job({filled, line});
-          for (int g = 0; g < buffer; g++) begin
-            release_fill({parked[g], parked_line[g]});
-            wait_op(parked_op[g]);
-          end
+          if (fill_job_buffer({filled, line}) != buffer)
+            fail($sformatf("%s: the miss request named fill buffer %0d, the only one free", what,
+                           fill_job_buffer({filled, line})));
+          release_parked();
           tick(8);
           other_op = load_op(other, color_other, line, aligned_offset(2'd3, 6'd0, 6'd63), 2'd3, 1'b1);
           push_op(other_op);
@@ -1760,7 +1909,8 @@
 
   // a second miss to a line in a fill buffer waits on that buffer, whichever buffer holds it. The line address is
   // mostly zeros and then its complement, so that every bit of it is seen at both values in each buffer, and while
-  // every fill buffer is taken each line one bit away from it must be refused.
+  // every fill buffer is taken each line one bit away from it must be refused. The target is placed in a buffer
+  // by leaving only that one free.
   task automatic fill_buffer_match();
     int round;
     round = 0;
@@ -1773,34 +1923,26 @@
         int        first;
         int        second;
         int        index;
+        string     what;
         color = 2'(round + 2);
         address = {24'h00_0000, 6'(buffer), 2'(buffer), 6'(9 + 5 * buffer)};
         if (ones)
           address = ~address;
         target = address[37:6];
         line = address[5:0];
-        park_fills();
-
-        // other lines in the buffers below, the target, then the rest
-        for (int g = 0; g < model.line_buffers; g++) begin
-          bit [31:0] other;
-          bit [5:0]  other_line;
-          if (g == buffer) begin
-            first = load_op(target, color, line, aligned_offset(2'd3, 6'd0, 6'd31), 2'd3, 1'b1);
-            push_op(first);
-            wait_fill_job(address);
-            wait_response(first);
-            continue;
-          end
-          other = page(1600 + 4 * round + g, 2'(g));
-          other_line = 6'(48 + g);
-          index = load_op(other, 2'(g), other_line, 6'd0, 2'd3, 1'b1);
-          push_op(index);
-          wait_fill_job({other, other_line});
-        end
-        if (ops[first].status != STATUS_WAIT || ops[first].buffer >= model.line_buffers) begin
-          fail($sformatf("miss to line %h answered %0d on buffer %0d, expected WAIT on a fill buffer", address,
-                         ops[first].status, ops[first].buffer));
+        what = $sformatf("match of fill buffer %0d", buffer);
+        park_every_buffer(1600 + 8 * round, 6'd48, 1'b0, what);
+        free_parked_buffer(buffer);
+        first = load_op(target, color, line, aligned_offset(2'd3, 6'd0, 6'd31), 2'd3, 1'b1);
+        push_op(first);
+        wait_fill_job(address);
+        wait_response(first);
+        if (fill_job_buffer(address) != buffer)
+          fail($sformatf("%s: the miss request for line %h named fill buffer %0d, the only one free", what, address,
+                         fill_job_buffer(address)));
+        if (ops[first].status != STATUS_WAIT || ops[first].buffer != buffer) begin
+          fail($sformatf("miss to line %h answered %0d on buffer %0d, expected WAIT on fill buffer %0d, the only one free",
+                         address, ops[first].status, ops[first].buffer, buffer));
         end else begin
           // from the target's own color and from another one
           for (int shift = 0; shift < 2; shift++) begin
@@ -1892,6 +2034,382 @@
     evict_store_race();
     fill_buffer_match();
     held_way_pairs();
+  endtask
+
+  // early restart
+
+  task automatic hold_until_wait(int index, string what);
+    longint start;
+    start = cycle;
+    while (ops[index].state != OP_WAITING) begin
+      tick();
+      if (ops[index].state == OP_COMPLETE || cycle - start > 2000) begin
+        fail($sformatf("%s: the load at va %h was never answered WAIT (status %0d)", what, ops[index].vaddr,
+                       ops[index].status));
+        return;
+      end
+    end
+  endtask
+
+  function automatic void expect_forward(int index, bit expected, string what);
+    if (ops[index].forwarded != expected)
+      fail($sformatf("%s: the load at va %h %s", what, ops[index].vaddr,
+                     expected ? "got no forwarded response" : "got a forwarded response"));
+  endfunction
+
+  // two loads to one absent line, to different words in one half, one word in each half, or one word, both
+  // waiting before the first beat: each gets its own forwarded response three cycles after the beat of its
+  // word, and the second load, in the higher entry, one cycle later where both words share a beat
+  task automatic forward_two_words();
+    for (int round = 0; round < 12; round++) begin
+      bit [31:0] ppn;
+      bit [5:0]  line;
+      bit [1:0]  color;
+      bit [1:0]  size;
+      bit        half;
+      bit        split;
+      int        variant;
+      int        first;
+      int        second;
+      int        gaps [2];
+      string     what;
+      ppn = page(2000 + round, 2'(round));
+      line = 6'(4 + round);
+      color = 2'(round + 1);
+      size = 2'(round);
+      half = round % 2;
+      variant = round / 2 % 3;
+      split = variant == 1;
+      what = $sformatf("two loads to one line, %s", variant == 0 ? "two words in one half"
+                                                    : variant == 1 ? "one word in each half" : "one word");
+      park_fills();
+      first = load_op(ppn, color, line, aligned_offset(size, 6'(32 * half), 6'(32 * half + 15)), size, 1'b1);
+      case (variant)
+        0: second = load_op(ppn, color, line, aligned_offset(size, 6'(32 * half + 16), 6'(32 * half + 31)), size, 1'b1);
+        1: second = load_op(ppn, color, line, aligned_offset(size, 6'(32 * !half), 6'(32 * !half + 31)), size, 1'b1);
+        default: second = new_op(1'b0, ppn, ops[first].vaddr, size, !ops[first].sign, '0, 1'b1, 1'b0, 1'b1);
+      endcase
+      ops[second].after = first;
+      ops[second].gap = 1;
+      push_op(first);
+      push_op(second);
+      hold_until_wait(first, what);
+      hold_until_wait(second, what);
+      release_fill({ppn, line});
+      wait_ops_done();
+      settle();
+      expect_forward(first, 1'b1, what);
+      expect_forward(second, 1'b1, what);
+      if (ops[first].tries != 1)
+        fail($sformatf("%s: the first load was issued %0d times", what, ops[first].tries));
+      gaps[0] = int'(ops[first].forward_cycle - ops[first].beat_cycle);
+      gaps[1] = int'(ops[second].forward_cycle - ops[second].beat_cycle);
+      if (ops[first].forwarded && ops[second].forwarded && (gaps[0] != 3 || gaps[1] != (split ? 3 : 4)))
+        fail($sformatf("%s: forwarded %0d and %0d cycles after the beats of their words, expected 3 and %0d", what,
+                       gaps[0], gaps[1], split ? 3 : 4));
+      if (ops[first].forwarded && ops[second].forwarded && split
+          && ops[second].beat_cycle != ops[first].beat_cycle + 1)
+        fail($sformatf("%s: the word of the second load came %0d cycles after the first beat, expected in the second",
+                       what, ops[second].beat_cycle - ops[first].beat_cycle));
+    end
+  endtask
+
+  // a second load to the line in every cycle around its first beat, to a word of either half. With w the edge of
+  // its WAIT response, it takes an entry when the first beat comes at w or later, or at w - 1 with the other
+  // half, and otherwise is issued again after the wake-up.
+  task automatic forward_late_wait();
+    int reached [4];
+    reached = '{0, 0, 0, 0};
+    strict_order = 1'b1;
+    for (int other = 0; other < 2; other++)
+      for (int d = 1; d <= 13; d++) begin
+        bit [31:0] ppn;
+        bit [5:0]  line;
+        bit        half;
+        int        first;
+        int        second;
+        longint    decided;
+        string     what;
+        ppn = page(2100 + 16 * other + d, 2'(d));
+        line = 6'(16 + d);
+        half = d % 2;
+        what = $sformatf("a second load to the %s half %0d cycles after the first", other ? "other" : "same", d);
+        fill_ready_min = 4;
+        fill_ready_max = 4;
+        first = load_op(ppn, 2'd0, line, aligned_offset(2'd3, 6'(32 * half), 6'(32 * half + 31)), 2'd3, 1'b1);
+        second = load_op(ppn, 2'd0, line, aligned_offset(2'd2, 6'(32 * (half ^ other)), 6'(32 * (half ^ other) + 31)),
+                         2'd2, 1'b1);
+        ops[second].after = first;
+        ops[second].gap = d;
+        push_op(first);
+        push_op(second);
+        wait_ops_done();
+        settle();
+        expect_forward(first, 1'b1, what);
+        if (ops[second].wait_cycle < 0)
+          continue;
+        // a response seen at cycle c was registered at edge c - 1
+        decided = ops[second].wait_cycle - 1;
+        if (decided <= ops[first].beat_cycle) begin
+          reached[0]++;
+          expect_forward(second, 1'b1, $sformatf("%s, answered WAIT at or before the first beat", what));
+        end else if (decided == ops[first].beat_cycle + 1) begin
+          reached[1 + other]++;
+          expect_forward(second, other, $sformatf("%s, answered WAIT one edge after the first beat", what));
+        end else begin
+          reached[3]++;
+          expect_forward(second, 1'b0, $sformatf("%s, answered WAIT after the first beat", what));
+        end
+        if (!ops[second].forwarded && ops[second].tries < 2)
+          fail($sformatf("%s: the load was neither forwarded nor issued again", what));
+      end
+    strict_order = 1'b0;
+    $display("early restart, late wait: WAIT at or before the first beat %0d times, one edge after it %0d and %0d times (same half, other half), later %0d",
+             reached[0], reached[1], reached[2], reached[3]);
+    foreach (reached[i])
+      if (reached[i] == 0)
+        fail("the second loads did not reach every timing around the first beat");
+  endtask
+
+  // five loads waiting at once on every fill buffer: the first four take the entries and the fifth, which
+  // waits on the first load's buffer, gets none even after an entry is freed; then four more take the
+  // entries again
+  task automatic forward_full_table();
+    int        lines;
+    int        loads [5];
+    bit [31:0] ppns [4];
+    bit [5:0]  line_index [4];
+    string     what;
+    lines = model.line_buffers < 4 ? model.line_buffers : 4;
+    for (int round = 0; round < 2; round++) begin
+      what = $sformatf("full pending-load table, round %0d", round);
+      park_fills();
+      for (int k = 0; k < lines; k++) begin
+        ppns[k] = page(2200 + 8 * round + k, 2'(k));
+        line_index[k] = 6'(24 + 4 * round + k);
+      end
+      for (int k = 0; k < 5; k++) begin
+        loads[k] = load_op(ppns[k % lines], 2'(k % lines), line_index[k % lines],
+                           aligned_offset(2'd3, 6'(16 * (k / lines)), 6'(16 * (k / lines) + 15)), 2'd3, 1'b1);
+        push_op(loads[k]);
+        hold_until_wait(loads[k], what);
+      end
+
+      // the buffer of a later load first, so that an entry is free before the fifth load's fill
+      if (lines > 1) begin
+        release_fill({ppns[1], line_index[1]});
+        while (ops[loads[1]].state != OP_COMPLETE)
+          tick();
+      end
+      release_all_fills();
+      wait_ops_done();
+      settle();
+      for (int k = 0; k < 4; k++)
+        expect_forward(loads[k], 1'b1, what);
+      expect_forward(loads[4], 1'b0, $sformatf("%s, fifth load", what));
+      if (ops[loads[4]].tries < 2 || ops[loads[4]].status != STATUS_DONE)
+        fail($sformatf("%s: the fifth load was issued %0d times and answered %0d, expected DONE after its wake-up",
+                       what, ops[loads[4]].tries, ops[loads[4]].status));
+    end
+  endtask
+
+  // a store to the forwarded word, or to the other half of its line, in every cycle around the fill; the
+  // word is read back afterwards
+  task automatic forward_store();
+    strict_order = 1'b1;
+    for (int variant = 0; variant < 2; variant++)
+      for (int d = 1; d <= 12; d++) begin
+        bit [31:0] ppn;
+        bit [5:0]  line;
+        bit [5:0]  offset;
+        bit [5:0]  stored;
+        int        load;
+        int        store;
+        int        index;
+        string     what;
+        ppn = page(2300 + 16 * variant + d, 2'(d));
+        line = 6'(32 + d);
+        offset = aligned_offset(2'd3, 6'd0, 6'd63);
+        stored = variant == 0 ? offset : offset ^ 6'd32;
+        what = $sformatf("a store to %s %0d cycles after a load that misses", variant == 0 ? "its word" : "its line", d);
+        fill_ready_min = 3;
+        fill_ready_max = 3;
+        load = load_op(ppn, 2'd1, line, offset, 2'd3, 1'b1);
+        store = store_op(ppn, 2'd1, line, stored, 2'd3, 1'b1);
+        ops[store].after = load;
+        ops[store].gap = d;
+        push_op(load);
+        push_op(store);
+        wait_ops_done();
+        settle();
+        expect_forward(load, 1'b1, what);
+        index = load_op(ppn, 2'd1, line, offset, 2'd3, 1'b0);
+        run_op(index);
+        if (ops[index].status != STATUS_DONE)
+          fail($sformatf("%s: the word read back answered %0d", what, ops[index].status));
+        settle();
+      end
+    strict_order = 1'b0;
+  endtask
+
+  // loads waiting in every entry across a reset of one domain alone. rst_n abandons them, so no forwarded
+  // response may follow before new fills come, and four loads after it take the entries again. axi_aresetn
+  // leaves them to be forwarded.
+  task automatic forward_resets();
+    int lines;
+    lines = model.line_buffers < 4 ? model.line_buffers : 4;
+    for (int round = 0; round < 3; round++) begin
+      int          loads [4];
+      int          first;
+      int          done;
+      int unsigned forwards;
+      string       what;
+      what = round == 0 ? "entries full across rst_n" : round == 1 ? "entries taken again after rst_n"
+                                                                   : "entries full across axi_aresetn";
+      park_fills();
+      for (int k = 0; k < 4; k++) begin
+        loads[k] = load_op(page(2400 + 8 * round + k % lines, 2'(k % lines)), 2'(k % lines), 6'(40 + k % lines),
+                           aligned_offset(2'd3, 6'(16 * (k / lines)), 6'(16 * (k / lines) + 15)), 2'd3, 1'b1);
+        push_op(loads[k]);
+        hold_until_wait(loads[k], what);
+      end
+      if (round == 0) begin
+        done = sweeps_done;
+        core_reset_request = 3;
+        while (!core_reset_prev)
+          tick();
+        first = load_op(page(2430, 2'd2), 2'd2, 6'd50, 6'd0, 2'd3, 1'b1);
+        ready_list.push_front(first);
+        live_ops++;
+        while (sweeps_done == done)
+          tick();
+        if (ops[first].first_accept_cycle != sweep_end)
+          fail($sformatf("%s: the load offered through the sweep was accepted at cycle %0d, the sweep ended at %0d",
+                         what, ops[first].first_accept_cycle, sweep_end));
+        forwards = model.forwards;
+        tick(60);
+        if (model.forwards != forwards)
+          fail($sformatf("%s: %0d forwarded responses before any fill after the reset", what,
+                         model.forwards - forwards));
+        release_all_fills();
+        wait_ops_done();
+        settle();
+        continue;
+      end
+      if (round == 2) begin
+        axi_reset_request = 2;
+        while (!axi_reset_prev)
+          tick();
+        while (axi_reset_prev)
+          tick();
+        tick(10);
+        foreach (loads[k])
+          if (ops[loads[k]].state != OP_WAITING)
+            fail($sformatf("%s: load %0d left its wait, state %0d", what, k, ops[loads[k]].state));
+      end
+      release_all_fills();
+      wait_ops_done();
+      settle();
+      foreach (loads[k])
+        expect_forward(loads[k], 1'b1, what);
+    end
+  endtask
+
+  // a stream of hits while a fill arrives: responses in order keep their five cycles, and the forwarded
+  // response takes a cycle that none of them needs
+  task automatic forward_behind_hits();
+    bit [31:0] resident_ppn [4];
+    int        stream [$];
+    int        waiting;
+    int        previous;
+    int        index;
+    string     what;
+    for (int k = 0; k < 4; k++) begin
+      resident_ppn[k] = page(2500 + k, 2'(k));
+      do_load(resident_ppn[k], 2'(k), 6'(56 + k), index);
+    end
+    settle();
+    for (int round = 0; round < 6; round++) begin
+      what = $sformatf("a forward behind a stream of hits, round %0d", round);
+      park_fills();
+      waiting = load_op(page(2510 + round, 2'd3), 2'd3, 6'(60 + round % 4), aligned_offset(2'd3, 6'd0, 6'd63), 2'd3,
+                        1'b1);
+      push_op(waiting);
+      hold_until_wait(waiting, what);
+      strict_order = 1'b1;
+      stream.delete();
+      previous = -1;
+      for (int n = 0; n < 40; n++) begin
+        index = load_op(resident_ppn[n % 4], 2'(n % 4), 6'(56 + n % 4), aligned_offset(2'd3, 6'd0, 6'd63), 2'd3,
+                        1'b1);
+        if (previous >= 0) begin
+          ops[index].after = previous;
+          ops[index].gap = 1;
+        end
+        stream.push_back(index);
+        push_op(index);
+        previous = index;
+      end
+      while (ops[stream[0]].first_accept_cycle < 0)
+        tick();
+      tick(2 * round);
+      release_all_fills();
+      wait_ops_done();
+      settle();
+      strict_order = 1'b0;
+      expect_forward(waiting, 1'b1, what);
+      foreach (stream[n])
+        if (ops[stream[n]].status != STATUS_DONE || ops[stream[n]].tries != 1
+            || ops[stream[n]].response_cycle - ops[stream[n]].accept_cycle + 1 != 5)
+          fail($sformatf("%s: hit %0d answered %0d after %0d cycles, expected DONE after 5", what, n,
+                         ops[stream[n]].status, ops[stream[n]].response_cycle - ops[stream[n]].accept_cycle + 1));
+    end
+  endtask
+
+  task automatic test_forward();
+    miss_ready_pct = 100;
+    evict_ready_pct = 100;
+    fill_start_pct = 100;
+    for (int part = 0; part < 6; part++) begin
+      int          errors;
+      int unsigned forwards;
+      longint      start;
+      string       name;
+      errors = model.errors;
+      forwards = model.forwards;
+      start = cycle;
+      case (part)
+        0: begin
+          name = "two words";
+          forward_two_words();
+        end
+        1: begin
+          name = "late wait";
+          forward_late_wait();
+        end
+        2: begin
+          name = "full table";
+          forward_full_table();
+        end
+        3: begin
+          name = "store";
+          forward_store();
+        end
+        4: begin
+          name = "resets";
+          forward_resets();
+        end
+        default: begin
+          name = "behind hits";
+          forward_behind_hits();
+        end
+      endcase
+      $display("early restart, %s: %s, %0d errors, %0d forwarded, cycles %0d to %0d", name,
+               model.errors == errors ? "PASS" : "FAIL", model.errors - errors, model.forwards - forwards, start,
+               cycle);
+    end
+    fill_ready_min = 2;
+    fill_ready_max = 6;
   endtask
 
   // directed cases from the protocol models, read from tests/cases

@@ -10,8 +10,6 @@ module wulfenite_l1d_tb;
   localparam bit [7:0] REG_ALIAS_MOVES   = 8'h10;
   localparam bit [7:0] REG_PAIRED_EVICTS = 8'h14;
   localparam bit [7:0] REG_SAME_SET      = 8'h18;
-  // INFO of the base revision: four line buffers of each kind, no early restart
-  localparam bit [31:0] INFO_VALUE = 32'h0000_0004;
 
   localparam bit [1:0] OKAY   = 2'd0;
   localparam bit [1:0] SLVERR = 2'd2;
@@ -139,6 +137,10 @@ module wulfenite_l1d_tb;
     longint      first_accept_cycle;
     longint      accept_cycle;
     longint      response_cycle;
+    bit          forwarded;
+    longint      forward_cycle;
+    longint      beat_cycle;
+    longint      wait_cycle;
   } op_t;
 
   typedef struct {
@@ -195,6 +197,7 @@ module wulfenite_l1d_tb;
 
   // revision, from INFO
   bit           info_read;
+  bit [31:0]    info_value;
   bit           restart_revision;
   longint       forward_before_info;
 
@@ -408,6 +411,10 @@ module wulfenite_l1d_tb;
     op.first_accept_cycle = -1;
     op.accept_cycle = -1;
     op.response_cycle = -1;
+    op.forwarded = 1'b0;
+    op.forward_cycle = -1;
+    op.beat_cycle = -1;
+    op.wait_cycle = -1;
     ops[op_count] = op;
     op_count++;
     return op_count - 1;
@@ -578,12 +585,53 @@ module wulfenite_l1d_tb;
     end
   endfunction
 
+  // a forwarded response completes a load answered WAIT, outside the order of the other responses
+  function automatic void forwarded_response();
+    request_t request;
+    int       index;
+    int       kept [$];
+    if ($isunknown({lsu_resp_id, lsu_resp_status, lsu_resp_buffer, lsu_resp_data})) begin
+      fail($sformatf("unknown forwarded response field: id %h status %h buffer %h data %h",
+                     lsu_resp_id, lsu_resp_status, lsu_resp_buffer, lsu_resp_data));
+      return;
+    end
+    request = model.forward(lsu_resp_id, lsu_resp_status, lsu_resp_buffer, lsu_resp_data, lsu_wake_valid === 1'b1,
+                            lsu_wake_buffer);
+    if (request.op < 0)
+      return;
+    index = request.op;
+    if (trace)
+      $display("%0d forward id %0d line %h va %h", cycle, lsu_resp_id, line_of(request.ppn, request.vaddr),
+               request.vaddr);
+    if (!resident.exists(line_of(request.ppn, request.vaddr)))
+      fail($sformatf("forwarded response for line %h, which was never fetched since the last reset, flush or eviction",
+                     line_of(request.ppn, request.vaddr)));
+    ops[index].forwarded = 1'b1;
+    ops[index].forward_cycle = cycle;
+    ops[index].beat_cycle = model.forward_beat;
+    if (ops[index].state != OP_WAITING)
+      return;
+    foreach (waiting_list[i])
+      if (waiting_list[i] != index)
+        kept.push_back(waiting_list[i]);
+    waiting_list = kept;
+    ops[index].status = STATUS_DONE;
+    ops[index].buffer = 0;
+    ops[index].data = lsu_resp_data;
+    complete_op(index);
+  endfunction
+
   function automatic void response_step();
     request_t request;
     int       index;
     bit [1:0] status;
     int       latency;
+    if (lsu_resp_valid === 1'b1 && lsu_resp_forward === 1'b1 && restart_revision) begin
+      forwarded_response();
+      return;
+    end
     if (lsu_resp_valid !== 1'b1) begin
+      model.quiet_cycle = cycle;
       if ({lsu_resp_id, lsu_resp_status, lsu_resp_buffer, lsu_resp_forward, lsu_resp_data} !== '0)
         fail($sformatf("response fields not zero without a response: id %h status %h buffer %h forward %b data %h",
                        lsu_resp_id, lsu_resp_status, lsu_resp_buffer, lsu_resp_forward, lsu_resp_data));
@@ -633,6 +681,8 @@ module wulfenite_l1d_tb;
     if (ops[index].tries == 1) begin
       ops[index].first_status = status;
     end
+    if (status == STATUS_WAIT)
+      ops[index].wait_cycle = cycle;
     // a line whose eviction is on the channel is only in its victim buffer
     if (victim_watch && evict_start.exists(line_of(request.ppn, request.vaddr))
         && evict_start[line_of(request.ppn, request.vaddr)] <= request.accept_cycle) begin
@@ -790,6 +840,7 @@ module wulfenite_l1d_tb;
 
   function automatic void fill_step();
     if (fill_active && l2_fill_valid && l2_fill_ready === 1'b1) begin
+      model.fill_beat(fill_current.buffer, fill_beat ? !fill_current.half : fill_current.half);
       if (!fill_beat) begin
         fill_beat = 1'b1;
       end else begin
@@ -840,7 +891,7 @@ module wulfenite_l1d_tb;
     request.sign = lsu_req_signed;
     request.wdata = lsu_req_wdata;
     request.id = lsu_req_id;
-    next_id++;
+    next_id = lsu_req_id + 4'd1;
     request.ppn = ops[index].ppn;
     request.tlb_hit = ops[index].tlb_hit;
     request.tlb_fault = ops[index].tlb_fault;
@@ -903,7 +954,9 @@ module wulfenite_l1d_tb;
       push_op(random_op());
     if (offered < 0 && !idle)
       offered = lsu_pick();
-    if (offered >= 0) begin
+    if (offered >= 0 && restart_revision && !free_id())
+      lsu_idle_drive();
+    else if (offered >= 0) begin
       lsu_req_valid_next <= 1'b1;
       lsu_req_store_next <= ops[offered].store;
       lsu_req_vaddr_next <= ops[offered].vaddr;
@@ -915,6 +968,25 @@ module wulfenite_l1d_tb;
       lsu_idle_drive();
     end
   endtask
+
+  // in the restart revision the id of a load answered WAIT names that load until its forwarded response or
+  // the wake-up, so ids still in flight or waiting are skipped
+  function automatic bit free_id();
+    for (int k = 0; k < 16; k++) begin
+      bit [3:0] id;
+      bit       used;
+      id = next_id + 4'(k);
+      used = model.id_waiting(id);
+      foreach (in_flight[i])
+        if (in_flight[i].id == id)
+          used = 1'b1;
+      if (!used) begin
+        next_id = id;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   task automatic lsu_idle_drive();
     lsu_req_valid_next <= 1'b0;
@@ -1412,11 +1484,16 @@ module wulfenite_l1d_tb;
       fail($sformatf("FLUSH reads %h during the initialization sweep, expected 2", status));
     // an unmapped address that differs from FLUSH in bit 7, while FLUSH reads nonzero
     expect_read(8'h88, 32'h0, SLVERR);
-    expect_read(REG_INFO, INFO_VALUE, OKAY);
+    // INFO holds LINE_BUFFERS (2 to 6) and, in bit 8, EARLY_RESTART
     read_register(REG_INFO, info);
+    if (info[3:0] < 4'd2 || info[3:0] > 4'd6 || (info & ~32'h0000_010f) != 32'h0)
+      fail($sformatf("INFO reads %h, expected LINE_BUFFERS of 2 to 6 in bits 3:0 and nothing above bit 8", info));
+    info_value = info;
+    expect_read(REG_INFO, info_value, OKAY);
     model.line_buffers = int'(info[3:0]);
     info_read = 1'b1;
     restart_revision = info[8];
+    model.restart = info[8];
     if (!restart_revision && forward_before_info >= 0)
       fail($sformatf("lsu_resp_forward was set at cycle %0d, and INFO bit 8 reads 0", forward_before_info));
     expect_read(REG_ALIAS_MOVES, 32'h0, OKAY);
@@ -1438,9 +1515,9 @@ module wulfenite_l1d_tb;
     flush_and_compare();
     check_lines_empty(6);
     $display("FIGURE cycles %0d", cycle);
-    $display("test %s: %0d requests, %0d loads and %0d stores done, %0d waits, %0d retries, %0d faults, %0d misses, %0d evictions",
+    $display("test %s: %0d requests, %0d loads and %0d stores done, %0d waits, %0d retries, %0d faults, %0d misses, %0d evictions, %0d forwarded",
              test_name, accepted_total, model.done_loads, model.done_stores, model.waits, model.retries,
-             model.faults, model.misses, model.evictions);
+             model.faults, model.misses, model.evictions, model.forwards);
   endtask
 
   `include "l1d_tb_tests.svh"
@@ -1590,7 +1667,10 @@ module wulfenite_l1d_tb;
       "hazards": begin
         test_hazards();
         test_buffers();
+        if (restart_revision)
+          test_forward();
       end
+      "forward":      test_forward();
       "cases":        test_cases();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
