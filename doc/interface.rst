@@ -26,6 +26,11 @@ name              default meaning
                           with the critical word of its fill
 ================= ======= =====================================================
 
+The default of ``EARLY_RESTART`` is the value of the macro
+``L1D_EARLY_RESTART``, and 0 where the macro is not defined. The restart
+revision is built with the macro defined as 1, because the flow and the
+testbench set no parameters.
+
 Clocks and resets
 -----------------
 
@@ -77,7 +82,9 @@ address are also bits 11:0 of the physical address. Bits 13:12 are the
 request's page color and, with bits 11:6, select one of 256 sets.
 
 Every accepted request is answered exactly once. Responses come in the
-order in which the requests were accepted. A load or store accepted at edge
+order in which the requests were accepted. In the restart revision a load
+answered WAIT can also receive one forwarded response, which falls outside
+this order (section Early restart). A load or store accepted at edge
 *t* whose line hits, with no conflict or stall in between, is answered in
 the cycle after edge *t* + 3, so the load's data is used in the fifth cycle
 counting the request cycle. While ``lsu_resp_valid`` is low, every
@@ -128,19 +135,115 @@ the WAIT response of any request that it serves. One wake-up can serve
 several requests. A request issued again after its wake-up can miss again,
 because the line may have been evicted in between.
 
-In the restart revision a load miss answered WAIT can later receive a second
-response, the forwarded response, with ``lsu_resp_forward`` set, status DONE,
-the load's own ``lsu_resp_id`` and its data. It comes before the wake-up of
-the buffer that the load waits on, takes a cycle in which no request is
-answered, and falls outside the order of the other responses. A load that
-gets it is complete and is not issued again. A load that gets none is issued
-again after the wake-up as in the base revision. Several loads waiting on one
-fill, for different words of the line, each get their own forwarded response
-or none. The LSU must therefore keep the ``lsu_req_id`` of a load answered
-WAIT for that load alone until its forwarded response or the buffer's wake-up,
-so that the id names the load. In the base revision ``lsu_resp_forward`` is
-always 0 and the LSU may ignore it. The pin is present in both revisions, so
+Early restart
+-------------
+
+In the restart revision (``INFO`` bit 8 reads 1) a load answered WAIT on a
+fill buffer can be answered a second time, as soon as the fill beat that
+holds its bytes arrives and before the line is written and the buffer
+woken. This forwarded response has ``lsu_resp_forward`` set, status DONE,
+the load's ``lsu_resp_id``, ``lsu_resp_buffer`` zero and the load's data,
+aligned and extended as for a hit. A load that receives it is complete.
+Stores never receive one. In the base revision ``lsu_resp_forward`` is
+always 0 and the LSU may ignore it. The pin is present in both revisions so
 that both use one pin placement.
+
+The cache holds up to four loads that wait for their word, in four
+pending-load entries numbered 0 to 3. Let *w* be the edge that registers a
+load's WAIT response on fill buffer *n*. The load takes the lowest-numbered
+free entry when all of these hold, and otherwise takes none:
+
+* buffer *n* fetches its line from L2 (a miss request is sent for it) and
+  is not an alias move, whether the load allocated the buffer or found it
+  already allocated,
+* no beat of that fill was accepted at edge *w* - 2 or earlier, and a beat
+  of it accepted at edge *w* - 1 carries the other half (``l2_fill_half``
+  differs from the load's address bit 5),
+* an entry is free in the cycle that ends at edge *w*, that is, it was
+  freed at edge *w* - 1 or earlier.
+
+An entry is freed at the edge that registers its forwarded response, or, if
+none was registered, at the edge that registers the wake-up of its buffer.
+
+Let *b* be the edge at which L2's beat of buffer *n* with the half that
+holds the load's word is accepted. The load's forwarded response is
+registered at the first edge from *b* + 2 on at which the cache registers
+neither an in-order response nor the forwarded response of a
+lower-numbered entry. In-order responses always go first, so a forwarded
+response takes a cycle in which no request is answered. The wake-up of
+buffer *n* frees the entry, and if it is registered at or before that
+edge, the load receives no forwarded response. A forwarded response is
+therefore always seen at least one cycle before the wake-up of its
+buffer. A load accepted at edge *t* and
+forwarded at edge *b* + 2 has its data used in cycle *b* - *t* + 4,
+counting the request cycle as 1.
+
+The LSU keeps the ``lsu_req_id`` of a load answered WAIT for that load alone
+until its forwarded response or the wake-up of its buffer, whichever is
+seen first. After a forwarded response the id may be used for a new
+request from the cycle in which the response is seen. The wake-up of the
+buffer that follows does not concern that load. The LSU does not issue it
+again, while the wake-up still releases every other request waiting on the
+buffer. A load that sees the wake-up without a forwarded response is issued
+again, as in the base revision, and no forwarded response comes for it
+later.
+
+The table below gives the outcome wherever a waiting load meets another
+request or event. Edges *w* and *b* are as above.
+
+============================================ =====================================================
+case                                         outcome
+============================================ =====================================================
+the beat with the load's half accepted at    no entry, and the load is woken and issued again
+*w* - 1, in the cycle of the load's decision
+the first beat, of the other half, accepted  an entry, forwarded from the second beat
+at *w* - 1
+a beat of the fill accepted at *w* - 2 or    no entry, even when the load's half is still to come
+earlier
+the load's half accepted at *w* or later     an entry, forwarded from *b* + 2 on
+all four entries taken in the cycle that     no entry, and the load is woken as in the base
+ends at *w*
+two or more loads on one fill, to one word   each takes an entry of its own and gets its own
+or to different words                        forwarded response
+one beat holds the words of several loads    all words ready at *b* + 1, then one forwarded
+                                             response a cycle, lowest entry first
+words of different fills ready together      one forwarded response a cycle, lowest entry first.
+                                             The LSU cannot see entries, so for it the order of
+                                             forwarded responses is free
+forwarded response and in-order response     the in-order response first, the forwarded one waits
+ready together
+forwarded response and the wake-up of the    the wake-up wins and the load gets no forwarded
+same buffer due at one edge                  response
+forwarded response and the wake-up of        both registered at that edge
+another buffer
+fill beat and wake-up                        never of one buffer: the wake-up is registered at
+                                             least six edges after the second beat is accepted.
+                                             Of different buffers, both take effect
+store to the load's word or line, before or  the store is answered WAIT on buffer *n* or RETRY
+after the beat, before or after the          until the line is written, and no store to the line
+forwarded response                           is answered DONE before the wake-up of buffer *n*.
+                                             The forwarded word is the line as L2 sent it, and
+                                             any store issued after the load changes the line
+                                             only after the forwarded response
+store to the same bytes answered WAIT before the forwarded word does not contain it, as for any
+the load                                     load after a store that was not answered DONE
+flush or ``WAY_DISABLE`` write               the walk starts when every line buffer is empty, so
+                                             every entry has been forwarded or freed by then.
+                                             While the LSU is held off and the pipeline is
+                                             empty, ready words leave one a cycle
+alias move of the load's line                a load answered WAIT on a move takes no entry. A line
+                                             being filled is not moved before its wake-up, since a
+                                             miss to it through another color waits on the same
+                                             fill buffer and can take an entry itself
+eviction of the load's line                  the line cannot be chosen as a victim before the
+                                             wake-up of its fill. A load answered WAIT on a victim
+                                             buffer takes no entry
+``rst_n`` alone                              no forwarded response is registered from the first
+                                             edge that samples ``rst_n`` low, and every entry is
+                                             free after the reset
+``axi_aresetn`` alone                        no effect on the entries, and forwarded responses go
+                                             on
+============================================ =====================================================
 
 Data TLB
 --------
@@ -280,8 +383,10 @@ From the first ``clk_axi`` edge that samples ``axi_aresetn`` low,
 ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
 ``axi_rvalid`` are low, and a transfer at that edge is abandoned. The
 way-disable mask returns to 0000 and applies at once, because enabling ways
-needs no flush. A flush in progress goes on and ends as usual. The cache
-keeps serving the LSU and L2 throughout.
+needs no flush. A flush in progress goes on and ends as usual. A way-disable
+walk in progress also runs to its last set, holding ``lsu_req_ready`` low as
+before, and the mask 0000 then applies. Otherwise the cache keeps serving the
+LSU and L2 throughout.
 
 The flush command crosses to ``clk`` as a level. The slave raises it on the
 accepted ``FLUSH`` write and lowers it once the ``clk`` logic shows the flush

@@ -321,7 +321,12 @@ clears the reverse-index set and ends when the last victim buffer is empty,
 after the last eviction beat is accepted. It takes at least four cycles a set,
 about 1,030 cycles on an empty cache. A way-disable walks only the ways
 being disabled, and enabling applies at once. If an AXI reset withdraws the
-disable during its walk, the walk stops and the LSU is served again. A flush
+disable during its walk, the walk still runs to its last set and then applies
+the mask in force, 0000. It cannot stop earlier, because the reverse-index set
+cleared at the end of each walked set also describes lines of the walked ways
+in the three other main sets of the same physical set, which the walk reaches
+only later, and without their entries a miss through another color would fetch
+a second copy of such a line. A flush
 command seen during a way-disable walk is kept on the ``clk`` side and runs
 after it.
 
@@ -349,24 +354,130 @@ signal                   clock     function
 Early restart
 -------------
 
-In the restart revision a load answered WAIT on a fill buffer that fetches
-from L2, and that has received no beat yet, takes one of four pending-load
-entries if one is free. When the beat that holds its bytes is accepted at edge
-*b*, the word is aligned at edge *b* + 1, and the load gets a second response,
-DONE with its data and ``lsu_resp_forward`` set, at the first edge from
-*b* + 2 on at which the pipeline registers no response of its own. The word
-joins the load-data flops through one more multiplexer input, so load data
-still leaves the block from flops. A second response is never sent in the
-cycle of the buffer's wake-up or later.
-An entry still unsent when the wake-up is registered is dropped, and the load
-is issued again after the wake-up as in the base revision. Stores never get a
-second response.
+In the restart revision a load miss can be answered from the fill beat that
+holds its word, before the line write and the wake-up. What the LSU sees,
+which loads are forwarded and the outcome wherever a waiting load meets
+another request are given in *Wulfenite-L1D interface*, section Early
+restart. This section gives the logic behind it.
 
-The LSU tells a forwarded response from the in-order ones by
-``lsu_resp_forward`` and finds its load by ``lsu_resp_id``, which it keeps
-for that load until the forwarded response or the wake-up. The flag is a
-port of both revisions, tied to 0 in the base, because the pin placement of
-the first stepping is kept for the second and no port can be added then.
+``l1d_pending_loads`` is instantiated only when ``EARLY_RESTART`` is 1. The
+other restart logic, ``decide_restart`` in ``l1d_miss_unit`` and the
+``restart_`` signals of ``l1d_pipeline``, drives only that module in the base
+revision and is removed by synthesis there, so the base netlist does not
+depend on it. The module holds four entries.
+
+=========== ==== ===============================================================
+field       bits content
+=========== ==== ===============================================================
+``waiting`` 1    the load waits for the beat of its half (reset)
+``ready``   1    the word is held for a free response cycle (reset)
+``id``      4    ``lsu_req_id`` of the load
+``buffer``  3    its fill buffer
+``offset``  6    address bits 5:0
+``size``    2    access size
+``sign``    1    sign extension
+``data``    64   the word, aligned and extended
+=========== ==== ===============================================================
+
+The fields other than ``waiting`` and ``ready`` are read only while one of
+the two is set and are not reset. Both are cleared by the internal reset,
+one edge after the first edge that samples ``rst_n`` low. The response and
+load-data registers take the reset pin itself, so no forwarded response
+leaves the block from that first edge on.
+
+An entry moves through these steps.
+
+* Enter. In F the miss unit raises ``decide_restart`` for a decision that
+  allocates a fill buffer without an alias move, or for a miss that matched
+  a valid fill buffer that is not a move and has received no beat
+  (``fill_first_beat``). The pipeline raises ``restart_enter`` for such a
+  load answered WAIT, and the lowest free entry takes it at the edge that
+  registers the WAIT response. A load is not taken while the beat register
+  holds a beat of its buffer and half, because that beat would pass before
+  the entry waits.
+* Beat. The fill channel is registered at the north edge (``fill_in_``
+  registers, the beat register). In the cycle after a beat is accepted every
+  waiting entry of that buffer and half aligns its word from the beat
+  register, and the word and the ``ready`` bit are written at the next
+  edge. One beat can make several entries ready.
+* Send. In a cycle in which no request is in F (``response_free``), the
+  lowest-numbered ready entry whose buffer is not woken in that cycle is
+  sent. The load-data registers take its word through their third
+  multiplexer input, the response registers take its id, status DONE and
+  ``lsu_resp_forward``, and the entry is freed at that edge.
+* Drop. The wake-up chosen in a cycle (``wake_next``) clears every entry of
+  its buffer, waiting or ready, at the edge that registers the wake-up, and
+  such an entry is not sent in that cycle.
+
+Enter uses only a free entry, and a free entry is neither sent nor hit, so
+enter never meets the other steps on one entry. Send and drop take
+precedence over a beat, but a beat never reaches an entry that is ready or
+whose buffer is being woken, because a buffer is woken only after both of
+its beats and its line write.
+
+No store changes a line between the beat and the forwarded response. While
+the line is in a fill buffer a store to it misses and is answered WAIT or
+RETRY. ``lsu_req_ready`` is low in the cycle of the line write and in the
+next, so a store reads the new tag two cycles after the line write at the
+earliest, and its DONE is registered one edge after the wake-up, which has
+cleared every entry of the buffer.
+
+Plan of the restart
+~~~~~~~~~~~~~~~~~~~
+
+The restart adds one leg to the load-data path, made of these flops and
+multiplexers in order:
+
+1. the beat register of the miss unit (256 data bits, buffer and half),
+   loaded from the ``l2_fill_`` pins as in the base revision,
+2. four aligners, one for each entry, each selecting a doubleword of the
+   beat by address bits 4:3, shifting it by bits 2:0 and extending it by
+   size and sign, as ``l1d_load_align`` does for a hit,
+3. the 64 data flops of each of the four entries,
+4. a four-way selection of the lowest ready entry,
+5. the third input of the multiplexer ahead of the load-data registers,
+   after the hit word and before zero,
+6. the load-data registers beside the ``lsu_resp_data`` pins, which drive
+   the port as in the base revision.
+
+The port budgets do not change. The LSU output budget is 722 ps outside the
+block, 65% of the 1,111 ps period, which leaves 356 ps from the load-data
+registers to the pins, and load data still leaves straight from those
+registers. The L2 fill input budget is 445 ps outside the block, which leaves
+633 ps to the beat register, and the entries read the beat only after it.
+The new logic lies on register-to-register paths of one cycle, 1,078 ps
+after the setup uncertainty and before derate and clock terms. The delays
+below come from the synthesized restart netlist at SS with every wire taken
+as zero, so they are estimates and the wire comes on top.
+
+======================================================= ========== =============================================
+path                                                    delay      wire on top of it
+======================================================= ========== =============================================
+beat register to the entry data flops                   646 ps     to the entries at the south edge, up to
+                                                                   about 310 um
+wake-up choice in the line-buffer control to the        796 ps     from the centre to the south edge, about
+load-data and response registers                                   90 um
+miss decision in F to the entries' ``waiting`` bits     804 ps     from beside the tag cluster to the south
+                                                                   edge
+entry data flops to the load-data registers             212 ps     short, both at the south edge
+======================================================= ========== =============================================
+
+In the routed base the beat registers lie 77 to 177 um up and 55 to 289 um
+across, the line-buffer control near (165, 68) um and the load-data
+registers near 200 um across and 12 to 23 um up, which gives the wire
+lengths of the table. The second path is the one to watch, because the
+entry choice must know in the same cycle whether the wake-up drops the
+entry. The entries and their selection belong beside the load-data
+registers at the south edge, with the aligners between them and the beat
+register. The only reset flops added are the eight ``waiting`` and
+``ready`` bits, on the internal reset, so the reset pin keeps its load. Synthesis gives 42,299 cells for the restart
+revision against 38,703 for the base, 9.3% more.
+
+No port is added. ``lsu_resp_forward`` is a port of both revisions, tied to
+0 in the base, because the pin placement of the first stepping is kept for
+the second and no port can be added then. Both revisions take their pin
+positions from the one pin table, and the restart's sign-off configuration
+holds its pins, pin order and outline equal to the routed base.
 
 Timing budgets
 --------------
