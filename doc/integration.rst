@@ -1,0 +1,507 @@
+Wulfenite-L1D integration notes
+===============================
+
+Wulfenite-L1D is the 64 KB level-one data cache of one application core,
+delivered as the hard block ``wulfenite_l1d`` in ASAP7 for 900 MHz. The chip
+carries eight, one for each core. The load-store unit (LSU) and the data TLB
+connect on the south edge, the private L2 on the north edge and the
+AXI4-Lite interconnect on the west edge. The ports and registers are
+specified in *Wulfenite-L1D interface*, and the design in *Wulfenite-L1D
+specification*.
+
+The block is handed over in two revisions that share one outline and one pin
+placement. The restart revision adds early restart, which changes the LSU
+protocol but no port.
+
+========= =========== ================= =========== ================================ ======
+revision  stepping    ``EARLY_RESTART`` INFO bit 8  state                            run
+========= =========== ================= =========== ================================ ======
+base      first       0                 0           signed off (SIGNOFF PASS)        S5
+restart   production  1                 1           being laid out, not signed off   none
+========= =========== ================= =========== ================================ ======
+
+Every measured figure below names the run that gave it, from the project's run
+records. Run S5 rebuilt the layout of run S3 from a clean checkout and gave
+the same figures, and the split of power between macros and cells is recorded
+in S3 only. The SRAM macros have a typical timing and power view only, so
+figures of power, IR drop and timing through a macro pin are estimates and are
+marked so. Rows of the restart revision are not yet measured and say so.
+
+Outline
+-------
+
+The die is a rectangle with its long edges north and south. The sixteen data
+macros form one row along the north edge of the core, and the eight tag and
+reverse-index macros stand in the south half, centred on the clock pin.
+
+============================ ================================================== ==========
+quantity                     value                                              from
+============================ ================================================== ==========
+die                          359.856 x 183.060 um (1.97:1), 65,875.2 um2        layout, S5
+core                         inset 2.160 um on each side, 355.536 x 178.740 um, layout, S5
+                             63,548.5 um2
+standard-cell rows           662 rows of 0.270 um                               layout
+data macros                  16 of 16.72 x 84.0 um (fakeram_256x128)            layout
+tag and reverse-index macros 8 of 8.93 x 42.0 um (fakeram7_256x34)              layout
+signal layers                M2 to M7, M1 inside the cells                      S5
+power layers                 M8 and M9                                          layout
+============================ ================================================== ==========
+
+The block's signal wiring may use M2 to M7 anywhere in the outline, and M8
+and M9 carry its grid and the bumps, so no chip wiring crosses the block.
+
+========= ============ =========== ===================================
+revision  utilization  instances   run
+========= ============ =========== ===================================
+base      51.02%       46,762      S5
+restart   not yet      not yet     none (planned about 52% and 52,000)
+          measured     measured
+========= ============ =========== ===================================
+
+Utilization counts standard cells, taps and macros over the core. Instances
+count placed standard cells and macros, without taps, fill and decap cells.
+
+Pins
+----
+
+Every pin has a fixed position from one pin table, which both revisions use.
+LSU and TLB pins lie on the south edge on M5 around the clock pin, the L2
+pins on the north edge on M5, the AXI4-Lite pins and ``clk_axi_en`` on the
+west edge on M4, and the scan pins on the east edge on M4. The low 128 bits
+of each L2 beat lie on the west half of the north edge and the high 128 bits
+on the east half, with fill and eviction bits alternating.
+
+Positions are measured along the edge from the die's south-west corner. For a
+bus they give its lowest and its highest bit and the step between adjacent
+bits. Each pin is a rectangle 0.024 um wide and 0.384 um deep at the die
+edge, on the routing track of its layer nearest to the table's position
+(M4 and M5 have a 0.048 um pitch), so it lies within 0.024 um of that
+position. The LEF abstract holds the placed shapes.
+
+.. begin generated pin table
+
+The tables below are generated from the pin table flow/pins.txt by
+scripts/pin_table.tcl (``make docs``), and ``make check-docs`` fails when
+they differ from it. They are not edited by hand.
+
+.. table:: Pins on each edge
+
+   ===== ===== ====
+   edge  layer pins
+   ===== ===== ====
+   south M5    205
+   north M5    603
+   west  M4    100
+   east  M4    17
+   all         925
+   ===== ===== ====
+
+.. table:: Clocks and core reset
+
+   ============== ===== ===== ==== ============ ============= =========
+   port           edge  layer pins low bit (um) high bit (um) step (um)
+   ============== ===== ===== ==== ============ ============= =========
+   ``clk``        south M5    1    179.928
+   ``rst_n``      south M5    1    181.080
+   ``clk_axi_en`` west  M4    1    8.064
+   ============== ===== ===== ==== ============ ============= =========
+
+.. table:: Load-store unit
+
+   ======================== ===== ===== ==== ============ ============= =========
+   port                     edge  layer pins low bit (um) high bit (um) step (um)
+   ======================== ===== ===== ==== ============ ============= =========
+   ``lsu_req_valid``        south M5    1    178.776
+   ``lsu_req_store``        south M5    1    178.200
+   ``lsu_req_signed``       south M5    1    177.624
+   ``lsu_req_size[1:0]``    south M5    2    177.048      176.472       -0.576
+   ``lsu_req_id[3:0]``      south M5    4    175.896      174.168       -0.576
+   ``lsu_req_vaddr[13:0]``  south M5    14   173.592      166.104       -0.576
+   ``lsu_req_wdata[63:0]``  south M5    64   145.944      109.656       -0.576
+   ``lsu_req_ready``        south M5    1    182.232
+   ``lsu_resp_valid``       south M5    1    182.808
+   ``lsu_resp_status[1:0]`` south M5    2    183.384      183.960       0.576
+   ``lsu_resp_id[3:0]``     south M5    4    184.536      186.264       0.576
+   ``lsu_resp_buffer[3:0]`` south M5    4    186.840      188.568       0.576
+   ``lsu_resp_forward``     south M5    1    189.144
+   ``lsu_wake_valid``       south M5    1    189.720
+   ``lsu_wake_buffer[3:0]`` south M5    4    190.296      192.024       0.576
+   ``lsu_resp_data[63:0]``  south M5    64   192.600      228.888       0.576
+   ======================== ===== ===== ==== ============ ============= =========
+
+.. table:: Data TLB
+
+   ================= ===== ===== ==== ============ ============= =========
+   port              edge  layer pins low bit (um) high bit (um) step (um)
+   ================= ===== ===== ==== ============ ============= =========
+   ``tlb_hit``       south M5    1    165.528
+   ``tlb_fault``     south M5    1    164.952
+   ``tlb_ppn[31:0]`` south M5    32   164.376      146.520       -0.576
+   ================= ===== ===== ==== ============ ============= =========
+
+.. table:: L2 channels
+
+   ========================== ===== ===== ==== ============ ============= =========
+   port                       edge  layer pins low bit (um) high bit (um) step (um)
+   ========================== ===== ===== ==== ============ ============= =========
+   ``l2_fill_data[127:0]``    north M5    128  6.264        152.568       1.152
+   ``l2_evict_data[127:0]``   north M5    128  6.840        153.144       1.152
+   ``l2_miss_valid``          north M5    1    153.720
+   ``l2_miss_ready``          north M5    1    154.296
+   ``l2_miss_half``           north M5    1    154.872
+   ``l2_miss_buffer[2:0]``    north M5    3    155.448      156.600       0.576
+   ``l2_miss_addr[37:0]``     north M5    38   157.176      178.488       0.576
+   ``l2_fill_valid``          north M5    1    179.064
+   ``l2_fill_ready``          north M5    1    179.640
+   ``l2_fill_half``           north M5    1    180.216
+   ``l2_fill_buffer[2:0]``    north M5    3    180.792      181.944       0.576
+   ``l2_evict_valid``         north M5    1    182.520
+   ``l2_evict_ready``         north M5    1    183.096
+   ``l2_evict_half``          north M5    1    183.672
+   ``l2_evict_addr[37:0]``    north M5    38   184.248      205.560       0.576
+   ``l2_fill_data[255:128]``  north M5    128  206.136      352.440       1.152
+   ``l2_evict_data[255:128]`` north M5    128  206.712      353.016       1.152
+   ========================== ===== ===== ==== ============ ============= =========
+
+.. table:: AXI4-Lite slave and its reset
+
+   =================== ==== ===== ==== ============ ============= =========
+   port                edge layer pins low bit (um) high bit (um) step (um)
+   =================== ==== ===== ==== ============ ============= =========
+   ``axi_aresetn``     west M4    1    8.832
+   ``axi_awvalid``     west M4    1    9.600
+   ``axi_awready``     west M4    1    10.368
+   ``axi_awaddr[7:0]`` west M4    8    11.136       16.512        0.768
+   ``axi_wvalid``      west M4    1    17.280
+   ``axi_wready``      west M4    1    18.048
+   ``axi_wstrb[3:0]``  west M4    4    18.816       21.120        0.768
+   ``axi_wdata[31:0]`` west M4    32   21.888       45.696        0.768
+   ``axi_bvalid``      west M4    1    46.464
+   ``axi_bready``      west M4    1    47.232
+   ``axi_bresp[1:0]``  west M4    2    48.000       48.768        0.768
+   ``axi_arvalid``     west M4    1    49.536
+   ``axi_arready``     west M4    1    50.304
+   ``axi_araddr[7:0]`` west M4    8    51.072       56.448        0.768
+   ``axi_rvalid``      west M4    1    57.216
+   ``axi_rready``      west M4    1    57.984
+   ``axi_rresp[1:0]``  west M4    2    58.752       59.520        0.768
+   ``axi_rdata[31:0]`` west M4    32   60.288       84.096        0.768
+   =================== ==== ===== ==== ============ ============= =========
+
+.. table:: Scan
+
+   ================= ==== ===== ==== ============ ============= =========
+   port              edge layer pins low bit (um) high bit (um) step (um)
+   ================= ==== ===== ==== ============ ============= =========
+   ``scan_en``       east M4    1    5.000
+   ``scan_in[7:0]``  east M4    8    10.000       80.000        10.000
+   ``scan_out[7:0]`` east M4    8    15.000       85.000        10.000
+   ================= ==== ===== ==== ============ ============= =========
+
+.. end generated pin table
+
+Power
+-----
+
+The block has one supply, VDD and VSS, and no power domains or switches. It
+is fed from the chip's bumps, whose 16 um pads sit on the block's M9 straps.
+There is one pad of each rail every 50 um in x and y, with the two rails
+25 um apart in x, in an array centred on the die.
+
+====== ====== =================================== =================== =====
+rail   pad    x of the pad centres (um)           y (um)              count
+====== ====== =================================== =================== =====
+VDD    16 um  17.428 + 50 *i*, *i* = 0 to 6       16.53 + 50 *j*,     28
+                                                  *j* = 0 to 3
+VSS    16 um  42.428 + 50 *i*, *i* = 0 to 6       16.53 + 50 *j*,     28
+                                                  *j* = 0 to 3
+====== ====== =================================== =================== =====
+
+The array has as many columns as fit the die width at a 25 um pitch with a
+pad's width to spare, (359.856 - 16) / 25 + 1 = 14, and as many rows as fit
+the height at 50 um, (183.060 - 16) / 50 + 1 = 4, both rounded down before
+the one is added. The sign-off configuration feeds each rail at six points
+under each of its pads, three along each of the two M9 straps.
+
+====== ========== ========== ======================== ===============================
+layer  direction  width (um) pitch (um)               use
+====== ========== ========== ======================== ===============================
+M1, M2 horizontal 0.018      one cell row             rails of the standard cells
+M5     vertical   0.216      4.32, a VDD and VSS pair straps over the core, down to
+                                                      the rails and macro pins
+M5     vertical   0.120      3.6, a pair              straps over the macros, on
+                                                      their M4 supply pins
+M6     horizontal 0.288      5.4, a pair              straps
+M7     vertical   0.288      10.8, a pair             straps
+M8     horizontal 1.6        10.8, a pair             mesh
+M9     vertical   1.6        two under each pad       4 um either side of the pad
+                             column, columns 25 um    centre, of the column's rail
+                             apart
+====== ========== ========== ======================== ===============================
+
+Power is taken from the testbench's workload run (loads and stores that hit
+without bank conflict, at 900 MHz) on the final netlist at the typical
+corner. The macros' share includes the specification's allowance of 4 mW for
+each data macro and 1.5 mW for each tag or reverse-index macro (76 mW in
+all), added at full rate to their typical-only model.
+
+========= ================= ================= ===================== =============
+revision  supply power      of it macros      static IR drop, worst run
+                                              rail
+========= ================= ================= ===================== =============
+base      160.7 mW          139.2 mW          1.96% (13.7 mV)       S5, macro
+          (estimate)        (estimate)        (estimate)            share S3
+restart   not yet measured  not yet measured  not yet measured      none
+========= ================= ================= ===================== =============
+
+At the typical 0.7 V, 160.7 mW is about 230 mA on each rail. The IR drop is
+counted from the pads down, and a drop above the pads, in the bumps and the
+package, adds to it. With a limit of 3% for the whole path, the base revision
+leaves 1.04 points to the chip above the pads. Run S5 fed the grid at the pad
+rows of the outline before it grew by 18 cell rows (y = 14.1 + 50 *j*), on the
+same M9 straps 2.43 um south of the pad centres above.
+
+Clocks
+------
+
+============ ========================================== ========= ========= ========================================
+clock        source                                     frequency period    clocks
+============ ========================================== ========= ========= ========================================
+``clk``      pin ``clk``, south edge, x = 179.928 um    900 MHz   1.111 ns  every register outside the AXI4-Lite
+                                                                            slave, and the 24 macros
+``clk_axi``  ``clk`` through a clock gate inside the    450 MHz   2.222 ns  the AXI4-Lite slave and its registers
+             block, opened by ``clk_axi_en``
+============ ========================================== ========= ========= ========================================
+
+The two clocks are synchronous and no synchronizer is used. The chip divides
+its core clock for the AXI4-Lite interconnect and drives ``clk_axi_en`` high
+in each ``clk`` cycle that ends on a rising edge of that divided clock, and
+low in the other cycles. Each rising edge of ``clk_axi`` then coincides with
+a rising edge of ``clk`` and with the divided clock's edge at the AXI4-Lite
+master, which samples and drives the ``axi_`` ports at those edges.
+``clk_axi_en`` is timed against ``clk`` with the 555 ps input budget below.
+Sign-off timed ``clk_axi`` as ``clk`` divided by two (a generated clock on
+edges 1, 2 and 5 of ``clk``), so the enable must be high in every second
+cycle and no other pattern is timed.
+
+``clk`` reaches the registers and macro clock pins through one tree from the
+pin, in which a separate branch clocks the data macros about 20 ps early.
+``clk_axi`` has a small tree after the gate. The figures below are at SS
+without derates, from the project's clock check.
+
+========= ================= ============ ================== ============= ======
+revision  ``clk``, latest   ``clk``      ``clk_axi``, from  ``clk_axi``   run
+          arrival           skew         the gate, latest   skew
+========= ================= ============ ================== ============= ======
+base      252.9 ps          23.9 ps      66.4 ps            2.9 ps        S5
+restart   not yet measured  not yet      not yet measured   not yet       none
+                            measured                        measured
+========= ================= ============ ================== ============= ======
+
+In the base revision the mean arrival of ``clk`` at the registers, from
+which the port budgets count, therefore lies between 229.0 ps (the latest
+arrival less the skew) and 252.9 ps after the pin. The restart revision has
+a clock tree of its own, so its insertion delay must be taken from its views
+when the chip's clock tree is balanced.
+
+Resets
+------
+
+Each clock domain has a synchronous, active-low reset, and either can
+be asserted alone. No register of the block has an asynchronous reset.
+
+=============== =========== ========================================= =========================================
+reset           sampled on  low from the first edge that samples it   keeps working
+                            low
+=============== =========== ========================================= =========================================
+``rst_n``       ``clk``     ``lsu_req_ready``, ``lsu_resp_valid``,    the AXI4-Lite slave
+                            ``lsu_wake_valid``, ``l2_fill_ready``,
+                            ``l2_miss_valid``, ``l2_evict_valid``
+``axi_aresetn`` ``clk_axi`` ``axi_awready``, ``axi_wready``,          the LSU and L2 ports and a running flush
+                            ``axi_arready``, ``axi_bvalid``,
+                            ``axi_rvalid``
+=============== =========== ========================================= =========================================
+
+A transfer that completes at the first reset edge is abandoned by both sides.
+The LSU and the cache's side of the L2 must be reset with ``rst_n``, because
+no response, wake-up, fill or eviction begun before the reset is continued
+after it, and the AXI4-Lite master with ``axi_aresetn``.
+
+After ``rst_n`` rises the block clears the valid bits of all 256 tag and
+reverse-index sets, one set a cycle. ``lsu_req_ready`` goes high 257 cycles
+after the first edge that samples ``rst_n`` high, so the first request can
+be accepted at the 259th edge counting that edge as the first. Meanwhile
+``FLUSH`` reads bit 1 set and the counters read zero. Because the sweep
+invalidates all lines, dirty data held when ``rst_n`` falls is lost. Data
+that must outlive a core reset is written back first with a flush, whose end
+shows as ``FLUSH`` bit 0 reading 0, and a flush still running when ``rst_n``
+falls is abandoned.
+
+A reset of ``axi_aresetn`` alone returns the way-disable mask to 0000 at
+once and leaves the cache serving the LSU and L2. A reset of either domain
+alone starts no flush. What each register reads during either reset is given
+in *Wulfenite-L1D interface*, section Resets.
+
+Port budgets
+------------
+
+The block assumes the budgets below for the logic and wiring outside it, and
+the chip must keep each port within them. They count from the mean arrival of
+the port's clock at the block's registers. The block's part of the cycle is
+the rest, of which 33 ps is setup uncertainty. The split of that part inside
+the block is derived in *Wulfenite-L1D specification*, section Timing
+budgets.
+
+================================================ =========== ============= =========== ============================
+ports                                            clock       outside the   inside the  outside party
+                                                             block         block
+================================================ =========== ============= =========== ============================
+``lsu_`` inputs (request)                        ``clk``     722 ps        389 ps      LSU address generation
+``lsu_`` outputs (response, load data, wake-up)  ``clk``     722 ps        389 ps      LSU bypass network
+``tlb_`` inputs                                  ``clk``     555 ps        556 ps      data TLB
+``l2_`` inputs (fill, miss and eviction ready)   ``clk``     445 ps        666 ps      L2
+``l2_`` outputs (miss, eviction, fill ready)     ``clk``     445 ps        666 ps      L2
+``axi_`` inputs and ``axi_aresetn``              ``clk_axi`` 1,110 ps      1,112 ps    AXI4-Lite interconnect
+``axi_`` outputs                                 ``clk_axi`` 1,110 ps      1,112 ps    AXI4-Lite interconnect
+``rst_n``, ``clk_axi_en`` and the scan ports     ``clk``     555 ps        556 ps      reset and clock control, test
+every port in scan shift                         ``clk``     5,000 ps      5,000 ps    test
+                                                 (10 ns)
+================================================ =========== ============= =========== ============================
+
+The minimum delay is 0 ps on all ports. An input may change from the mean
+clock arrival at the block's registers on, and an output does not change
+before it, so hold across the boundary rests on the chip's skew between the
+block's clock and its peers'. Each input is timed as driven by a
+BUFx4_ASAP7_75t_L and each output as loaded with 5 fF, so a weaker driver or a
+heavier load at the chip level is buffered next to the pin.
+
+Every output is driven from a register, ``scan_out`` from the last flop of its
+chain. The LSU request reaches the tag macros' address pins in the cycle it
+arrives, so its setup time ends at macro pins and is an estimate. At the chip
+level the block is timed with its Liberty views, whose arcs start and end at
+the ``clk`` pin and so include the insertion delay.
+
+================== =============================== ================================= ======
+revision           setup slack, ``func``, SS       hold slack at FF, ``func`` and    run
+                                                   ``shift``
+================== =============================== ================================= ======
+base               +44.6 ps                        +8.5 ps and +8.42 ps              S5
+restart            not yet measured                not yet measured                  none
+================== =============================== ================================= ======
+
+Scan
+----
+
+The block has eight scan chains of SDFH flops, from ``scan_in[i]`` to
+``scan_out[i]`` on the east edge, equal in length within one flop. They are
+stitched by location after the first global placement. The flops are sorted
+from south to north into eight bands of equal count, chain 0 in the
+southernmost. Each chain runs west through the upper half of its band and
+back east through the lower half. Every stage runs from a flop's inverted
+output QN to the next flop's SI, so every flop inverts, and buffers,
+inverters and delay cells added by hold repair can lie between them. The
+views hold no chain description, so the order and polarity of each chain are
+traced from the netlist, as the project's scan check does.
+
+``scan_en`` has a separate buffer tree and also drives the test enable of the
+clock gates, so in shift the AXI4-Lite registers shift on ``clk`` whatever
+``clk_axi_en`` is. In functional operation ``scan_en`` must be 0.
+
+==================================== =================================== ======
+item                                 value                               run
+==================================== =================================== ======
+shift clock                          ``clk`` at 100 MHz (10 ns), mode
+                                     ``shift``
+port budgets in shift                5 ns in and out
+setup slack in shift, SS             +4,422 ps                           S5
+hold slack in shift, FF              +8.42 ps                            S5
+shift simulation                     all 8 chains, no bit wrong          S5
+==================================== =================================== ======
+
+S5 did not record the chain length. One shift of a full chain takes as many
+cycles of 10 ns as its longest chain has flops.
+
+Views
+-----
+
+``make views REVISION=base`` builds the hand-off views of the base revision
+from its finished layout, after the ECO stage, and ``make views
+REVISION=restart`` those of the restart revision once its layout exists. The
+views are written below ``build/`` in a folder for the revision, and none of
+them is committed.
+
+============ ======================================================== ==================
+view         contents                                                 corners or modes
+============ ======================================================== ==================
+GDS          the merged layout, with the layouts of the cells and     one
+             macros, as sign-off reads it
+LEF abstract outline, signal and supply pins, and obstructions over     one
+             every layer that the layout occupies
+Liberty      timing model of the ports against ``clk`` and            slow (SS 0.63 V
+             ``clk_axi``, written from the routed layout              100 C), fast (FF)
+netlist      Verilog netlist of the final layout with the stitched    one
+             scan chains, without tap, fill and decap cells
+SPEF         parasitics of the final layout from the flow's           slow, fast
+             extraction rules (sign-off extracts its own)
+SDC          the constraints of each mode, written out by the timer   ``func``, ``shift``
+             after reading them on the finished layout
+============ ======================================================== ==================
+
+Arcs of the Liberty views that pass through a macro pin rest on the SRAMs'
+typical-only model with 10% derate, so they are estimates.
+
+Revisions
+---------
+
+The two revisions have the same ports, the same outline and the same pin
+placement. ``lsu_resp_forward`` is a port of both and is always 0 in the
+base revision. The restart revision's sign-off configuration holds its
+outline, pins and pin order equal to the base layout's. Software can tell
+the revisions apart by ``INFO`` bit 8.
+
+They differ in the LSU protocol. In the restart revision a load miss
+answered WAIT can receive a second response, the forwarded response, with
+status DONE, ``lsu_resp_forward`` set, the load's ``lsu_resp_id`` and its
+data. It comes before the wake-up of the buffer that the load waits on, in a
+cycle in which no other request is answered, and outside the order of the
+other responses. A load that receives it is complete and must not be issued
+again. A load that receives none is issued again after the wake-up, as in the
+base revision. Several loads waiting on one fill each receive their own
+forwarded response or none, and stores never receive one.
+
+============================================ ================================= =====================================
+rule                                         base                              restart
+============================================ ================================= =====================================
+responses to a load miss answered WAIT       none until it is issued again     a forwarded response before the
+                                                                               wake-up, or none
+``lsu_req_id`` of a load answered WAIT       free once the WAIT is answered    kept for that load alone until its
+                                                                               forwarded response or the wake-up
+responses in order of acceptance             all                               all but forwarded responses
+============================================ ================================= =====================================
+
+The restart revision ships only once the core team has approved this change
+of the replay protocol, because the LSU must keep the id of a waiting load
+and must not issue again a load that has been answered. Until then the base
+revision is the one to integrate. The restart revision's testbench checks
+and sign-off have not run yet.
+
+Known limits
+------------
+
+* A stream of stores to clean lines runs at 50% throughput, because each
+  such store rewrites its tag with the dirty bit and holds
+  ``lsu_req_ready`` low for that cycle. Stores to dirty lines and loads run at
+  one a cycle without bank conflict. The workload run measured 50% for clean
+  stores and 100% for hits (S5).
+* A request to the data bank that the store one ahead is merging into waits
+  one cycle, and its response is one cycle late.
+* A miss that cannot start now is answered RETRY and is not held in the
+  pipeline. This covers a request whose ``tlb_hit`` is low, a miss with no
+  free fill buffer (there are four), a hazard with a miss in progress, and a
+  miss refused by the one-cycle alias loop. The LSU chooses when to issue it
+  again, and the cache sends no wake-up for it.
+* A flush and a way-disable walk hold ``lsu_req_ready`` low until they end.
+  A flush takes at least four cycles a set, about 1,030 cycles on an empty
+  cache.
+* The SRAM macros have a typical-only model. Power, IR drop, the paths
+  through macro pins and the Liberty arcs through them are estimates.
