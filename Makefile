@@ -201,6 +201,12 @@ include scripts/checks.mk
 # behavioural models of the protocol
 -include model/model.mk
 
+# generated parts of the documents
+include scripts/docs.mk
+
+# hand-off views of a finished layout
+include scripts/views.mk
+
 # every level from a clean checkout to GDS, then sign-off and the project's own checks, which run whatever
 # the verdict; the status is kept in a file so that no line that runs the sign-off also starts a make. Both
 # revisions are built, the base first, since the restart's frozen outline and pins are compared with it.
@@ -220,7 +226,10 @@ signoff-revision:
 	mkdir -p $(BUILD)/signoff
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SIGNOFF_NAME) -j $(THREADS); echo $$? > $(SIGNOFF_STATUS).status
 	$(MAKE) -k checks check-layout REVISION=$(REVISION) CHECK_STAGE=eco; echo $$? > $(SIGNOFF_STATUS).checks.status
-	exit $$(( $$(cat $(SIGNOFF_STATUS).status) | $$(cat $(SIGNOFF_STATUS).checks.status) ))
+	$(MAKE) -k worst-paths REVISION=$(REVISION) CHECK_STAGE=eco; echo $$? > $(SIGNOFF_STATUS).paths.status
+	$(MAKE) -j 4 views REVISION=$(REVISION); echo $$? > $(SIGNOFF_STATUS).views.status
+	exit $$(( $$(cat $(SIGNOFF_STATUS).status) | $$(cat $(SIGNOFF_STATUS).checks.status) \
+		| $$(cat $(SIGNOFF_STATUS).paths.status) | $$(cat $(SIGNOFF_STATUS).views.status) ))
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/ci
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/ci $(VIEWS_DIR)

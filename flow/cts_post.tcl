@@ -194,5 +194,6 @@ dict for {group_name pins} $groups {
 set_dont_touch [get_cells {clock_register_delay macro_clock_*}]
 set_dont_touch [get_nets {clock_register_delay_clk macro_clock_*}]
 
+source [file join [file dirname [info script]] cts_port_buffers.tcl]
 repair_timing_helper
 detailed_placement

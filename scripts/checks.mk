@@ -59,3 +59,20 @@ check-reset:
 		grep "^FIGURE" $(CHECKS_DIR)/reset/sim.log > $(CHECK_FIGURES)/reset_unknown_cycles.txt || rm -f $(CHECK_FIGURES)/reset_unknown_cycles.txt; \
 		[ $$status -eq 0 ] && grep -q '^PASS reset_xcheck' $(CHECKS_DIR)/reset/sim.log \
 		|| { tail -n 5 $(CHECKS_DIR)/reset/sim.log; echo "FAIL reset_xcheck"; false; }
+
+# worst path of each class, setup at SS and hold at FF, on sign-off's extraction of the same layout; each
+# corner in a session of its own
+WORST_PATHS_SPEF ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics
+WORST_PATHS_FORWARD ?= $(if $(filter restart,$(REVISION)),1,0)
+
+.PHONY: worst-paths
+worst-paths:
+	@mkdir -p $(CHECKS_DIR)
+	@for corner in SS FF; do \
+		CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(WORST_PATHS_SPEF)/$$corner.spef CHECK_CORNER=$$corner \
+		CHECK_REPORT=$(CHECKS_DIR)/worst_paths_$$corner.txt CHECK_FORWARD=$(WORST_PATHS_FORWARD) \
+		$(CHECK_OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/worst_paths.tcl \
+		> $(CHECKS_DIR)/worst_paths_$$corner.log 2>&1; status=$$?; \
+		grep -E " ps$$|^FAIL" $(CHECKS_DIR)/worst_paths_$$corner.log || tail -n 3 $(CHECKS_DIR)/worst_paths_$$corner.log; \
+		[ $$status -eq 0 ] || exit $$status; \
+	done
