@@ -59,9 +59,10 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# design checks, testbench and mutants, which need only the sources
+# design checks, testbench, coverage and mutants, which need only the sources, and the restart's bench
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/ci/test -j $(THREADS)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/test -j $(THREADS)
+	signoff run signoff/$(TOP)_restart.toml --only design,bench --out $(BUILD)/ci/test-restart -j $(THREADS)
 
 # synthesis
 SYNTH_DIR := $(REVISION_DIR)/synth

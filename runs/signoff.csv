@@ -5,15 +5,16 @@ wulfenite_l1d,bench_load_to_use_cycles,5
 wulfenite_l1d,bench_throughput_pct,100
 wulfenite_l1d,bench_workload_end_ns,5601
 wulfenite_l1d,bench_workload_start_ns,1151
-wulfenite_l1d,cell_area_um2,6676.53
+wulfenite_l1d,cell_area_um2,6711.54
 wulfenite_l1d,core_area_um2,63548.5
 wulfenite_l1d,die_area_um2,65875.2
+wulfenite_l1d,die_aspect_ratio,1.96578
 wulfenite_l1d,excepted_endpoints,0
 wulfenite_l1d,exceptions,2
-wulfenite_l1d,hold_slack_ns,0.008416
+wulfenite_l1d,hold_slack_ns,0.006173
 wulfenite_l1d,period_ns,1.111
-wulfenite_l1d,power_mw,160.727
-wulfenite_l1d,setup_slack_ns,0.044603
-wulfenite_l1d,synth_cells,38679
+wulfenite_l1d,power_mw,160.351
+wulfenite_l1d,setup_slack_ns,0.040542
+wulfenite_l1d,synth_cells,39520
 wulfenite_l1d,timed_endpoints,37978
-wulfenite_l1d,wire_length_um,656688
+wulfenite_l1d,wire_length_um,649245

@@ -33,9 +33,10 @@ foreach vt {LVT RVT SLVT} {
 read_liberty $lib_dir/fakeram7_256x34.lib
 read_liberty $lib_dir/fakeram_256x128.lib
 
+# the constraints place the port budgets at the clock's mean arrival, so the parasitics come first
+read_spef $::env(CHECK_SPEF)
 set ::clock_tree_built 1
 read_sdc [file join [file dirname [info script]] .. constraints func.sdc]
-read_spef $::env(CHECK_SPEF)
 
 set check [expr {$corner eq "SS" ? "max" : "min"}]
 set kind [expr {$corner eq "SS" ? "setup" : "hold"}]

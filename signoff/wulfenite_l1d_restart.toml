@@ -39,3 +39,8 @@ reason = "the registers are word-aligned and every field lies in bits 3:0, so ad
 [frozen]
 start = "build/flow/eco.def"
 keep = ["pins", "pin_order", "outline"]
+
+# the supply points that the grid script writes, committed so that the configuration reads without a build
+[[rebuilt]]
+committed = "signoff/wulfenite_l1d.power.toml"
+built = "build/restart/flow/results/asap7/wulfenite_l1d/base/power_sources.toml"
