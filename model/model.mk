@@ -1,7 +1,8 @@
 MODEL_DIR := $(BUILD)/model
 MODEL_THREADS ?= 4
 MODEL_SECONDS := 300
-MODELS := l1d_protocol l1d_pipeline
+# a model may be run again with constants set, as NAME:CONSTANT=VALUE+CONSTANT=VALUE
+MODELS := l1d_protocol l1d_pipeline l1d_replay l1d_replay:ENTRIES=1
 
 # each variant turns the named constants over and must end in a counterexample
 MODEL_FAULTS := \
@@ -16,7 +17,10 @@ MODEL_FAULTS := \
   l1d_pipeline:FIX_HELD_REVERSE \
   l1d_pipeline:FIX_STALE_VIEW \
   l1d_pipeline:FIX_WRITE_WAITS_FOR_LOAD \
-  l1d_pipeline:TAG_CLEAR_AT_CHOICE+FIX_HELD_SOURCES+FIX_HELD_REVERSE+FIX_STALE_VIEW+FIX_WRITE_WAITS_FOR_LOAD
+  l1d_pipeline:TAG_CLEAR_AT_CHOICE+FIX_HELD_SOURCES+FIX_HELD_REVERSE+FIX_STALE_VIEW+FIX_WRITE_WAITS_FOR_LOAD \
+  l1d_replay:FIX_DROP_AT_WAKE \
+  l1d_replay:FIX_NO_FORWARD_AT_WAKE \
+  l1d_replay:FIX_RESTART_ON_FILLS
 
 # the verifier's thread count is fixed when its C is generated
 model_verifier = rumur --quiet --threads $(MODEL_THREADS) --output $(1).c $(1).m && \
@@ -29,8 +33,15 @@ model-checker:
 
 model: model-checker
 	@mkdir -p $(MODEL_DIR)
-	@status=0; for name in $(MODELS); do \
-	  cp model/$$name.m $(MODEL_DIR)/$$name.m; \
+	@status=0; for model in $(MODELS); do \
+	  source=$${model%%:*}; name=$$(echo $$model | tr ':=+' '---'); \
+	  cp model/$$source.m $(MODEL_DIR)/$$name.m; \
+	  if [ "$$model" != "$$source" ]; then \
+	    for setting in $$(echo $${model#*:} | tr '+' ' '); do \
+	      sed -i "s/^  $${setting%%=*}: .*;/  $${setting%%=*}: $${setting#*=};/" $(MODEL_DIR)/$$name.m; \
+	    done; \
+	    if cmp -s model/$$source.m $(MODEL_DIR)/$$name.m; then echo "FAIL $$name: no constant changed"; status=1; continue; fi; \
+	  fi; \
 	  $(call model_verifier,$(MODEL_DIR)/$$name) || exit 1; \
 	  start=$$(date +%s); \
 	  timeout $(MODEL_SECONDS) $(MODEL_DIR)/$$name > $(MODEL_DIR)/$$name.log 2>&1; result=$$?; \
