@@ -18,3 +18,23 @@ wulfenite_l1d,setup_slack_ns,0.040542
 wulfenite_l1d,synth_cells,39520
 wulfenite_l1d,timed_endpoints,37978
 wulfenite_l1d,wire_length_um,649245
+wulfenite_l1d_restart,bench_clean_store_throughput_pct,50
+wulfenite_l1d_restart,bench_cycles,6939
+wulfenite_l1d_restart,bench_forward_load_to_use_cycles,10
+wulfenite_l1d_restart,bench_load_to_use_cycles,5
+wulfenite_l1d_restart,bench_throughput_pct,100
+wulfenite_l1d_restart,bench_workload_end_ns,5505
+wulfenite_l1d_restart,bench_workload_start_ns,1055
+wulfenite_l1d_restart,cell_area_um2,7094.96
+wulfenite_l1d_restart,core_area_um2,63548.5
+wulfenite_l1d_restart,die_area_um2,65875.2
+wulfenite_l1d_restart,die_aspect_ratio,1.96578
+wulfenite_l1d_restart,excepted_endpoints,0
+wulfenite_l1d_restart,exceptions,2
+wulfenite_l1d_restart,hold_slack_ns,0.005187
+wulfenite_l1d_restart,period_ns,1.111
+wulfenite_l1d_restart,power_mw,160.798
+wulfenite_l1d_restart,setup_slack_ns,0.052195
+wulfenite_l1d_restart,synth_cells,41674
+wulfenite_l1d_restart,timed_endpoints,39300
+wulfenite_l1d_restart,wire_length_um,702008
