@@ -1037,6 +1037,187 @@
     end
   endtask
 
+  // rst_n low at exactly one edge r, chosen so that a response is due from the last stage at r, a miss request
+  // waits on the L2 channel and, in the restart revision, an entry holds a word that the hits ahead of it have
+  // kept from being sent. Every other round also holds an eviction on its channel. Nothing of before the reset
+  // may be answered, woken or sent to L2 after it, and the cache must then serve as after any reset.
+  task automatic one_edge_reset();
+    for (int round = 0; round < 4; round++) begin
+      bit [31:0] hot [4];
+      bit [31:0] wait_ppn;
+      bit        wait_half;
+      bit        with_eviction;
+      bit        armed;
+      bit        ready_entry;
+      int        stream [$];
+      int        held [$];
+      int        waiting;
+      int        index;
+      int        done;
+      longint    start;
+      string     what;
+      what = $sformatf("rst_n low at one edge, round %0d", round);
+      with_eviction = round % 2 == 1;
+      wait_half = round / 2 == 1;
+      miss_ready_pct = 100;
+      evict_ready_pct = 100;
+      fill_ready_min = 2;
+      fill_ready_max = 6;
+      held.delete();
+      for (int k = 0; k < 4; k++) begin
+        hot[k] = page(2800 + 16 * round + k, 2'(k));
+        do_load(hot[k], 2'(k), 6'(2 + k), index);
+      end
+
+      // a dirty line on its way out, held by L2
+      if (with_eviction) begin
+        for (int k = 0; k < 4; k++)
+          do_store(page(2804 + 16 * round + k, 2'd1), 2'd1, 6'd9, index);
+        settle();
+      end
+      park_fills();
+      if (with_eviction) begin
+        evict_release = cycle + 1000000;
+        index = load_op(page(2808 + 16 * round, 2'd1), 2'd1, 6'd9, 6'd0, 2'd3, 1'b1);
+        push_op(index);
+        held.push_back(index);
+        hold_until_wait(index, what);
+      end
+
+      // a load that will take an entry, and a miss request that L2 does not take
+      wait_ppn = page(2812 + 16 * round, 2'd2);
+      waiting = load_op(wait_ppn, 2'd2, 6'd12, aligned_offset(2'd3, 6'(32 * wait_half), 6'(32 * wait_half + 31)),
+                        2'd3, 1'b1);
+      push_op(waiting);
+      held.push_back(waiting);
+      hold_until_wait(waiting, what);
+      wait_fill_job({wait_ppn, 6'd12});
+      miss_ready_pct = 0;
+      index = load_op(page(2813 + 16 * round, 2'd3), 2'd3, 6'd13, 6'd0, 2'd3, 1'b1);
+      push_op(index);
+      held.push_back(index);
+      hold_until_wait(index, what);
+      start = cycle;
+      while (l2_miss_valid !== 1'b1 && cycle - start < 200)
+        tick();
+      if (l2_miss_valid !== 1'b1)
+        fail($sformatf("%s: no miss request waits on the L2 channel", what));
+
+      // and one more miss queued behind it, where a fill buffer is left
+      if (model.line_buffers > held.size()) begin
+        index = load_op(page(2816 + 16 * round, 2'd0), 2'd0, 6'd16, 6'd0, 2'd3, 1'b1);
+        push_op(index);
+        held.push_back(index);
+        hold_until_wait(index, what);
+      end
+
+      // hits in every cycle, and the fill of the waiting load among them
+      strict_order = 1'b1;
+      stream.delete();
+      for (int n = 0; n < 48; n++) begin
+        index = load_op(hot[n % 4], 2'(n % 4), 6'(2 + n % 4), aligned_offset(2'd3, 6'd0, 6'd63), 2'd3, 1'b1);
+        if (n > 0) begin
+          ops[index].after = stream[n - 1];
+          ops[index].gap = 1;
+        end
+        stream.push_back(index);
+        push_op(index);
+      end
+      while (ops[stream[4]].first_accept_cycle < 0)
+        tick();
+      release_fill({wait_ppn, 6'd12});
+      start = cycle;
+      while (!beat_at.exists({wait_ppn, 6'd12, wait_half}) || beat_at[{wait_ppn, 6'd12, wait_half}] < start)
+        tick();
+      tick(round);
+
+      // a request set now puts rst_n low at the edge after next, r
+      armed = 1'b0;
+      start = cycle;
+      while (!armed && cycle - start < 40) begin
+        bit due_at_reset;
+        bit due_before;
+        due_at_reset = 1'b0;
+        due_before = 1'b0;
+        foreach (in_flight[i]) begin
+          if (in_flight[i].accept_cycle == cycle - 1)
+            due_at_reset = 1'b1;
+          if (in_flight[i].accept_cycle == cycle - 2)
+            due_before = 1'b1;
+        end
+        if (due_at_reset && due_before && l2_miss_valid === 1'b1 && (!with_eviction || l2_evict_valid === 1'b1)
+            && !ops[waiting].forwarded && !(lsu_resp_valid === 1'b1 && lsu_resp_forward === 1'b1)) begin
+          core_reset_request = 1;
+          armed = 1'b1;
+        end else begin
+          tick();
+        end
+      end
+      if (!armed)
+        fail($sformatf("%s: no edge met a due response, a waiting miss request%s and an unsent entry", what,
+                       with_eviction ? ", a waiting eviction" : ""));
+      while (!core_reset_prev)
+        tick();
+
+      // the reset edge has passed: the peers start afresh
+      stale_watch = 1'b1;
+      asked_lines.delete();
+      accept_log.delete();
+      log_accepts = 1'b1;
+      strict_order = 1'b0;
+      miss_ready_pct = 100;
+      evict_release = 0;
+      fill_ready_min = 2;
+      fill_ready_max = 6;
+      ready_entry = beat_at[{wait_ppn, 6'd12, wait_half}] <= reset_edge - 2 && !ops[waiting].forwarded
+                    && !reset_forward_before;
+      if (!reset_response_due || !reset_miss_waiting || (with_eviction && !reset_evict_waiting)
+          || (restart_revision && !ready_entry))
+        fail($sformatf("%s: the reset edge met response due %b, miss request waiting %b, eviction waiting %b, ready entry %b",
+                       what, reset_response_due, reset_miss_waiting, reset_evict_waiting, ready_entry));
+      $display("%s: rst_n low at edge %0d, the waiting load's beat at %0d, response due %b, miss request waiting %b, eviction waiting %b",
+               what, reset_edge, beat_at[{wait_ppn, 6'd12, wait_half}], reset_response_due, reset_miss_waiting,
+               reset_evict_waiting);
+      if (core_reset_prev)
+        tick();
+      if (core_reset_prev)
+        fail($sformatf("%s: rst_n was low at more than one edge", what));
+      done = sweeps_done;
+      while (sweeps_done == done)
+        tick();
+
+      // the requests of before the reset are offered again from its first cycle
+      wait_ops_done();
+      if (accept_log.size() == 0 || accept_log[0] != sweep_end)
+        fail($sformatf("%s: the first request after the sweep was accepted at cycle %0d, the sweep ended at %0d", what,
+                       accept_log.size() > 0 ? accept_log[0] : -1, sweep_end));
+      foreach (held[i])
+        if (ops[held[i]].status != STATUS_DONE)
+          fail($sformatf("%s: the load at va %h, offered again after the reset, answered %0d", what,
+                         ops[held[i]].vaddr, ops[held[i]].status));
+      foreach (stream[n])
+        if (ops[stream[n]].status != STATUS_DONE)
+          fail($sformatf("%s: hit %0d, offered again after the reset, answered %0d", what, n, ops[stream[n]].status));
+      log_accepts = 1'b0;
+
+      // a store read back, and in the restart revision a miss forwarded, on the swept cache
+      do_store(page(2814 + 16 * round, 2'd0), 2'd0, 6'd14, index);
+      do_load(page(2814 + 16 * round, 2'd0), 2'd0, 6'd14, index);
+      park_fills();
+      index = load_op(page(2815 + 16 * round, 2'd1), 2'd1, 6'd15, 6'd16, 2'd3, 1'b1);
+      push_op(index);
+      hold_until_wait(index, what);
+      release_all_fills();
+      wait_op(index);
+      if (restart_revision)
+        expect_forward(index, 1'b1, $sformatf("%s, a miss after the sweep", what));
+      settle();
+      stale_watch = 1'b0;
+    end
+    miss_ready_pct = 100;
+    evict_ready_pct = 100;
+  endtask
+
   task automatic test_resets();
     setup_pool(16, 3);
     miss_ready_pct = 85;
@@ -1067,6 +1248,7 @@
       lone_reset_after_flushes(flushes, 1'b0);
       lone_reset_after_flushes(flushes, 1'b1);
     end
+    one_edge_reset();
   endtask
 
   // O2: loads and stores to a line in every cycle around its fill
@@ -2366,11 +2548,211 @@
     end
   endtask
 
+  function automatic string beat_place(longint beat, longint decided);
+    if (beat <= decided - 2)
+      return "w-2 or earlier";
+    if (beat >= decided + 2)
+      return "w+2 or later";
+    if (beat == decided - 1)
+      return "w-1";
+    if (beat == decided + 1)
+      return "w+1";
+    return "w";
+  endfunction
+
+  // A store miss holds a fill buffer, and a load to its line is answered WAIT on it at edge w, with the first
+  // beat, which carries the store's half, at w + k and the second g cycles after it. The load takes an entry
+  // unless a beat came at w - 2 or earlier or its own half came at w - 1, and with nothing else to answer it is
+  // then forwarded at b + 2, b being its own half's beat. Otherwise it is woken and issued again.
+  task automatic forward_around_first_beat();
+    int    reached [string];
+    string needed [$];
+    int    round;
+    round = 0;
+    strict_order = 1'b1;
+    for (int other = 0; other < 2; other++)
+      for (int k = -3; k <= 2; k++)
+        for (int g = 0; g <= (other == 1 ? 4 : 0); g++) begin
+          bit [31:0] ppn;
+          bit [5:0]  line;
+          bit [1:0]  color;
+          bit [1:0]  size;
+          bit        first_half;
+          bit        own_half;
+          bit        entry;
+          int        store;
+          int        load;
+          longint    offer;
+          longint    decided;
+          longint    first_beat;
+          longint    own_beat;
+          string     what;
+          if (g == 3)
+            continue;
+          ppn = page(2600 + round, 2'(round));
+          line = 6'(round);
+          color = 2'(round);
+          size = 2'(round);
+          first_half = round % 2 == 1;
+          own_half = first_half ^ (other == 1);
+          round++;
+          park_fills();
+          store = store_op(ppn, color, line, aligned_offset(2'd3, 6'(32 * first_half), 6'(32 * first_half + 31)),
+                           2'd3, 1'b1);
+          push_op(store);
+          hold_until_wait(store, "a store that holds the fill buffer");
+          wait_fill_job({ppn, line});
+          tick(4);
+
+          // the load is offered from edge offer, so it is answered at w = offer + 3 if nothing stalls it
+          offer = cycle + 4;
+          load = load_op(ppn, color, line, aligned_offset(size, 6'(32 * own_half), 6'(32 * own_half + 31)), size,
+                         1'b1);
+          ops[load].earliest = offer;
+          push_op(load);
+          fill_gap = g;
+          foreach (fill_jobs[i])
+            if (fill_jobs[i].line == {ppn, line})
+              fill_jobs[i].ready_cycle = offer + 2 + k;
+          wait_ops_done();
+          settle();
+          fill_gap = 0;
+          fill_ready_min = 2;
+          fill_ready_max = 6;
+
+          // a response seen at cycle c was registered at edge c - 1
+          if (ops[load].first_status != STATUS_WAIT || ops[load].wait_cycle < 0) begin
+            fail($sformatf("a load to a line being filled answered %0d, expected WAIT", ops[load].first_status));
+            continue;
+          end
+          decided = ops[load].wait_cycle - 1;
+          first_beat = beat_at[{ppn, line, first_half}];
+          own_beat = beat_at[{ppn, line, own_half}];
+          if (other == 1)
+            what = $sformatf("other half at %s, own half at %s", beat_place(first_beat, decided),
+                             beat_place(own_beat, decided));
+          else
+            what = $sformatf("own half first at %s", beat_place(own_beat, decided));
+          if (reached.exists(what))
+            reached[what]++;
+          else
+            reached[what] = 1;
+          entry = first_beat >= decided - 1 && own_beat >= decided;
+          what = $sformatf("%s (w %0d, beats %0d and %0d)", what, decided, first_beat, own_beat);
+          expect_forward(load, entry, what);
+          if (ops[load].forwarded && ops[load].forward_cycle - 1 != own_beat + 2)
+            fail($sformatf("%s: forwarded at edge b + %0d, expected b + 2", what, ops[load].forward_cycle - 1 - own_beat));
+          if (!ops[load].forwarded && (ops[load].tries < 2 || ops[load].status != STATUS_DONE))
+            fail($sformatf("%s: without a forwarded response the load was issued %0d times and answered %0d", what,
+                           ops[load].tries, ops[load].status));
+        end
+    strict_order = 1'b0;
+
+    needed = '{"other half at w-1, own half at w", "other half at w-1, own half at w+1",
+               "other half at w-1, own half at w+2 or later", "other half at w, own half at w+1",
+               "other half at w-2 or earlier, own half at w-1", "other half at w-2 or earlier, own half at w",
+               "own half first at w-2 or earlier", "own half first at w-1", "own half first at w",
+               "own half first at w+1", "own half first at w+2 or later"};
+    foreach (needed[i])
+      if (!reached.exists(needed[i]))
+        fail($sformatf("around the first beat: no load met the case %s", needed[i]));
+    foreach (reached[what])
+      $display("early restart, around the first beat: %s, %0d times", what, reached[what]);
+  endtask
+
+  // A load miss evicts a dirty line whose eviction L2 holds, so that the load waits in an entry of fill buffer n
+  // while a load of the dirty line waits on victim buffer 8 + n. L2 then takes the eviction in a different cycle
+  // each round, so that the victim buffer's wake-up falls while the entry waits for its beat, at the edge of
+  // its forwarded response, and later. That wake-up must neither drop nor delay the entry.
+  task automatic victim_wake_beside_entry();
+    int reached [3];
+    reached = '{0, 0, 0};
+    set_way_mask(4'b1110);
+    for (int round = 0; round < 14; round++) begin
+      bit [31:0] dirty;
+      bit [31:0] fresh;
+      bit [5:0]  line;
+      bit [1:0]  color;
+      bit        half;
+      int        load;
+      int        victim;
+      int        index;
+      int        buffer;
+      longint    fill_start;
+      longint    beat;
+      longint    woken;
+      string     what;
+      what = $sformatf("a victim buffer woken beside an entry, round %0d", round);
+      color = 2'(round);
+      line = 6'(40 + round);
+      half = round % 2 == 1;
+      dirty = page(2700 + 2 * round, color);
+      fresh = page(2701 + 2 * round, color);
+      fill_ready_min = 2;
+      fill_ready_max = 6;
+      do_store(dirty, color, line, index);
+      settle();
+
+      park_fills();
+      evict_release = cycle + 1000000;
+      load = load_op(fresh, color, line, aligned_offset(2'd3, 6'(32 * half), 6'(32 * half + 31)), 2'd3, 1'b1);
+      push_op(load);
+      hold_until_wait(load, what);
+      wait_fill_job({fresh, line});
+      victim = load_op(dirty, color, line, 6'd0, 2'd3, 1'b0);
+      push_op(victim);
+      wait_response(victim);
+      buffer = ops[load].buffer;
+      wake_at[8 + buffer] = -1;
+      if (ops[victim].status != STATUS_WAIT || int'(ops[victim].buffer) != 8 + buffer) begin
+        fail($sformatf("%s: the load of the evicted line answered %0d on buffer %0d, expected WAIT on %0d", what,
+                       ops[victim].status, ops[victim].buffer, 8 + buffer));
+        evict_release = 0;
+        release_all_fills();
+        wait_ops_done();
+        settle();
+        continue;
+      end
+
+      // the first beat at fill_start + 1, and L2 ready for the eviction from a round's own cycle
+      fill_start = cycle + 8;
+      foreach (fill_jobs[i])
+        if (fill_jobs[i].line == {fresh, line})
+          fill_jobs[i].ready_cycle = fill_start;
+      evict_release = fill_start - 7 + round;
+      wait_ops_done();
+      settle();
+      evict_release = 0;
+
+      beat = beat_at[{fresh, line, half}];
+      woken = wake_at[8 + buffer];
+      what = $sformatf("%s (beat at %0d, victim buffer %0d woken at edge %0d)", what, beat, 8 + buffer, woken - 1);
+      expect_forward(load, 1'b1, what);
+      if (ops[load].forwarded && ops[load].forward_cycle - 1 != beat + 2)
+        fail($sformatf("%s: forwarded at edge b + %0d, expected b + 2", what, ops[load].forward_cycle - 1 - beat));
+      if (woken < 0)
+        fail($sformatf("%s: victim buffer %0d was never woken", what, 8 + buffer));
+      else if (woken - 1 <= beat + 1)
+        reached[0]++;
+      else if (woken - 1 == beat + 2)
+        reached[1]++;
+      else
+        reached[2]++;
+    end
+    set_way_mask(4'b0000);
+    fill_ready_min = 2;
+    fill_ready_max = 6;
+    $display("early restart, victim wake-up beside an entry: while it waits %0d times, at its forwarded response %0d, later %0d",
+             reached[0], reached[1], reached[2]);
+    if (reached[0] == 0 || reached[1] == 0)
+      fail("the wake-ups of the victim buffer did not reach both the waiting entry and the edge of its forwarded response");
+  endtask
+
   task automatic test_forward();
     miss_ready_pct = 100;
     evict_ready_pct = 100;
     fill_start_pct = 100;
-    for (int part = 0; part < 6; part++) begin
+    for (int part = 0; part < 8; part++) begin
       int          errors;
       int unsigned forwards;
       longint      start;
@@ -2399,9 +2781,17 @@
           name = "resets";
           forward_resets();
         end
-        default: begin
+        5: begin
           name = "behind hits";
           forward_behind_hits();
+        end
+        6: begin
+          name = "around the first beat";
+          forward_around_first_beat();
+        end
+        default: begin
+          name = "victim wake-up beside an entry";
+          victim_wake_beside_entry();
         end
       endcase
       $display("early restart, %s: %s, %0d errors, %0d forwarded, cycles %0d to %0d", name,
@@ -2799,7 +3189,9 @@
   endtask
 
   task automatic test_cases();
-    string files [11] = '{"tests/cases/load_held_across_refill.case",
+    string files [14] = '{"tests/cases/entry_after_first_beat.case",
+                          "tests/cases/forward_at_wakeup.case",
+                          "tests/cases/load_held_across_refill.case",
                           "tests/cases/miss_to_evicted_line.case",
                           "tests/cases/move_into_dirty_way.case",
                           "tests/cases/reverse_entry_hold.case",
@@ -2809,6 +3201,7 @@
                           "tests/cases/store_around_paired_clear.case",
                           "tests/cases/two_misses_one_way.case",
                           "tests/cases/victim_chosen_twice.case",
+                          "tests/cases/wait_on_victim_buffer.case",
                           "tests/cases/wake_before_wait.case"};
     int failed;
     int played;

@@ -215,6 +215,13 @@ module wulfenite_l1d_tb;
   longint       sweep_end;
   int           sweeps_done;
   longint       axi_release_cycle;
+  longint       reset_edge;
+  bit           reset_response_due;
+  bit           reset_miss_waiting;
+  bit           reset_evict_waiting;
+  bit           reset_forward_before;
+  bit           stale_watch;
+  bit           asked_lines [bit [37:0]];
 
   // load-store unit
   op_t          ops [int];
@@ -252,6 +259,10 @@ module wulfenite_l1d_tb;
   fill_job_t    fill_current;
   bit           fill_beat;
   bit           fill_hold;
+  int           fill_gap;
+  longint       fill_second_from;
+  longint       beat_at [bit [38:0]];
+  longint       wake_at [16];
   int           miss_ready_pct;
   int           evict_ready_pct;
   int           fill_ready_min;
@@ -565,6 +576,13 @@ module wulfenite_l1d_tb;
                      lsu_req_ready, l2_fill_ready, lsu_resp_valid, lsu_wake_valid, l2_miss_valid, l2_evict_valid));
   endfunction
 
+  // no request is accepted during the sweep, so nothing may be answered, woken or sent to L2
+  function automatic void check_sweep_outputs();
+    if (lsu_resp_valid !== 1'b0 || lsu_wake_valid !== 1'b0 || l2_miss_valid !== 1'b0 || l2_evict_valid !== 1'b0)
+      fail($sformatf("output valid during the sweep, %0d cycles after the reset: resp %b wake %b miss %b evict %b",
+                     cycle - reset_edge, lsu_resp_valid, lsu_wake_valid, l2_miss_valid, l2_evict_valid));
+  endfunction
+
   function automatic void check_controls();
     if ($isunknown({lsu_req_ready, lsu_resp_valid, lsu_wake_valid, l2_miss_valid, l2_fill_ready, l2_evict_valid}))
       fail($sformatf("unknown control output: req_ready %b resp %b wake %b miss %b fill_ready %b evict %b",
@@ -717,6 +735,7 @@ module wulfenite_l1d_tb;
     end
     if (trace)
       $display("%0d wake %0d", cycle, lsu_wake_buffer);
+    wake_at[lsu_wake_buffer] = cycle;
     model.wake(lsu_wake_buffer);
     foreach (victim_lines[line])
       if (victim_lines[line] == int'(lsu_wake_buffer))
@@ -763,6 +782,9 @@ module wulfenite_l1d_tb;
       if (victim_lines.exists(l2_miss_addr))
         fail($sformatf("miss request for line %h while it waits in victim buffer %0d for its eviction",
                        l2_miss_addr, victim_lines[l2_miss_addr]));
+      if (stale_watch && !asked_lines.exists(l2_miss_addr))
+        fail($sformatf("miss request for line %h, which no request since the last core reset asked for",
+                       l2_miss_addr));
       model.miss_valid_rise(l2_miss_addr);
       miss_log.push_back(l2_miss_addr);
       fetched_lines[l2_miss_addr] = 1'b1;
@@ -802,6 +824,8 @@ module wulfenite_l1d_tb;
     end
     if (!evict_start.exists(l2_evict_addr))
       evict_start[l2_evict_addr] = cycle;
+    if (stale_watch && !evict_pending && !asked_lines.exists(l2_evict_addr))
+      fail($sformatf("eviction of line %h, which no request since the last core reset asked for", l2_evict_addr));
     if (expect_no_evictions && !evict_pending)
       fail($sformatf("eviction of line %h where none may happen", l2_evict_addr));
     if (!l2_evict_ready) begin
@@ -841,8 +865,10 @@ module wulfenite_l1d_tb;
   function automatic void fill_step();
     if (fill_active && l2_fill_valid && l2_fill_ready === 1'b1) begin
       model.fill_beat(fill_current.buffer, fill_beat ? !fill_current.half : fill_current.half);
+      beat_at[{fill_current.line, fill_beat ? !fill_current.half : fill_current.half}] = cycle;
       if (!fill_beat) begin
         fill_beat = 1'b1;
+        fill_second_from = cycle + fill_gap;
       end else begin
         if (trace)
           $display("%0d fill buffer %0d line %h", cycle, fill_current.buffer, fill_current.line);
@@ -897,6 +923,8 @@ module wulfenite_l1d_tb;
     request.tlb_fault = ops[index].tlb_fault;
     request.resident = resident.exists(line_of(ops[index].ppn, lsu_req_vaddr));
     request.accept_cycle = cycle;
+    if (stale_watch)
+      asked_lines[line_of(ops[index].ppn, lsu_req_vaddr)] = 1'b1;
     model.accepted++;
     accepted_total++;
     if (trace)
@@ -1001,7 +1029,7 @@ module wulfenite_l1d_tb;
   task automatic l2_drive();
     l2_miss_ready_next <= chance(miss_ready_pct);
     l2_evict_ready_next <= cycle + 1 >= evict_release && chance(evict_ready_pct);
-    if (fill_active) begin
+    if (fill_active && (!fill_beat || cycle >= fill_second_from)) begin
       bit half;
       half = fill_beat ? !fill_current.half : fill_current.half;
       l2_fill_valid_next <= 1'b1;
@@ -1024,6 +1052,8 @@ module wulfenite_l1d_tb;
       sweep_start = cycle;
     end
     check_controls();
+    if (sweep_active)
+      check_sweep_outputs();
     if (ready_watch && lsu_req_ready !== 1'b1)
       fail($sformatf("%s: lsu_req_ready low", ready_watch_what));
     if (sweep_active) begin
@@ -1053,6 +1083,14 @@ module wulfenite_l1d_tb;
     if (core_reset_prev)
       check_reset_outputs();
     if (!core_reset_prev) begin
+      reset_edge = cycle;
+      reset_response_due = 1'b0;
+      foreach (in_flight[i])
+        if (in_flight[i].accept_cycle == cycle - 3)
+          reset_response_due = 1'b1;
+      reset_miss_waiting = l2_miss_valid === 1'b1 && l2_miss_ready === 1'b0;
+      reset_evict_waiting = l2_evict_valid === 1'b1 && l2_evict_ready === 1'b0;
+      reset_forward_before = lsu_resp_valid === 1'b1 && lsu_resp_forward === 1'b1;
       lsu_reset();
       l2_reset();
       model.core_reset();
@@ -1626,6 +1664,16 @@ module wulfenite_l1d_tb;
     fill_active = 1'b0;
     fill_beat = 1'b0;
     fill_hold = 1'b0;
+    fill_gap = 0;
+    fill_second_from = 0;
+    foreach (wake_at[b])
+      wake_at[b] = -1;
+    reset_edge = 0;
+    reset_response_due = 1'b0;
+    reset_miss_waiting = 1'b0;
+    reset_evict_waiting = 1'b0;
+    reset_forward_before = 1'b0;
+    stale_watch = 1'b0;
     miss_ready_pct = 100;
     evict_ready_pct = 100;
     fill_ready_min = 2;
