@@ -58,12 +58,13 @@ L5   A ready cannot fall in the first cycle of a    serious  The port peers are 
      after a core reset a stale fill with a reused           reset edge is abandoned by both sides, and and an access in the first cycle after
      identifier is written as a new miss.                    readies are low from that edge.            each reset
 L6   The pin placer orders pins by the placed       minor    Every pin at a fixed position from one pin the base's pins: the floorplan check on
-     cells, so the restart revision's pins would             table, for both revisions.                 the routed base E4 (924 pins on their
-     move.                                                                                              edge, layer and position from the pin
-                                                                                                        table). The restart revision's
-                                                                                                        ``[frozen]`` pins, pin order and
-                                                                                                        outline: not yet covered, since its
-                                                                                                        configuration does not exist yet
+     cells, so the restart revision's pins would             table, for both revisions.                 the routed base, 925 pins on their edge,
+     move.                                                                                              layer and position from the pin table
+                                                                                                        from run S3 on (924 in E4, before
+                                                                                                        ``lsu_resp_forward`` was added). The
+                                                                                                        restart revision's ``[frozen]`` pins,
+                                                                                                        pin order and outline: restart layout,
+                                                                                                        run S7 and later
 B1   LSU request to the farthest data macro's       serious  Only the four tag macros and the index     layout run P2 (placed); the whole
      enable: with driver, clock derates and the              registers are on the request path. The     sign-off run on the routed base (setup
      SRAM clock offset counted, slack is -48 to +65          data macros are addressed in A from        met at SS in every mode, with scan
@@ -154,3 +155,142 @@ H5   A ``clk_axi`` command sent as a toggle is      serious  Commands cross as l
      domain. A reset of one domain alone makes them          either reset. No toggle is used.
      differ, and a flush that nobody wrote starts.
 ==== ============================================== ======== ========================================== ========================================
+
+Early restart
+-------------
+
+The restart revision was reviewed in the same way, from the requirements,
+the plan, the specification, the interface, the constraints and the pin
+table, without the RTL, the testbench or the models.
+The cases worked through were the load-data and fill paths, the pending-load
+entries at each reset alone, at a flush and at a way-disable walk, and
+wherever a forwarded response meets a wake-up, a store, an alias move, an
+eviction, a full table or the beats of one fill or of two. Most of it held.
+Load data still leaves the block from its registers, with 356 ps to the pins
+before the clock term, because the forwarded word joins the multiplexer ahead
+of them. The fill input still ends at the beat register with 633 ps, because
+the entries read the beat only from that register. The restart's register
+paths fit in 1,078 ps at the synthesized delays with room for their wire, the
+wake-up choice with the least (796 ps before 90 um of wire). No case gave a
+load that follows the interface two DONE responses, none, or an id in use
+twice. Every port of the restart is in the pin table, and the restart needs no
+pin that the base lacks. Rows R1 to R11 are what did not hold or was left
+unclear. Each was then settled against the RTL. None showed a fault of the
+RTL, and the documents were corrected where they fell short. Rows R5 and R7
+wait for layout runs, and the tests of rows R1, R3 and R4 are named with their
+runs.
+
+==== ============================================== ========= ============================================== ========================================== ==================
+id   failing case                                   severity  fix, or reason for none                        covered by                                 status
+==== ============================================== ========= ============================================== ========================================== ==================
+R1   ``rst_n`` is low at one edge *r* only. The     serious   None needed in the RTL. The port registers,    resets run, test one_edge_reset            held (RTL
+     port registers are cleared at *r* from the               the response and load-data registers among                                                reading), test
+     pin, but the rest of the ``clk`` logic is                them, take the internal reset register as well                                            pending
+     cleared at *r* + 1 from the internal reset               as the pin, so they are held at *r* and
+     register, so at *r* + 1 the port registers               *r* + 1 and load at *r* + 2 from logic reset
+     load from logic that still holds its state               at *r* + 1. The specification and the
+     from before the reset. A ready pending-load              interface now say so, and that a reset of one
+     entry is then sent as a forwarded response to            edge is enough.
+     an LSU that has been reset, and a waiting miss
+     request raises ``l2_miss_valid`` at *r* + 1
+     and drops it unaccepted at *r* + 2, or L2
+     takes it for a buffer that is now free. The
+     interface sets no least length of reset.
+R2   The edges around a line write are given two    minor     The RTL keeps one convention. The macros take  hazards run (loads and stores to a line in fixed
+     ways. The Pipeline section holds                         the line write at edge *w*, and                every cycle around its fill), and in every
+     ``lsu_req_ready`` low in the cycle of a line             ``lsu_req_ready`` is low in the cycle that     restart run the check that no store to the
+     write and the one before, the Early restart              ends at *w* and the one before. The next       line of a waiting load is answered DONE
+     section in that cycle and the next, so that a            request is accepted at *w* + 1 at the          before its buffer's wake-up
+     store reads the new tag two cycles after the             earliest, the fill buffer's wake-up is
+     write. The wake-up is due "no earlier than the           registered at *w* + 3, and a store to the line
+     cycle after edge *w* + 3" in Line buffers and            is answered DONE at *w* + 4 at the earliest.
+     three cycles after the line write for                    Line buffers in the specification gives these
+     ``fill_free``. The first store answered DONE             edges once, and Early restart uses them.
+     on the line then comes one or two edges after
+     the wake-up that drops the entries. Both
+     readings are safe, but the testbench cannot
+     take the edges from the documents.
+R3   The interface gives an entry to a load         editorial None needed in the RTL. ``fill_first_beat`` is hazards run, test                          held (RTL
+     answered WAIT at *w* when the beat of the                set at the edge after a beat is accepted, from forward_around_first_beat                  reading), test
+     other half was accepted at *w* - 1. The                  the beat register, so that load takes an                                                  pending
+     specification takes a load whose buffer "has             entry, as the interface says. The Enter step
+     received no beat" (``fill_first_beat``) and              now says so.
+     whose own half is not in the beat register.
+     The two agree only if ``fill_first_beat``
+     falls one edge after the beat is accepted,
+     from the beat register. If it falls at the
+     acceptance, that load gets no entry.
+R4   An entry keeps a 3-bit buffer number, and the  minor     None needed in the RTL. The drop compares all  hazards run, test victim_wake_beside_entry held (RTL
+     drop clears the entries of the buffer woken in           four bits of the wake-up's buffer number with                                             reading), test
+     the cycle. Victim buffer 8 + *n* shares bits             the entry's fill buffer, and only loads                                                   pending
+     2:0 with fill buffer *n*, and the                        answered WAIT on a fill buffer take an entry,
+     specification does not say that a victim                 so a victim buffer's wake-up neither drops nor
+     buffer's wake-up leaves the entries alone. A             holds back an entry. The Drop step now says
+     compare of bits 2:0 would drop or hold back              so.
+     the entries of fill buffer *n* and break the
+     interface's case of a forwarded response
+     beside another buffer's wake-up.
+R5   In the routed base the beat registers lie in   minor     None needed. The restart's global route left   restart layout L3, runs S7 and S9          held
+     and below the data channels, 77 to 177 um up             one track of overflow on one gcell edge, as
+     and 55 to 289 um across, and the entries are             the base's, and detailed routing no violation.
+     planned at the south edge near 200 um across.            The forward leg has +449.1 ps of setup and
+     All 256 beat bits then leave the lower ends of           +25.1 ps of hold slack.
+     the channels, where the base already needed a
+     soft blockage against routing overflow, and
+     run up to 310 um south beside the 512
+     read-data bits of the four bank groups. The
+     specification gives the wire delay of this
+     path but not its routing demand.
+R6   A ``WAY_DISABLE`` write holds the LSU off and  minor     The RTL keeps the write. Once the line buffers resets run (an AXI reset in the middle of  fixed
+     waits for every line buffer to empty before              are empty, its walk runs to the last set over  a walk). The reset while the write waits
+     its walk, which lasts as long as L2 takes with           the ways that it disabled, with                for the line buffers rests on the RTL
+     fills outstanding. The interface says what               ``lsu_req_ready`` low to the end, and the mask reading and has no test yet
+     ``axi_aresetn`` alone does to a walk in                  reads 0000 from the reset on. The interface
+     progress, which runs to its last set, but not            gives this in Resets and in its table of
+     to a write still waiting for the buffers.                meeting requests, and the specification in its
+     Whether ``lsu_req_ready`` returns at once with           walk.
+     the mask 0000 or the walk still runs is not
+     given.
+R7   The base is signed off before the restart      minor     The base was synthesized and laid out again    base sign-off from the final RTL, run S8,  fixed
+     lands, and both are built from one RTL, the              from the final RTL and signed off, and the     and the release run S10
+     base with ``EARLY_RESTART`` = 0. The                     release run rebuilds both revisions from one
+     specification states that synthesis removes              clean checkout.
+     the restart logic from the base, so that the
+     base netlist does not depend on it, but no run
+     shows the base built from the final RTL equal
+     to the signed-off one.
+R8   The pin table places 925 pins (south 205,      minor     The pin table is right. ``lsu_resp_forward``   the floorplan check, 925 pins at their     fixed
+     north 603, west 100, east 17), every port of             entered it with row H4, after run E4, whose    table positions on the routed base from
+     both revisions including ``lsu_resp_forward``.           floorplan check counted 924 pins, and the      run S3 on, and the restart's ``[frozen]``
+     Row L6 counts 924 pins on the routed base and            check has counted 925 from run S3 on. Row L6   pins and pin order, restart layout, run S7
+     does not name the pin left out. If it is                 now says so. The base carries the pin, tied to and later
+     ``lsu_resp_forward``, which is constant in the           0.
+     base, the restart's frozen pins cannot match
+     the base.
+R9   The interface gives no width for               editorial The port tables of the interface give every    the floorplan check on the routed base,    fixed
+     ``lsu_req_id``, ``lsu_resp_id``,                         width: ids 4 bits, the LSU's buffer numbers 4, where every port bit of the netlist has
+     ``lsu_resp_buffer``, ``lsu_wake_buffer``,                the L2 buffer numbers 3, data 64 and 256,      its line in the pin table (925 pins)
+     ``l2_miss_buffer`` and ``l2_fill_buffer``, and           addresses 14 and 38, the page 32.
+     gives ``lsu_req_wdata`` and ``lsu_resp_data``
+     only by their meaning. The pin table and the
+     entry's 4-bit id fix them, but a testbench
+     written from the interface cannot.
+R10  The interface says the restart is built with   minor     The restart's design description defines the   the bench check of both sign-off           fixed
+     the macro ``L1D_EARLY_RESTART`` defined                  macro for the RTL and the testbench, and both  configurations, twelve runs each, all
+     because the flow and the testbench set no                revisions run the twelve runs. The             passing
+     parameters. The Verification section says that           Verification section now says so, with the
+     because the testbench sets no parameters it              restart checks and the result.
+     runs the base only and the restart checks have
+     not run, and row H4 says the same. The
+     documents disagree, and none names the restart
+     run or its result.
+R11  The floorplan table derives the restart's      editorial The derivation uses the synthesized growth,    restart layout, run S7 and later (the      fixed
+     51.9% from cells 8% larger, while the                    52.0%, and the floorplan section gives about   utilization and instance-count scripts)
+     specification's own synthesis gives 9.3% more            50,400 instances, both as estimates until the
+     cells (42,299 against 38,703), which gives               restart is routed.
+     (25,472 + 1.093 x 6,938) / 63,548 = 52.0%. The
+     routed base's 46,762 instances and the 3,596
+     added cells give about 50,400 instances
+     against the planned 52,000. Neither figure has
+     been measured on the restart.
+==== ============================================== ========= ============================================== ========================================== ==================

@@ -13,19 +13,22 @@ The block is handed over in two revisions that share one outline and one pin
 placement. The restart revision adds early restart, which changes the LSU
 protocol but no port.
 
-========= =========== ================= =========== ================================ ======
-revision  stepping    ``EARLY_RESTART`` INFO bit 8  state                            run
-========= =========== ================= =========== ================================ ======
-base      first       0                 0           signed off (SIGNOFF PASS)        S5
-restart   production  1                 1           being laid out, not signed off   none
-========= =========== ================= =========== ================================ ======
+========= =========== ================= =========== ========================= ======
+revision  stepping    ``EARLY_RESTART`` INFO bit 8  state                     run
+========= =========== ================= =========== ========================= ======
+base      first       0                 0           signed off (SIGNOFF PASS) S8
+restart   production  1                 1           signed off (SIGNOFF PASS) S9
+========= =========== ================= =========== ========================= ======
 
 Every measured figure below names the run that gave it, from the project's run
-records. Run S5 rebuilt the layout of run S3 from a clean checkout and gave
-the same figures, and the split of power between macros and cells is recorded
-in S3 only. The SRAM macros have a typical timing and power view only, so
-figures of power, IR drop and timing through a macro pin are estimates and are
-marked so. Rows of the restart revision are not yet measured and say so.
+records. The base revision's figures come from its sign-off in run S8 and the
+restart revision's from its sign-off in run S9. The project's own checks of
+clock tree, utilization and scan ran on the same two layouts. The SRAM macros
+have a typical timing and power view only, so figures of power, IR drop and
+timing through a macro pin are estimates and are marked so.
+
+The release run of both revisions from a clean checkout, the release of 1.0,
+is recorded in runs/ as S10. Its figures are not quoted here.
 
 Outline
 -------
@@ -37,29 +40,30 @@ reverse-index macros stand in the south half, centred on the clock pin.
 ============================ ================================================== ==========
 quantity                     value                                              from
 ============================ ================================================== ==========
-die                          359.856 x 183.060 um (1.97:1), 65,875.2 um2        layout, S5
-core                         inset 2.160 um on each side, 355.536 x 178.740 um, layout, S5
+die                          359.856 x 183.060 um (1.97:1), 65,875.2 um2        S8, S9
+core                         inset 2.160 um on each side, 355.536 x 178.740 um, S8, S9
                              63,548.5 um2
 standard-cell rows           662 rows of 0.270 um                               layout
 data macros                  16 of 16.72 x 84.0 um (fakeram_256x128)            layout
 tag and reverse-index macros 8 of 8.93 x 42.0 um (fakeram7_256x34)              layout
-signal layers                M2 to M7, M1 inside the cells                      S5
+signal layers                M2 to M7, M1 inside the cells                      S8, S9
 power layers                 M8 and M9                                          layout
 ============================ ================================================== ==========
 
 The block's signal wiring may use M2 to M7 anywhere in the outline, and M8
 and M9 carry its grid and the bumps, so no chip wiring crosses the block.
 
-========= ============ =========== ===================================
-revision  utilization  instances   run
-========= ============ =========== ===================================
-base      51.02%       46,762      S5
-restart   not yet      not yet     none (planned about 52% and 52,000)
-          measured     measured
-========= ============ =========== ===================================
+========= ================= ============ =========== =========== ======
+revision  synthesized cells utilization  instances   SLVT share  run
+========= ================= ============ =========== =========== ======
+base      39,520            51.07%       47,038      2.0%        S8
+restart   41,674            51.68%       49,740      0.8%        S9
+========= ================= ============ =========== =========== ======
 
 Utilization counts standard cells, taps and macros over the core. Instances
 count placed standard cells and macros, without taps, fill and decap cells.
+Synthesized cells are the sign-off command's count of the synthesized netlist,
+and the SLVT share is that of the placed standard cells.
 
 Pins
 ----
@@ -220,8 +224,9 @@ VSS    16 um  42.428 + 50 *i*, *i* = 0 to 6       16.53 + 50 *j*,     28
 The array has as many columns as fit the die width at a 25 um pitch with a
 pad's width to spare, (359.856 - 16) / 25 + 1 = 14, and as many rows as fit
 the height at 50 um, (183.060 - 16) / 50 + 1 = 4, both rounded down before
-the one is added. The sign-off configuration feeds each rail at six points
-under each of its pads, three along each of the two M9 straps.
+the one is added. The sign-off configuration of both revisions feeds each
+rail at six points centred on each of its pads, three 5 um apart along each
+of the two M9 straps.
 
 ====== ========== ========== ======================== ===============================
 layer  direction  width (um) pitch (um)               use
@@ -245,21 +250,35 @@ corner. The macros' share includes the specification's allowance of 4 mW for
 each data macro and 1.5 mW for each tag or reverse-index macro (76 mW in
 all), added at full rate to their typical-only model.
 
-========= ================= ================= ===================== =============
+========= ================= ================= ===================== =====
 revision  supply power      of it macros      static IR drop, worst run
                                               rail
-========= ================= ================= ===================== =============
-base      160.7 mW          139.2 mW          1.96% (13.7 mV)       S5, macro
-          (estimate)        (estimate)        (estimate)            share S3
-restart   not yet measured  not yet measured  not yet measured      none
-========= ================= ================= ===================== =============
+========= ================= ================= ===================== =====
+base      160.35 mW         139.25 mW         1.69% (11.86 mV)      S8
+          (estimate)        (estimate)        (estimate)
+restart   160.80 mW         139.23 mW         1.70% (11.89 mV)      S9
+          (estimate)        (estimate)        (estimate)
+========= ================= ================= ===================== =====
 
-At the typical 0.7 V, 160.7 mW is about 230 mA on each rail. The IR drop is
-counted from the pads down, and a drop above the pads, in the bumps and the
-package, adds to it. With a limit of 3% for the whole path, the base revision
-leaves 1.04 points to the chip above the pads. Run S5 fed the grid at the pad
-rows of the outline before it grew by 18 cell rows (y = 14.1 + 50 *j*), on the
-same M9 straps 2.43 um south of the pad centres above.
+At the typical 0.7 V, either revision draws about 230 mA on each rail. The IR
+drop is counted from the pads down, and a drop above the pads, in the bumps
+and the package, adds to it. With a limit of 3% for the whole path, the base
+revision leaves 1.31 points to the chip above the pads and the restart
+revision 1.30 points.
+
+The drop depends on where the grid is fed. Run S6 rebuilt the S5 layout,
+which came out equal to the last digit, and measured its drop again with the
+supply points centred on the pads in place of older points on the same M9
+straps 2.43 um further south. The older points had been written for the
+outline before it grew by 18 cell rows. The drop on the worst rail changed
+as below (estimates).
+
+================================== ================= =====
+supply points on the S5 layout     static IR drop    run
+================================== ================= =====
+2.43 um south of the pad centres   1.96% (13.7 mV)   S5
+centred on the pads                1.75% (12.2 mV)   S6
+================================== ================= =====
 
 Clocks
 ------
@@ -293,16 +312,16 @@ without derates, from the project's clock check.
 revision  ``clk``, latest   ``clk``      ``clk_axi``, from  ``clk_axi``   run
           arrival           skew         the gate, latest   skew
 ========= ================= ============ ================== ============= ======
-base      252.9 ps          23.9 ps      66.4 ps            2.9 ps        S5
-restart   not yet measured  not yet      not yet measured   not yet       none
-                            measured                        measured
+base      252.0 ps          32.7 ps      66.2 ps            3.2 ps        S8
+restart   264.3 ps          26.2 ps      64.6 ps            1.7 ps        S9
 ========= ================= ============ ================== ============= ======
 
-In the base revision the mean arrival of ``clk`` at the registers, from
-which the port budgets count, therefore lies between 229.0 ps (the latest
-arrival less the skew) and 252.9 ps after the pin. The restart revision has
-a clock tree of its own, so its insertion delay must be taken from its views
-when the chip's clock tree is balanced.
+The mean arrival of ``clk`` at the registers, from which the port budgets
+count, therefore lies between 219.3 ps (the latest arrival less the skew) and
+252.0 ps after the pin in the base revision, and between 238.1 ps and
+264.3 ps in the restart revision. Each revision has a clock tree of its own,
+so the chip's clock tree is balanced with the views of the revision that it
+carries.
 
 Resets
 ------
@@ -381,13 +400,18 @@ arrives, so its setup time ends at macro pins and is an estimate. At the chip
 level the block is timed with its Liberty views, whose arcs start and end at
 the ``clk`` pin and so include the insertion delay.
 
-================== =============================== ================================= ======
-revision           setup slack, ``func``, SS       hold slack at FF, ``func`` and    run
-                                                   ``shift``
-================== =============================== ================================= ======
-base               +44.6 ps                        +8.5 ps and +8.42 ps              S5
-restart            not yet measured                not yet measured                  none
-================== =============================== ================================= ======
+========= ============ ============ ============ ============ ============= ======
+revision  setup slack, setup slack, setup slack, hold slack,  hold slack,   run
+          ``func``, SS ``func``, TT ``func``, FF ``func``, FF ``shift``, FF
+========= ============ ============ ============ ============ ============= ======
+base      +40.5 ps     +115.2 ps    +157.6 ps    +11.0 ps     +6.2 ps       S8
+restart   +52.2 ps     +128.2 ps    +171.0 ps    +5.2 ps      +5.2 ps       S9
+========= ============ ============ ============ ============ ============= ======
+
+In both revisions the LSU request into the tag macros is the worst setup
+path at SS. The worst path of each class is listed in run S8 for the base
+revision and in run S7 for the restart revision, on the layout that S9
+signed off.
 
 Scan
 ----
@@ -407,48 +431,79 @@ traced from the netlist, as the project's scan check does.
 clock gates, so in shift the AXI4-Lite registers shift on ``clk`` whatever
 ``clk_axi_en`` is. In functional operation ``scan_en`` must be 0.
 
-==================================== =================================== ======
-item                                 value                               run
-==================================== =================================== ======
-shift clock                          ``clk`` at 100 MHz (10 ns), mode
-                                     ``shift``
-port budgets in shift                5 ns in and out
-setup slack in shift, SS             +4,422 ps                           S5
-hold slack in shift, FF              +8.42 ps                            S5
-shift simulation                     all 8 chains, no bit wrong          S5
-==================================== =================================== ======
+Shift runs on ``clk`` at 100 MHz (10 ns) in the mode ``shift``, with 5 ns of
+port budget in and out.
 
-S5 did not record the chain length. One shift of a full chain takes as many
-cycles of 10 ns as its longest chain has flops.
+========================== ============================ ============================
+item                       base, S8                     restart, S9
+========================== ============================ ============================
+scan flops                 7,980                        8,310
+chain length               four of 998 and four of 997  six of 1,039 and two of
+                           flops                        1,038 flops
+setup slack in shift, SS   +4,441.6 ps                  +4,408.5 ps
+hold slack in shift, FF    +6.2 ps                      +5.2 ps
+shift simulation           all 8 chains, no bit wrong   all 8 chains, no bit wrong
+========================== ============================ ============================
+
+Loading all chains takes as many cycles of 10 ns as the longest chain has
+flops, 998 in the base revision and 1,039 in the restart revision.
 
 Views
 -----
 
-``make views REVISION=base`` builds the hand-off views of the base revision
-from its finished layout, after the ECO stage, and ``make views
-REVISION=restart`` those of the restart revision once its layout exists. The
-views are written below ``build/`` in a folder for the revision, and none of
-them is committed.
+``make views REVISION=base`` and ``make views REVISION=restart`` write the
+hand-off views of a revision from its finished layout, after the ECO stage,
+into build/views/base/ and build/views/restart/. They never start the layout
+themselves, and ``make signoff`` builds them for both revisions after the
+sign-off. None of them is committed. Each view is read back when it is built,
+and the build fails when a view cannot be read or does not match the
+netlist's ports and the die.
 
 ============ ======================================================== ==================
 view         contents                                                 corners or modes
 ============ ======================================================== ==================
-GDS          the merged layout, with the layouts of the cells and     one
-             macros, as sign-off reads it
-LEF abstract outline, signal and supply pins, and obstructions over     one
-             every layer that the layout occupies
-Liberty      timing model of the ports against ``clk`` and            slow (SS 0.63 V
-             ``clk_axi``, written from the routed layout              100 C), fast (FF)
+GDS          the merged layout as sign-off reads it, with empty cells one
+             for the SRAM macros, because the PDK has no SRAM layout
+LEF abstract the outline, the signal pins on M4 (west and east edges)  one
+             and M5 (south and north edges), VDD and VSS pins on the
+             M9 straps, and obstructions over the whole outline on M1
+             to M9
+Liberty      timing model of the ports against ``clk``, written from  slow (SS 0.63 V
+             the routed layout with the functional constraints        100 C), fast (FF)
 netlist      Verilog netlist of the final layout with the stitched    one
-             scan chains, without tap, fill and decap cells
+             scan chains, without physical-only cells (taps, fill and
+             decap)
 SPEF         parasitics of the final layout from the flow's           slow, fast
-             extraction rules (sign-off extracts its own)
-SDC          the constraints of each mode, written out by the timer   ``func``, ``shift``
-             after reading them on the finished layout
+             extraction, whose single RC model serves both corners
+             (sign-off extracts its own)
+SDC          the constraints of each mode as the timer read them on   ``func``, ``shift``
+             the finished layout at SS, written out again
 ============ ======================================================== ==================
 
-Arcs of the Liberty views that pass through a macro pin rest on the SRAMs'
-typical-only model with 10% derate, so they are estimates.
+Every arc of the Liberty models is against ``clk``, and the models hold no
+``clk_axi``. The chip therefore gives the ``axi_`` ports and ``axi_aresetn``
+their two-cycle timing itself, as the block's constraints do with ``clk``
+divided by two. The setup and hold arcs include the 5% derate of the
+functional constraints, and the clock-to-output arcs include none, which the
+chip's own derating of the block must take into account. The models are
+written in the functional mode, so ``scan_en`` has no arc and shift is timed
+on the netlist with the SPEF and the ``shift`` SDC.
+
+The arcs start and end at the ``clk`` pin and hold the block's clock tree,
+whose least and greatest delay the models also give. The models must be read
+with a propagated clock. With an ideal clock the timer takes the tree off the
+clock-to-output arcs, and where both corners are loaded it takes off the other
+corner's tree.
+
+The SDC files hold plain numbers and need none of the procedures that the
+committed constraints call. Their clocks are propagated, and every port delay
+refers to the clock pin of one register (``-reference_pin``), which the
+constraints chose at SS to stand for the mean arrival of the port's clock at
+the block's registers.
+
+Both Liberty corners use the SRAMs' typical-only model, so arcs whose paths
+pass through a macro pin, such as the LSU request into the tag macros, are
+estimates.
 
 Revisions
 ---------
@@ -456,8 +511,9 @@ Revisions
 The two revisions have the same ports, the same outline and the same pin
 placement. ``lsu_resp_forward`` is a port of both and is always 0 in the
 base revision. The restart revision's sign-off configuration holds its
-outline, pins and pin order equal to the base layout's. Software can tell
-the revisions apart by ``INFO`` bit 8.
+outline, pins and pin order equal to those of the base layout signed off in
+S8, and S9 found them equal. The two LEF abstracts are therefore
+interchangeable. Software can tell the revisions apart by ``INFO`` bit 8.
 
 They differ in the LSU protocol. In the restart revision a load miss
 answered WAIT can receive a second response, the forwarded response, with
@@ -479,11 +535,22 @@ responses to a load miss answered WAIT       none until it is issued again     a
 responses in order of acceptance             all                               all but forwarded responses
 ============================================ ================================= =====================================
 
+The testbench measured the load-to-use times below in both sign-off runs.
+The forwarded load's time counts from its request to its forwarded response,
+with L2 taking the miss request at once and sending the critical half one
+cycle later.
+
+========================================= ============ ============
+load                                      base, S8     restart, S9
+========================================= ============ ============
+hit without bank conflict                 5 cycles     5 cycles
+miss answered by a forwarded response     not possible 10 cycles
+========================================= ============ ============
+
 The restart revision ships only once the core team has approved this change
 of the replay protocol, because the LSU must keep the id of a waiting load
 and must not issue again a load that has been answered. Until then the base
-revision is the one to integrate. The restart revision's testbench checks
-and sign-off have not run yet.
+revision is the one to integrate, although both revisions are signed off.
 
 Known limits
 ------------
@@ -492,7 +559,7 @@ Known limits
   such store rewrites its tag with the dirty bit and holds
   ``lsu_req_ready`` low for that cycle. Stores to dirty lines and loads run at
   one a cycle without bank conflict. The workload run measured 50% for clean
-  stores and 100% for hits (S5).
+  stores and 100% for hits in both revisions (S8, S9).
 * A request to the data bank that the store one ahead is merging into waits
   one cycle, and its response is one cycle late.
 * A miss that cannot start now is answered RETRY and is not held in the

@@ -34,16 +34,16 @@ testbench set no parameters.
 Clocks and resets
 -----------------
 
-=============== ====== ==========================================================
-port            dir    function
-=============== ====== ==========================================================
-``clk``         in     core clock, 900 MHz
-``rst_n``       in     synchronous reset of the ``clk`` domain, active low
-``clk_axi_en``  in     high in each ``clk`` cycle that ends on a rising edge of
-                       the divided AXI4-Lite clock
-``axi_aresetn`` in     synchronous reset of the ``clk_axi`` domain, active low,
-                       sampled on ``clk_axi``
-=============== ====== ==========================================================
+=============== ====== ==== ==========================================================
+port            dir    bits function
+=============== ====== ==== ==========================================================
+``clk``         in     1    core clock, 900 MHz
+``rst_n``       in     1    synchronous reset of the ``clk`` domain, active low
+``clk_axi_en``  in     1    high in each ``clk`` cycle that ends on a rising edge of
+                            the divided AXI4-Lite clock
+``axi_aresetn`` in     1    synchronous reset of the ``clk_axi`` domain, active low,
+                            sampled on ``clk_axi``
+=============== ====== ==== ==========================================================
 
 ``clk_axi`` is ``clk`` gated by ``clk_axi_en`` inside the block, so each of
 its rising edges coincides with a rising edge of ``clk``. The AXI4-Lite
@@ -55,27 +55,27 @@ least once in every two cycles.
 Load-store unit
 ---------------
 
-===================== ==== ====================================================
-port                  dir  function
-===================== ==== ====================================================
-``lsu_req_valid``     in   a request is offered
-``lsu_req_ready``     out  the cache accepts a request at this edge
-``lsu_req_store``     in   1 for a store, 0 for a load
-``lsu_req_vaddr``     in   virtual address bits 13:0
-``lsu_req_size``      in   access of 1, 2, 4 or 8 bytes (0 to 3)
-``lsu_req_signed``    in   sign-extend the loaded value; ignored for stores
-``lsu_req_wdata``     in   store data, in the low-order bytes
-``lsu_req_id``        in   tag returned with the response
-``lsu_resp_valid``    out  one response, for one cycle
-``lsu_resp_id``       out  tag of the request answered
-``lsu_resp_status``   out  outcome, below
-``lsu_resp_buffer``   out  line buffer to wait for, with status WAIT
-``lsu_resp_forward``  out  the response is an early-restart answer to a load
-                           answered WAIT before; always 0 in the base revision
-``lsu_resp_data``     out  load data, right-aligned and extended to 64 bits
-``lsu_wake_valid``    out  a line buffer's wake-up, for one cycle
-``lsu_wake_buffer``   out  the buffer woken
-===================== ==== ====================================================
+===================== ==== ==== ====================================================
+port                  dir  bits function
+===================== ==== ==== ====================================================
+``lsu_req_valid``     in   1    a request is offered
+``lsu_req_ready``     out  1    the cache accepts a request at this edge
+``lsu_req_store``     in   1    1 for a store, 0 for a load
+``lsu_req_vaddr``     in   14   virtual address bits 13:0
+``lsu_req_size``      in   2    access of 1, 2, 4 or 8 bytes (0 to 3)
+``lsu_req_signed``    in   1    sign-extend the loaded value; ignored for stores
+``lsu_req_wdata``     in   64   store data, in the low-order bytes
+``lsu_req_id``        in   4    tag returned with the response
+``lsu_resp_valid``    out  1    one response, for one cycle
+``lsu_resp_id``       out  4    tag of the request answered
+``lsu_resp_status``   out  2    outcome, below
+``lsu_resp_buffer``   out  4    line buffer to wait for, with status WAIT
+``lsu_resp_forward``  out  1    the response is an early-restart answer to a load
+                                answered WAIT before; always 0 in the base revision
+``lsu_resp_data``     out  64   load data, right-aligned and extended to 64 bits
+``lsu_wake_valid``    out  1    a line buffer's wake-up, for one cycle
+``lsu_wake_buffer``   out  4    the buffer woken
+===================== ==== ==== ====================================================
 
 An access must be naturally aligned to its size. Bits 11:0 of the virtual
 address are also bits 11:0 of the physical address. Bits 13:12 are the
@@ -215,7 +215,8 @@ ready together
 forwarded response and the wake-up of the    the wake-up wins and the load gets no forwarded
 same buffer due at one edge                  response
 forwarded response and the wake-up of        both registered at that edge
-another buffer
+another buffer, victim buffer 8 + *n* among
+them
 fill beat and wake-up                        never of one buffer: the wake-up is registered at
                                              least six edges after the second beat is accepted.
                                              Of different buffers, both take effect
@@ -248,14 +249,14 @@ eviction of the load's line                  the line cannot be chosen as a vict
 Data TLB
 --------
 
-============== ==== ===========================================================
-port           dir  function
-============== ==== ===========================================================
-``tlb_ppn``    in   physical address bits 43:12 of the request accepted at the
-                    previous edge
-``tlb_hit``    in   the translation is valid
-``tlb_fault``  in   the access faults
-============== ==== ===========================================================
+============== ==== ==== ===========================================================
+port           dir  bits function
+============== ==== ==== ===========================================================
+``tlb_ppn``    in   32   physical address bits 43:12 of the request accepted at the
+                         previous edge
+``tlb_hit``    in   1    the translation is valid
+``tlb_fault``  in   1    the access faults
+============== ==== ==== ===========================================================
 
 The TLB ports are read only in the cycle after a request is accepted and are
 ignored otherwise.
@@ -263,28 +264,30 @@ ignored otherwise.
 L2 channels
 -----------
 
-=================== ==== ======================================================
-port                dir  function
-=================== ==== ======================================================
-``l2_miss_valid``   out  a miss request
-``l2_miss_ready``   in   L2 accepts it
-``l2_miss_addr``    out  line address, physical address bits 43:6
-``l2_miss_half``    out  the half that holds the requested word (bit 5)
-``l2_miss_buffer``  out  fill buffer that receives the line
-``l2_fill_valid``   in   a fill beat
-``l2_fill_ready``   out  the cache accepts it
-``l2_fill_buffer``  in   fill buffer of the beat
-``l2_fill_half``    in   which 32-byte half the beat carries
-``l2_fill_data``    in   32 bytes, byte 0 in bits 7:0
-``l2_evict_valid``  out  an eviction beat of a dirty line
-``l2_evict_ready``  in   L2 accepts it
-``l2_evict_addr``   out  line address, physical address bits 43:6
-``l2_evict_half``   out  0 for bytes 0 to 31, 1 for bytes 32 to 63
-``l2_evict_data``   out  32 bytes, byte 0 in bits 7:0
-=================== ==== ======================================================
+=================== ==== ==== ======================================================
+port                dir  bits function
+=================== ==== ==== ======================================================
+``l2_miss_valid``   out  1    a miss request
+``l2_miss_ready``   in   1    L2 accepts it
+``l2_miss_addr``    out  38   line address, physical address bits 43:6
+``l2_miss_half``    out  1    the half that holds the requested word (bit 5)
+``l2_miss_buffer``  out  3    fill buffer that receives the line
+``l2_fill_valid``   in   1    a fill beat
+``l2_fill_ready``   out  1    the cache accepts it
+``l2_fill_buffer``  in   3    fill buffer of the beat
+``l2_fill_half``    in   1    which 32-byte half the beat carries
+``l2_fill_data``    in   256  32 bytes, byte 0 in bits 7:0
+``l2_evict_valid``  out  1    an eviction beat of a dirty line
+``l2_evict_ready``  in   1    L2 accepts it
+``l2_evict_addr``   out  38   line address, physical address bits 43:6
+``l2_evict_half``   out  1    0 for bytes 0 to 31, 1 for bytes 32 to 63
+``l2_evict_data``   out  256  32 bytes, byte 0 in bits 7:0
+=================== ==== ==== ======================================================
 
 The payload of each ``l2_`` output channel, and ``lsu_wake_buffer``, are
-defined only while their valid is high.
+defined only while their valid is high. ``l2_miss_buffer`` and
+``l2_fill_buffer`` carry fill-buffer numbers only, so they have three bits,
+where the LSU's buffer numbers have four.
 
 Each miss request is answered by exactly two fill beats for its buffer, the
 half named by ``l2_miss_half`` first. The two beats of one fill are sent one
@@ -355,6 +358,9 @@ AXI read and write of one register together  the read returns the old value
 ``WAY_DISABLE`` write during a flush         applied after the flush
 ``FLUSH`` write during a flush               joins the running flush
 ``FLUSH`` write during a way-disable walk    performed after the walk
+``axi_aresetn`` after a ``WAY_DISABLE``      the mask reads 0000 at once, and the
+write, before or during its walk             walk of the ways written still runs
+                                             to its end with the LSU held off
 counter event and counter read together      the read returns the count before
                                              the event
 ============================================ ====================================
@@ -364,9 +370,12 @@ Resets
 
 From the first ``clk`` edge that samples ``rst_n`` low, ``lsu_req_ready``,
 ``l2_fill_ready``, ``lsu_resp_valid``, ``lsu_wake_valid``, ``l2_miss_valid``
-and ``l2_evict_valid`` are low, and a transfer that completes at that edge
-is abandoned by both sides. The LSU and L2 peers are reset with ``rst_n``,
-so no response, wake-up, fill or eviction of before the reset is continued.
+and ``l2_evict_valid`` are low, up to and including the edge after the last
+edge that samples ``rst_n`` low, and a transfer that completes at that first
+edge is abandoned by both sides. ``rst_n`` needs no least length, because a
+reset of one edge resets the whole ``clk`` domain. The LSU and L2 peers are
+reset with ``rst_n``, and no response, wake-up, fill, miss request or eviction
+of before the reset is continued by either side.
 After ``rst_n`` rises the cache clears the valid bits of all 256 tag and
 reverse-index sets, which takes 256 cycles, and holds
 ``lsu_req_ready`` low until the sweep ends. ``FLUSH`` reads bit 1 set from
@@ -383,10 +392,14 @@ From the first ``clk_axi`` edge that samples ``axi_aresetn`` low,
 ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
 ``axi_rvalid`` are low, and a transfer at that edge is abandoned. The
 way-disable mask returns to 0000 and applies at once, because enabling ways
-needs no flush. A flush in progress goes on and ends as usual. A way-disable
-walk in progress also runs to its last set, holding ``lsu_req_ready`` low as
-before, and the mask 0000 then applies. Otherwise the cache keeps serving the
-LSU and L2 throughout.
+needs no flush, and ``WAY_DISABLE`` reads 0000 from then on. A flush in
+progress goes on and ends as usual. A ``WAY_DISABLE`` write whose walk is in
+progress, or still waits for every line buffer to empty, is not withdrawn. Its
+walk runs to its last set once the buffers are empty, writing back and
+invalidating the lines of the ways that the write disabled, and
+``lsu_req_ready`` stays low until the walk ends. The write's response is
+abandoned with the reset. Otherwise the cache keeps serving the LSU and L2
+throughout.
 
 The flush command crosses to ``clk`` as a level. The slave raises it on the
 accepted ``FLUSH`` write and lowers it once the ``clk`` logic shows the flush
@@ -396,10 +409,10 @@ domain alone, after any number of flushes, therefore starts no flush.
 Test ports
 ----------
 
-=============== ==== ===================================================
-port            dir  function
-=============== ==== ===================================================
-``scan_en``     in   scan shift enable; 0 in functional operation
-``scan_in``     in   eight chain inputs
-``scan_out``    out  eight chain outputs; 0 until the chains are stitched
-=============== ==== ===================================================
+=============== ==== ==== ===================================================
+port            dir  bits function
+=============== ==== ==== ===================================================
+``scan_en``     in   1    scan shift enable; 0 in functional operation
+``scan_in``     in   8    eight chain inputs
+``scan_out``    out  8    eight chain outputs; 0 until the chains are stitched
+=============== ==== ==== ===================================================

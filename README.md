@@ -9,89 +9,124 @@ implemented flat in ASAP7 at 900 MHz as the level `wulfenite_l1d`. The ports
 and registers are specified in doc/interface.rst, and the design in
 doc/specification.rst.
 
-![routed base revision, runs S3 and S5](runs/images/s3_routed.png)
+![routed restart revision, run S7 layout L3](runs/images/s7_restart_routed.png)
 
-**The base revision is signed off.** `make signoff` from a clean checkout of
-commit 8dde3d0 (run S5) gave SIGNOFF PASS, with 29 checks passed and the
-recorded figures matched, and every one of the project's own checks passed,
-the instance count included (46,762 against the planned 48,000). Nothing
-stands in signoff/pending. The restart revision (early restart,
-`EARLY_RESTART = 1`) has RTL and its forwarded-response pin in the base pin
-table, but no testbench run, layout or sign-off configuration yet, so it is
-not signed off.
+The block is taped out in two revisions that share one outline and one pin
+placement: the base revision for the first stepping and the restart revision
+(`EARLY_RESTART` = 1, the top built with `L1D_EARLY_RESTART` defined as 1)
+for the production stepping. The restart forwards the critical word of a
+fill to a waiting load through four pending-load entries. It changes no port
+(`lsu_resp_forward` is a port of both, 0 in the base) but changes the LSU
+protocol, so it ships only once the core team has approved the replay change
+(doc/integration.rst).
 
-The RTL was frozen at commit 5931372. Later changes to rtl/ name the report,
-review or failing test that calls for them: the forwarded-response flag
-(`lsu_resp_forward`) and `LINE_BUFFERS` = 4, both in the commits that made
-them.
+**Both revisions are signed off.** The base gave SIGNOFF PASS in run S8 and
+the restart in run S9 (29 checks passed each, the restart's outline, pins and
+pin order equal to the base's by its `[frozen]` check), both built from
+commit 4285173's RTL and layout scripts, and the project's own checks passed on
+both layouts. The release run of both revisions from a clean checkout is
+recorded in runs/ (see "Release" below). Nothing stands in signoff/pending.
 
 ## Targets and results
 
-Figures of the base revision. "sign-off" is the whole run S5 of
-`make signoff` on a clean checkout of commit 8dde3d0, "own script" the
-project's checks on the same layout in S5, and "bench" the testbench on the
-RTL. The records are in runs/. The mutant check catches 27 of 30 mutants and
-17 of 20 control mutants, and the six survivors are explained in the
-specification's verification section.
+"sign-off" is the sign-off command's whole run (S8 for the base, S9 for the
+restart), "own script" the project's checks on the same layouts, and "bench"
+the testbench on the RTL. The records are in runs/. Power, IR drop and the
+paths through the SRAM macros are estimates, since the macros have a
+typical-only model.
 
-| target | limit | measured | from |
-|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C with 5% OCV | 1.111 ns | +44.6 ps slack at SS in `func`, +4,422 ps in `shift` | sign-off |
-| hold at FF, every mode | 0 ps slack | +8.5 ps in `func`, +8.42 ps in `shift`, at FF | sign-off |
-| AXI4-Lite clock, divided and synchronous | 2.222 ns | timed in `func` | sign-off |
-| scan shift | 10 ns | timed in `shift` | sign-off |
-| LSU request in, load data out | 722 ps each | in the constraints, met | sign-off |
-| data TLB page in | 555 ps | in the constraints, met | sign-off |
-| L2 fill in, miss and eviction out | 445 ps | in the constraints, met | sign-off |
-| AXI4-Lite in and out | 1,110 ps | in the constraints, met | sign-off |
-| clock uncertainty, setup and hold | 33 ps, 8 ps | in the constraints | sign-off |
-| SLVT share of cells | at most 35% | 3.1% | own script |
-| instances (placed cells and macros, no taps or fill) | about 48,000 | 46,762 | own script |
-| throughput on hits without bank conflict | 100% | 100% | bench |
-| load-to-use, counting the request cycle | at most 5 cycles | 5 cycles | bench |
-| throughput of stores to clean lines | no limit | 50% | bench |
-| static IR drop per rail | at most 3% | 1.96% (estimate: typical-only SRAM model) | sign-off |
-| utilization (cells, taps and macros over the core) | 51% | 51.02% | own script |
-| outline | about 2:1, fixed | 359.856 x 183.060 um die (1.97:1), core 355.536 x 178.740 um | own script |
-| pins | LSU and TLB south, L2 north, AXI4-Lite west | every pin from one table | own script |
-| signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 | own script |
-| clock skew, insertion delay of `clk` | bounded | 23.9 ps skew, 252.9 ps insertion | own script |
+| target | limit | base (S8) | restart (S9) | from |
+|---|---|---|---|---|
+| core clock, setup at SS 0.63 V 100 C with 5% OCV | 1.111 ns | +40.5 ps in `func`, +4,442 ps in `shift` | +52.2 ps in `func`, +4,408 ps in `shift` | sign-off |
+| hold at FF, every mode | 0 ps slack | +11.0 ps in `func`, +6.2 ps in `shift` | +5.2 ps in `func`, +5.2 ps in `shift` | sign-off |
+| AXI4-Lite clock, divided and synchronous | 2.222 ns | timed in `func` | timed in `func` | sign-off |
+| scan shift | 10 ns | timed in `shift` | timed in `shift` | sign-off |
+| SLVT share of cells | at most 35% | 2.0% | 0.8% | own script |
+| instances (placed cells and macros, no taps or fill) | about 48,000 and 52,000 | 47,038 | 49,740 | own script |
+| utilization (cells, taps and macros over the core) | 51%, about 52% | 51.07% | 51.68% | own script |
+| throughput on hits without bank conflict | 100% | 100% | 100% | bench |
+| load-to-use, counting the request cycle | at most 5 cycles | 5 cycles | 5 cycles, 10 for a forwarded load | bench |
+| throughput of stores to clean lines | no limit | 50% | 50% | bench |
+| static IR drop per rail | at most 3% | 1.69% | 1.70% | sign-off |
+| power at TT on the workload | no limit | 160.4 mW (139.2 mW macros) | 160.8 mW (139.2 mW macros) | sign-off |
+| outline | about 2:1, fixed | 359.856 x 183.060 um die (1.97:1), core 355.536 x 178.740 um | equal to the base | own script, `[frozen]` |
+| pins | LSU and TLB south, L2 north, AXI4-Lite west | every pin from one table | equal to the base | own script, `[frozen]` |
+| signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 | signals on M2 to M7 | own script |
+| clock skew, insertion delay of `clk` | bounded | 32.7 ps, 252.0 ps | 26.2 ps, 264.3 ps | own script |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 27, 17 | 28, 17 | sign-off |
+| coverage, lines and branches | 90% each | 99.6%, 99.0% | 99.7%, 99.0% | sign-off |
+
+The worst slack of each port group and path class, from the project's
+worst-path script on sign-off's extraction (runs S7 and S8):
+
+| class | budget outside | base setup at SS | base hold at FF | restart setup at SS | restart hold at FF |
+|---|---|---|---|---|---|
+| LSU request in, to the macro pins | 722 ps | +40.5 ps | +14.0 ps | +52.2 ps | +5.2 ps |
+| load data out | 722 ps | +149.2 ps | +55.4 ps | +111.9 ps | +55.5 ps |
+| data TLB page in | 555 ps | +41.1 ps | +13.2 ps | +61.9 ps | +11.4 ps |
+| L2 fill in | 445 ps | +108.0 ps | +16.4 ps | +74.5 ps | +16.9 ps |
+| L2 miss and eviction out | 445 ps | +204.9 ps | +69.2 ps | +160.1 ps | +67.9 ps |
+| AXI4-Lite in | 1,110 ps | +640.3 ps | +27.1 ps | +618.4 ps | +26.6 ps |
+| AXI4-Lite out | 1,110 ps | +864.2 ps | +56.0 ps | +878.7 ps | +55.5 ps |
+| data macros to read-data flops | inside | +263.6 ps | +206.2 ps | +201.6 ps | +213.9 ps |
+| alias loop from the reverse-index macros | inside | +96.2 ps | +199.4 ps | +113.9 ps | +204.4 ps |
+| forward leg, entries to load-data flops | inside | none | none | +449.1 ps | +25.1 ps |
+
+In both revisions the binding path is the LSU request into the tag macros'
+address and chip-enable pins, which has 722 ps of the period outside the
+block and the macros' 10% derate inside.
 
 The die is 65,875 um2 and the core 63,549 um2. The design has one level, so
 flat timing across a hierarchy does not apply.
 
 ## Building and testing
 
-The project needs the sign-off command `signoff`, which is the project's
-sign-off and is not part of this repository, the synthesis tool, the router,
-the simulator and the equivalence checker named in tools/README.rst,
-OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, OpenROAD and
-KLayout. `make model` also needs the Debian package rumur, and the layout
-pictures ImageMagick. Every command runs from the repository's root and
-writes below `build/`.
+The project needs the sign-off command `signoff` (1.6d), which is the
+project's sign-off and is not part of this repository; the synthesis tool,
+the router, the simulator and the equivalence checker named in
+tools/README.rst; OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7
+platform, OpenROAD, OpenSTA and KLayout. `make model` also needs the Debian
+package rumur, `make proofs` SymbiYosys with Yosys, and the layout pictures
+ImageMagick. Every command runs from the repository's root and writes below
+`build/`. `REVISION=base` (the default) or `REVISION=restart` selects the
+revision: the base builds in `build/`, the restart in `build/restart/`, from
+the same scripts.
 
 The test command, which CI runs through `.ci/run`, is `make test`.
 
 | command | result |
 |---|---|
-| `make test` | the design checks, the testbench and its mutants |
+| `make test` | the design checks, testbench, coverage and mutants of the base, and the restart's design checks and testbench |
 | `make synth` | gate netlist in `build/synth/`, with its cell count |
 | `make early-synth` | the constraints checked on the netlist in every mode |
 | `make equivalence-check` | equivalence of the netlist with the RTL |
-| `make ci-flow` | the flow through global placement, with its constraints, equivalence, floorplan and reset checks |
+| `make ci-flow` | the flow through global placement, with its constraints, equivalence, floorplan, supply-point and reset checks |
 | `make floorplan`, `place`, `cts`, `route`, `finish`, `eco` | the layout stages, each saved as a database and a DEF in `build/flow/` |
 | `make checks CHECK_STAGE=eco`, `make check-layout` | the project's own checks of the routed layout (scripts/README.rst) |
+| `make worst-paths CHECK_STAGE=eco` | the worst path of each class at SS and FF, on sign-off's extraction |
+| `make views` | hand-off views of the finished layout in `build/views/REVISION/` (doc/integration.rst) |
+| `make docs`, `make check-docs` | the pin tables of the integration notes, written from and checked against the pin table |
 | `make model` | the protocol models, outside CI |
-| `make signoff` | a clean rebuild to GDS through the ECO, the whole sign-off run and the own checks |
+| `make proofs` | the unit proofs of the mutant survivors, outside CI |
+| `make signoff` | both revisions rebuilt from scratch to GDS through the ECO, the whole sign-off run, the own checks, the worst paths and the views of each; `SIGNOFF_FLAGS=--release` for a release |
 
-`make signoff` took 56 minutes (run S5) on this machine with `THREADS=6`. CI runs
-`.ci/run`, which installs what it needs and then runs `make test` and
-`make ci-flow`, in about 20 minutes. A stage is redone only when the content
-of its inputs changes, not their dates. `THREADS` (default 4) sets the
-threads of every tool.
+A stage is redone only when the content of its inputs changes, not their
+dates. `THREADS` (default 4) sets the threads of every tool. CI runs
+`.ci/run`, which installs what it needs and then runs `make test`,
+`make check-docs` and `make ci-flow`.
 
 Constraints are in `constraints/`, one file for each mode (`func` and
 `shift`). The layout's scripts and settings are in `flow/`, and everything
 that names a tool or holds its options is in `tools/`. The runs that decided
-the design are recorded in runs/, and the plan's review in
-doc/design_review.rst.
+the design are recorded in runs/, the reviews of the plan and of the restart
+in doc/design_review.rst, and what chip integration needs in
+doc/integration.rst.
+
+## Open items and known limits
+
+- Stores to clean lines run at 50% throughput, and misses are answered RETRY
+  rather than stalled, as the interface states.
+- Power, IR drop and the timing through the SRAM macros rest on the macros'
+  typical-only model and are estimates.
+- The restart revision waits for the core team's approval of the changed
+  replay protocol (the forwarded response and the LSU id rule).
