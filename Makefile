@@ -202,6 +202,9 @@ include scripts/checks.mk
 # behavioural models of the protocol
 -include model/model.mk
 
+# unit proofs of the mutant survivors
+include formal/formal.mk
+
 # generated parts of the documents
 include scripts/docs.mk
 
