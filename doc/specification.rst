@@ -94,11 +94,15 @@ make the two differ and issue a command that was never written.
 
 Each clock domain has its own synchronous, active-low reset: ``rst_n`` for
 ``clk`` and ``axi_aresetn`` for ``clk_axi``. ASAP7 scan flops have no
-asynchronous reset, so no register uses one. The ``rst_n`` pin drives the port
-registers and ``init_busy`` directly, so that every ready and valid of the
-``clk`` ports is low from the first edge that samples the reset. The rest of
-the ``clk`` logic is reset one cycle later from one register, which keeps the
-pin's load small on its 555 ps budget. After ``rst_n`` rises, the
+asynchronous reset, so no register uses one. The internal reset register
+samples ``rst_n`` and resets the ``clk`` logic one cycle late, which keeps the
+pin's load small on its 555 ps budget. The port registers and ``init_busy``
+take both the pin and that register, so every ready and valid of the ``clk``
+ports is low from the first edge that samples ``rst_n`` low up to the edge
+after the last such edge, and loads again only from logic that has been reset.
+A reset of one edge *r* is therefore complete. The port registers are cleared
+at *r* and *r* + 1, the rest of the logic at *r* + 1, and the port registers
+load from reset state from *r* + 2 on. After ``rst_n`` rises, the
 initialization sweep clears the valid bits of all 256 tag and reverse-index
 sets, one set a cycle, and ``lsu_req_ready`` rises about 257 cycles after the
 first edge that samples ``rst_n`` high. What each port and register shows
@@ -302,10 +306,15 @@ eviction   two beats of 32 bytes, half 0 then half 1, with the line address; the
 ========== =======================================================================================
 
 Line-buffer operations are granted one at a time, victims first, then fills,
-lowest buffer first. A fill buffer is woken no earlier than the cycle after
-edge *w* + 3, where *w* is the edge of its line write, and a victim buffer no
-earlier than the cycle after edge *w* + 3 of its invalidation and, for a dirty
-line, not before the cycle after the acceptance of its last beat. The delay
+lowest buffer first. An operation is granted in a cycle in which
+``lsu_req_ready`` is low, and the macros take it at the next edge, called *w*
+below. ``lsu_req_ready`` is low in the cycle that ends at *w* and in the one
+before, so the first request after the operation is accepted at *w* + 1 or
+later and reads the macros as the operation left them. The wake-up of a fill
+buffer is registered at edge *w* + 3 of its line write, and the buffer is
+freed at that edge. The wake-up of a victim buffer is registered no earlier
+than edge *w* + 3 of its invalidation and, for a dirty line, no earlier than
+the edge after the acceptance of its last beat. The delay
 lets every request that read the tags before the operation still find the
 buffer, and a wake-up never precedes the WAIT response it serves. A buffer on which no WAIT
 was answered is freed without a wake-up, and one wake-up is sent a cycle at
@@ -321,8 +330,9 @@ clears the reverse-index set and ends when the last victim buffer is empty,
 after the last eviction beat is accepted. It takes at least four cycles a set,
 about 1,030 cycles on an empty cache. A way-disable walks only the ways
 being disabled, and enabling applies at once. If an AXI reset withdraws the
-disable during its walk, the walk still runs to its last set and then applies
-the mask in force, 0000. It cannot stop earlier, because the reverse-index set
+disable during its walk, or while the walk waits for the buffers to empty,
+the mask 0000 applies at once and the walk still runs to its last set over the
+ways that the write disabled. It cannot stop earlier, because the reverse-index set
 cleared at the end of each walked set also describes lines of the walked ways
 in the three other main sets of the same physical set, which the walk reaches
 only later, and without their entries a miss through another color would fetch
@@ -382,15 +392,19 @@ field       bits content
 The fields other than ``waiting`` and ``ready`` are read only while one of
 the two is set and are not reset. Both are cleared by the internal reset,
 one edge after the first edge that samples ``rst_n`` low. The response and
-load-data registers take the reset pin itself, so no forwarded response
-leaves the block from that first edge on.
+load-data registers take both the reset pin and the internal reset register,
+so no forwarded response is registered from that first edge on, nor at the
+edge after a reset of one edge, when the entries are cleared.
 
 An entry moves through these steps.
 
 * Enter. In F the miss unit raises ``decide_restart`` for a decision that
   allocates a fill buffer without an alias move, or for a miss that matched
   a valid fill buffer that is not a move and has received no beat
-  (``fill_first_beat``). The pipeline raises ``restart_enter`` for such a
+  (``fill_first_beat``). That bit is set at the edge after a beat is
+  accepted, from the beat register, so a load answered WAIT at *w* still
+  enters after a beat accepted at *w* - 1, unless that beat holds its own
+  half (below). The pipeline raises ``restart_enter`` for such a
   load answered WAIT, and the lowest free entry takes it at the edge that
   registers the WAIT response. A load is not taken while the beat register
   holds a beat of its buffer and half, because that beat would pass before
@@ -407,7 +421,10 @@ An entry moves through these steps.
   ``lsu_resp_forward``, and the entry is freed at that edge.
 * Drop. The wake-up chosen in a cycle (``wake_next``) clears every entry of
   its buffer, waiting or ready, at the edge that registers the wake-up, and
-  such an entry is not sent in that cycle.
+  such an entry is not sent in that cycle. The entry's fill buffer number is
+  compared with all four bits of the wake-up's buffer number, so the wake-up
+  of victim buffer 8 + *n* neither drops nor holds back an entry of fill
+  buffer *n*.
 
 Enter uses only a free entry, and a free entry is neither sent nor hit, so
 enter never meets the other steps on one entry. Send and drop take
@@ -417,10 +434,10 @@ its beats and its line write.
 
 No store changes a line between the beat and the forwarded response. While
 the line is in a fill buffer a store to it misses and is answered WAIT or
-RETRY. ``lsu_req_ready`` is low in the cycle of the line write and in the
-next, so a store reads the new tag two cycles after the line write at the
-earliest, and its DONE is registered one edge after the wake-up, which has
-cleared every entry of the buffer.
+RETRY. With the edges of section Line buffers, the first request that reads
+the new tag is accepted one edge after the line write, so a store to the line
+is answered DONE four edges after the line write at the earliest. That is one
+edge after the wake-up, which has cleared every entry of the buffer.
 
 Plan of the restart
 ~~~~~~~~~~~~~~~~~~~
@@ -470,8 +487,10 @@ entry choice must know in the same cycle whether the wake-up drops the
 entry. The entries and their selection belong beside the load-data
 registers at the south edge, with the aligners between them and the beat
 register. The only reset flops added are the eight ``waiting`` and
-``ready`` bits, on the internal reset, so the reset pin keeps its load. Synthesis gives 42,299 cells for the restart
-revision against 38,703 for the base, 9.3% more.
+``ready`` bits, on the internal reset, so the reset pin keeps its load.
+Synthesis gives 41,698 cells for the restart revision against 39,544 for the
+base, 5.4% more, and the routed restart has 49,740 instances against the
+base's 47,038 (runs S7 and S8).
 
 No port is added. ``lsu_resp_forward`` is a port of both revisions, tied to
 0 in the base, because the pin placement of the first stepping is kept for
@@ -499,7 +518,7 @@ LSU request to the 4 tag macros              1,111 - 722 - 33 - 55 = 301 ps     
 reverse-index macro to macro enables and     1,111 - 240 - 33 - 55 = 783 ps           753 ps     30-bit compares, selection among
 registers (alias loop)                                                                           prepared holds, grant, enables
 TLB page to the registered hit               1,111 - 555 - 33 = 523 ps                463 ps     input buffer, 32-bit compares
-data macro to the word register (B)          1,111 - 240 - 33 = 838 ps                808 ps     way select, up to 245 um of wire
+data macro to the word register (B)          1,111 - 240 - 33 = 838 ps                808 ps     way select, up to 250 um of wire
                                                                                                  to the south centre, bank select
 load-data register to port                   1,111 - 722 - 33 = 356 ps                326 ps     clock to output, output buffer
 L2 fill in                                   1,111 - 445 - 33 = 633 ps                573 ps     registered at the north edge
@@ -551,8 +570,8 @@ longest read-data wire       outer channel (x 24.5, y 96.7) to the  about 250 um
 macro area                   16 x 16.72 x 84.0 + 8 x 8.93 x 42.0    22,472 + 3,000 = 25,472 um2, 40.1% of
                                                                     the core
 cells and taps at 51%        0.51 x 63,548 - 25,472                 6,938 um2
-restart revision             cells 8% larger: (25,472 + 1.08 x      51.9%
-                             6,938) / 63,548
+restart revision             the routed restart's cells and taps:   51.68% (run S7), against the base's
+                             (25,472 + 7,370) / 63,548              51.07% (run S8)
 ============================ ====================================== ========================================
 
 Utilization is standard cells, taps and macros over the core area, as the
@@ -560,8 +579,12 @@ floorplan and area reports of OpenROAD count it, measured by the project's own
 script. The outline was fixed at RTL freeze so that the routed base revision
 is near 51%. The height is what is adjusted, since the data row sets the
 width. It was set again, 18 rows taller, when ``LINE_BUFFERS`` went from 3 to
-4, before any restart layout existed. The restart revision keeps the outline and reaches about 52% rather
-than the 55% of scaling 51% by 8%, because the macros do not grow.
+4, before any restart layout existed. The restart revision keeps the outline
+and reaches 51.68% rather than the 55% of scaling 51% by 8%, because the
+macros, 40% of the core, do not grow. The requirements' "about 55%" is that
+scaling of the whole utilization. Under this definition the same growth of
+the cells alone gives about 52%, which the own check of the restart accepts
+from 51% to 53%. Its 49,740 instances lie within 10% of the planned 52,000.
 
 The sixteen data macros form one row along the north core edge, in four bank
 groups from west to east. Each group holds the four ways of one bank as two
@@ -595,7 +618,11 @@ Signals use metal 1 to 7, and metals 8 and 9 carry power. The block is fed from
 the chip's bumps, one for each rail every 50 um in x and y, the two rails 25 um
 apart, each a 16 um pad on the metal-9 straps. The bump array is centred on
 the die, which gives 28 VDD pads at x = 17.428 + 50 *i* and 28 VSS pads at
-x = 42.428 + 50 *i* (*i* = 0 to 6), at y = 14.1 + 50 *j* (*j* = 0 to 3).
+x = 42.428 + 50 *i* (*i* = 0 to 6), at y = 16.53 + 50 *j* (*j* = 0 to 3).
+The grid script writes the sign-off's supply points from the same numbers,
+three along each of the two M9 straps under every pad, as the table that both
+sign-off configurations include (signoff/wulfenite_l1d.power.toml), and the
+sign-off and CI compare the committed table with the flow's output.
 
 ====== ================= ===================== =========================================
 layer  width             pitch                 use
@@ -692,18 +719,27 @@ Every run also checks in every cycle that ``lsu_resp_forward`` is 0 while
 domains are reset together, so that a flush command kept as a toggle would
 fail at the odd counts.
 
-The testbench sets no parameters, so it runs the base revision only, and the
-checks of the restart revision have not run yet. They need a run with
-``EARLY_RESTART`` = 1, which must show that every response with
+Both revisions are checked with the same twelve runs. Neither the flow nor
+the testbench sets parameters, so the restart revision's design description
+defines ``L1D_EARLY_RESTART`` as 1 for the RTL and the testbench alike, and
+the testbench learns the revision from ``INFO`` bit 8. In the restart revision
+the reference model checks in every run that every response with
 ``lsu_resp_forward`` set:
 
 * has status DONE and the data that the reference model gives for its load,
-* carries the ``lsu_resp_id`` of a load that was answered WAIT and has not
-  been answered again since,
-* comes before the wake-up of the buffer that the load waits on,
+* carries the ``lsu_resp_id`` of a load that was answered WAIT on a fill
+  buffer, took an entry by the rules of *Wulfenite-L1D interface*, section
+  Early restart, and has not been answered again since,
+* is registered at the first edge, from the second edge after the beat of
+  its half on, at which no other response is registered, and before the
+  wake-up of the buffer that the load waits on.
 
-and that two loads to different words of one line, waiting on one fill, each
-get a forwarded response of their own.
+The hazards run adds directed tests of early restart in that revision: two
+loads to different words of one line, each with a forwarded response of its
+own, second loads at each distance from the first beat, a full table, stores to
+the forwarded word, resets of each domain with every entry in use, and
+forwarded responses among back-to-back hits. The workload run also prints
+``FIGURE forward_load_to_use_cycles``. Both revisions pass all twelve runs.
 
 Beside the testbench the project runs a scan-shift simulation through every
 chain, a four-state simulation in which no control output is unknown after
@@ -711,54 +747,87 @@ reset, and scripts for utilization, skew, insertion delay, the Vt mix, pin
 positions and the instance count. The directed cases in tests/cases/ come from
 the protocol models and are described there.
 
-The mutant check of the sign-off draws its mutants from the synthesized design,
-and a mutant that survives gets a directed test where a port can show it. The
-survivors below change nothing at the ports, for the reason given. Where the
-reason is an invariant of one unit, it was proved for that unit alone by model
-checking, with unconstrained inputs, from any state after a reset. The counts
-come from the twelve runs on a copy of the RTL with monitors added. Neither
-the properties nor that copy are kept in the repository, and the rows without
-a proof rest on the argument and the counts alone.
+The mutant check of the sign-off draws its mutants from the RTL, and a mutant
+that survives gets a directed test where a port can show it. Six mutants of
+the base revision survive the latest run of the check. The table lists them
+with the proof that covers them, if any, and adds the ``fill_waited`` mutant,
+which the check's own proof replaced in that run but which survived an earlier
+run when that proof ran out of time.
 
-================== ==================================== ========================================================
-logic              change                               reason
-================== ==================================== ========================================================
-``fill_waited``    a WAIT on a fill buffer no longer    The allocation sets it, and every fill buffer is
-                   sets it                              allocated by a miss answered WAIT on it, so it is set in
-                                                        every valid buffer (proved). The removed path fired
-                                                        2,193 times, always on a buffer already marked.
-``fill_free``      a finished fill buffer is freed      Each line write takes a slot of its own, and a fill
-                   whether woken or not                 buffer finishes three cycles after its line write, so at
-                                                        most one fill buffer finishes in a cycle (proved), and
-                                                        the wake-up of that cycle names it.
-``victim_valid``   the flush walk offers a victim in    Victims are pending only in the eviction state (proved).
-                   any state while one is pending
-``last_victim[1]`` not reset                            Only a miss decision reads it. The pipeline is reset by
-                                                        the same register, so no miss is decided in the first
-                                                        cycle after a reset, and it is written with 0 at the end
-                                                        of that cycle.
-``victim_dirty``   a store that hits the victim's       The store writes the dirty bit into the tag macro in the
-                   location before its eviction read no cycle after its compare, when no line-buffer slot can be
-                   longer sets it                       granted, and the victim's own tag read copies it. From
-                                                        that tag read until the eviction read ``lsu_req_ready``
-                                                        stays low, so no store comes in between. 84 stores met a
-                                                        victim before its tag read and none after.
-``held_color``     for way 2 and color 3, the way of    Each location has one reverse-index entry, so a miss
-                   the previous decision compared in    whose entry names a location that the miss one cycle
-                   bit 0 only                           ahead took shares its physical set with that miss or
-                                                        with a line of its set. The one-cycle alias loop refuses
-                                                        it before the hold is used, and no decision in the runs
-                                                        needed the hold.
-================== ==================================== ========================================================
+Four mutants of the table are proved to change no output of their unit. For
+each, ``make proofs`` builds a copy of the unit with the
+mutant applied and proves by k-induction (depth 4, depth 2 for the flush unit)
+that the unit and the copy, started in the same arbitrary state with a reset
+in the first cycle and then given the same unconstrained inputs, hold equal
+registers and drive equal outputs in every cycle. The flag ``fill_waited`` of a free fill
+buffer is not read and is left out of the comparison. Each proof also proves
+the invariants of the unit that it needs, which the table names.
+
+The ``last_victim[1]`` mutant leaves the two copies apart for two cycles after
+a reset. In those cycles an output that has a valid is compared only while the
+valid is asserted, and the proof assumes three promises of the units that
+share the reset. The pipeline makes no decision in the cycle after a reset,
+the arbiter delivers no capture in the two cycles after a reset, and the
+reverse index accepts only a write that is offered. The target proves these
+promises on those units as well (``reset_promises``). All proofs together take
+about 25 minutes and are not run in CI.
+
+The other three survivors are not proved. At the ports of the miss unit, with
+unconstrained inputs, the ``victim_dirty`` and ``held_color`` mutants change
+its registers, so a proof has to include the tag macros, the reverse index and
+the stalls of the pipeline. They rest on the argument in the table alone, and
+if it holds, no test can show them at the ports of the cache. The
+``held_color_lookup`` mutant is not hidden. An earlier testbench caught it in
+the hazards run, where a miss was requested for a line whose copy in L2 was
+stale, so it needs a directed test.
+
+===================== ========================================== ================== =============================================
+logic                 change                                     proof              reason
+===================== ========================================== ================== =============================================
+``fill_waited``       a WAIT on fill buffer 0 no longer sets it  ``fill_waited``    The allocation sets it, so it is set in every
+                                                                                    valid fill buffer (proved), and the flag of
+                                                                                    a free buffer is not read.
+``fill_free``         for fill buffer 2 the waiter term is       ``fill_free``      Every valid fill buffer has a waiter. Each
+                      inverted, so a finished buffer is freed                       line write takes a slot of its own, and a
+                      when it has a waiter or is woken                              fill buffer finishes three cycles after its
+                                                                                    line write, so at most one finishes in a
+                                                                                    cycle and the wake-up of that cycle names it
+                                                                                    (proved). Both forms then free that buffer.
+``victim_valid``      the flush walk offers a victim in any      ``victim_valid``   Victims are pending only in the eviction
+                      state while one is pending                                    state (proved).
+``last_victim[1]``    not reset                                  ``last_victim``    Only a miss decision reads it, no miss is
+                                                                 and                decided in the cycle after a reset, and it
+                                                                 ``reset_promises`` is written with 0 at the end of that cycle.
+                                                                                    The way choice of that cycle is written only
+                                                                                    into free buffers and queue entries, which
+                                                                                    the next cycle writes again.
+``victim_dirty``      for victim buffer 1, a store that hits     none               The store writes the dirty bit into the tag
+                      the victim's location before its                              macro in the cycle after its compare, when
+                      eviction read no longer sets it                               no line-buffer slot can be granted, and the
+                                                                                    victim's own tag read copies it. From that
+                                                                                    tag read until the eviction read
+                                                                                    ``lsu_req_ready`` stays low, so no store
+                                                                                    comes in between.
+``held_color``        for way 2 and color 3, the hold on the     none               Each location has one reverse-index entry, so
+                      location that the previous decision took                      a miss whose entry names a location that the
+                      is lost                                                       miss one cycle ahead took shares its physical
+                                                                                    set with that miss or with a line of its set.
+                                                                                    The one-cycle alias loop refuses it before
+                                                                                    the hold is used.
+``held_color_lookup`` for way 1 and color 3, the hold by fill    none               Not hidden, as described above.
+                      buffer 2 compares the way of fill buffer 3
+===================== ========================================== ================== =============================================
 
 Protocol models
 ---------------
 
-The miss, eviction and replay protocol and the reverse-index pipeline are
-model-checked in Murphi, with the models in model/. ``make
-model`` runs both, each with four threads and a limit of five minutes, and
+The miss, eviction and replay protocol, the reverse-index pipeline and the
+forwarded responses of the restart revision are model-checked in Murphi, with
+the models in model/. ``make model`` runs the three models, the replay model
+at two sizes, each run with four threads and a limit of five minutes, and
 ``make model-faults`` runs each model once with each fix turned off and
-expects a counterexample. Each of the two targets takes about three minutes.
+expects a counterexample. ``make model`` takes about six minutes and ``make
+model-faults`` about four and a half.
 
 ``l1d_protocol.m`` is the message model. It holds two LSU requests in flight,
 two ways of one set, three lines, two fill buffers and two victim buffers, the
@@ -797,11 +866,78 @@ matches its fill buffer in B, and a miss that finds the entry finds its
 location held, so the earlier write is not checked by the model and rests on
 the holds.
 
+``l1d_replay.m`` is the cycle model of the restart revision. One rule firing
+is one clock cycle of stages A, B and F with the ready register, the
+line-buffer slot and its grant, the wake-up choice, the beat register and the
+pending-load entries. It holds two fill buffers, one victim buffer, two
+entries, two colors of one set index with one way each, and two lines of two
+words, one word in each half. A miss to a line cached in the other color is
+an alias move, and a miss to a valid way evicts its line. Two LSU ids are
+followed from their requests to their answers. Beside them the LSU may issue
+a load or store hit of another id in any cycle, so that every response cycle
+can be taken and a ready word has to wait for a free one. A beat of a fill
+can reach the beat register in any cycle from the cycle after the decision,
+earlier than L2 can answer, the second beat after the first with no beat of
+another fill between. L2 accepts eviction beats at once. A flush command can
+be written whenever none is pending and lost by a reset of the AXI domain
+alone, and ``rst_n`` returns the cache, the LSU and L2 to
+their reset state, with dirty data lost. Data are a flag on each copy, as in
+the pipeline model. A second run sets one entry, so that a waiting load finds
+every entry taken.
+
+A load answered WAIT on a fill buffer counts as answered once if it gets
+either one forwarded response before the wake-up of that buffer, after which
+the LSU takes the wake-up as concerning other loads only, or the wake-up
+without any forwarded response, after which it is issued again. The model
+checks the properties below, besides the single copy of each line, current
+cached, buffered and L2 copies, and current data for every load that hits.
+
+====================== ========================================================================
+property               check
+====================== ========================================================================
+one answer             a forwarded response must name a followed load that waits on a fill
+                       buffer, and completes it. A second forwarded response, one after the
+                       wake-up, or one for a store or for a load waiting on a victim buffer
+                       therefore fails
+before the wake-up     no forwarded response in the cycle of its buffer's wake-up
+right word             the forwarded word comes from the load's own line and half
+current data           the forwarded word holds the last store to it
+no store in between    a store to a line in a fill buffer from L2 merges no earlier than the
+                       cycle of that buffer's wake-up, so it is answered DONE after it
+no entry leak          every entry belongs to a load that waits on the entry's fill buffer,
+                       which holds the load's line, and no load has two entries. A flush
+                       starts its walk with every entry free
+no deadlock            from every state the LSU may stop issuing while L2 sends at once, and
+                       within 40 cycles every request must then be answered and every buffer
+                       and entry freed. The rule runs these cycles on a copy of the state, so
+                       they add no states. The longest drain takes 11 cycles
+====================== ========================================================================
+
+The replay model leaves out the third and fourth entries, further fill and
+victim buffers, the reverse index and paired eviction, the way choice,
+pseudo-LRU, banks and the delay stage, TLB faults and untranslated requests,
+way disable, the initialization sweep and the miss channel. With two lines and
+one way in each color at most one victim is pending, and a run with a second
+victim buffer reached the same states. Decisions read the current state, and the
+one-cycle alias loop is modeled only as the refusal of a miss one cycle behind
+an allocation for its line or for the line that allocation evicts. The holds
+against older tag reads are covered by the pipeline model. The flush walk,
+which meets no request and no buffer, is one step, and ``rst_n`` resets every
+register at once, which the RTL matches because the response and wake-up
+registers take both the pin and the internal reset. Ids beyond the two
+followed ones issue hits only, so they never wait and never take an entry. A
+third followed id makes the model too large for the five-minute limit: an
+earlier version with three had 4.9 million states explored and 2.4 million
+queued after ten minutes on one thread.
+
 ============= ============================================= ============ =========
 model         size                                          states       time
 ============= ============================================= ============ =========
 protocol      2 requests, 2 ways, 3 lines, 2 + 2 buffers    1,013,759    82 s
 pipeline      2 colors, 1 way, 3 lines, 2 + 2 buffers       1,290,466    54 s
+replay        2 ids, 2 colors, 1 way, 2 lines, 2 words,     1,819,606    81 s
+              2 + 1 buffers, 2 entries
+replay        the same with 1 entry                         1,599,580    75 s
 ============= ============================================= ============ =========
 
 Each fix of the plan and each rule added below is a constant in the model.
@@ -810,7 +946,13 @@ table shows, and each counterexample is a case in tests/cases/. With four
 threads the search order varies, so a rerun can report another counterexample
 for the same fix. The deadlock and liveness checks were each seen to fail once
 on a broken copy that ``make model-faults`` does not repeat: an L2 that never
-answers while the cache drains, and wake-ups that release no request.
+answers while the cache drains, and wake-ups that release no request. In the
+replay model the drain, word, current-data and store checks were seen to
+fail in the same way, on an L2 that sends no beat while the cache drains, on
+entries that take a beat of either half, on an LSU that waits for the
+forwarded response of every load with an entry while entries outlive the
+wake-up, and on fill wake-ups that can come later than three edges after the
+line write.
 
 =================================== ================================================================ =================================
 fix turned off                      counterexample                                                   case
@@ -836,6 +978,13 @@ older tag read refused              a miss decided on a tag read older than anot
                                     write overwrites that line
 line write waits for loads in A     a load held in A by bank traffic reads its way after the line    load_held_across_refill.case
 or B                                was evicted and refilled
+entries dropped at the wake-up      two loads wait on one fill while hits take every response        forward_at_wakeup.case
+                                    cycle, and the second ready word is forwarded after the
+                                    wake-up to a load that the wake-up has released
+no forwarded response in the        the same, with the second word forwarded in the cycle of the     forward_at_wakeup.case
+wake-up cycle                       wake-up
+entries only for a WAIT on a fill   a load waiting on victim buffer 8 takes an entry of fill buffer  wait_on_victim_buffer.case
+buffer                              0, whose beats bring another line
 =================================== ================================================================ =================================
 
 Turning the same-set stall off alone does not fail: with the reverse-index
@@ -872,6 +1021,28 @@ write is answered with the old line's data after the eviction read.
 * A miss that cannot start is answered RETRY rather than held in the
   pipeline, which keeps the models' stages free of miss stalls.
 
+For the replay model the writer decided these points.
+
+* The first version followed three ids and had no other traffic. It passed
+  with 5.0 million states even with the wake-up's cycle open to forwarded
+  responses, because with two loads waiting the one id left could not keep F
+  busy, so every ready word found a free cycle long before the wake-up. Hits
+  of other ids were added, and that fault is then found after about 0.1
+  million states.
+* That version also took an entry for a load decided while the beat register
+  held its own half, and the entry waited for a beat that had passed until the
+  wake-up dropped it. The RTL now takes no entry for such a load, and the
+  model follows it (entry_after_first_beat.case). The model passes with and
+  without this rule and also with entries taken on alias moves and after a
+  beat, because the wake-up drops every entry of its buffer. These
+  conditions keep entries free for loads that can use them, and only the
+  restriction to fill buffers is needed for correctness.
+* The model counts cycles as the RTL does between the line write, the
+  wake-up and the first request that reads the new tag, so a store to the
+  line merges in the cycle of the wake-up at the earliest and is answered
+  DONE one edge after it. The store check holds with that margin and
+  would fail if a store merged one cycle earlier.
+
 Departures from the plan
 ------------------------
 
@@ -892,6 +1063,6 @@ ways held by pending fills and moves   also move sources, victim locations and r
 eviction or move read waits for        also a line write waits for loads in A or B that hit its location
 stores in A or B
 straps below metal 8 only where needed metals 5 to 7 strapped over the core, for the IR-drop limit
-``rst_n`` to every register            the pin reaches the port registers and ``init_busy``; the rest
-                                       resets one cycle later from one register
+``rst_n`` to every register            the rest resets one cycle later from one register, and the port
+                                       registers and ``init_busy`` take both the pin and that register
 ====================================== =================================================================
