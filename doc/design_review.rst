@@ -177,15 +177,16 @@ twice. Every port of the restart is in the pin table, and the restart needs no
 pin that the base lacks. Rows R1 to R11 are what did not hold or was left
 unclear. Each was then settled against the RTL. None showed a fault of the
 RTL, and the documents were corrected where they fell short. Rows R5 and R7
-wait for layout runs, and the tests of rows R1, R3 and R4 are named with their
-runs.
+are answered by the restart's layout and the base's new sign-off, and rows
+R1, R3 and R4 by directed tests that pass and fail on a copy of the RTL
+broken in the way the row describes.
 
 ==== ============================================== ========= ============================================== ========================================== ==================
 id   failing case                                   severity  fix, or reason for none                        covered by                                 status
 ==== ============================================== ========= ============================================== ========================================== ==================
-R1   ``rst_n`` is low at one edge *r* only. The     serious   None needed in the RTL. The port registers,    resets run, test one_edge_reset            held (RTL
-     port registers are cleared at *r* from the               the response and load-data registers among                                                reading), test
-     pin, but the rest of the ``clk`` logic is                them, take the internal reset register as well                                            pending
+R1   ``rst_n`` is low at one edge *r* only. The     serious   None needed in the RTL. The port registers,    resets run, test one_edge_reset            held, test added
+     port registers are cleared at *r* from the               the response and load-data registers among
+     pin, but the rest of the ``clk`` logic is                them, take the internal reset register as well
      cleared at *r* + 1 from the internal reset               as the pin, so they are held at *r* and
      register, so at *r* + 1 the port registers               *r* + 1 and load at *r* + 2 from logic reset
      load from logic that still holds its state               at *r* + 1. The specification and the
@@ -210,9 +211,9 @@ R2   The edges around a line write are given two    minor     The RTL keeps one 
      the wake-up that drops the entries. Both
      readings are safe, but the testbench cannot
      take the edges from the documents.
-R3   The interface gives an entry to a load         editorial None needed in the RTL. ``fill_first_beat`` is hazards run, test                          held (RTL
-     answered WAIT at *w* when the beat of the                set at the edge after a beat is accepted, from forward_around_first_beat                  reading), test
-     other half was accepted at *w* - 1. The                  the beat register, so that load takes an                                                  pending
+R3   The interface gives an entry to a load         editorial None needed in the RTL. ``fill_first_beat`` is hazards run, test                          held, test added
+     answered WAIT at *w* when the beat of the                set at the edge after a beat is accepted, from forward_around_first_beat
+     other half was accepted at *w* - 1. The                  the beat register, so that load takes an
      specification takes a load whose buffer "has             entry, as the interface says. The Enter step
      received no beat" (``fill_first_beat``) and              now says so.
      whose own half is not in the beat register.
@@ -220,9 +221,9 @@ R3   The interface gives an entry to a load         editorial None needed in the
      falls one edge after the beat is accepted,
      from the beat register. If it falls at the
      acceptance, that load gets no entry.
-R4   An entry keeps a 3-bit buffer number, and the  minor     None needed in the RTL. The drop compares all  hazards run, test victim_wake_beside_entry held (RTL
-     drop clears the entries of the buffer woken in           four bits of the wake-up's buffer number with                                             reading), test
-     the cycle. Victim buffer 8 + *n* shares bits             the entry's fill buffer, and only loads                                                   pending
+R4   An entry keeps a 3-bit buffer number, and the  minor     None needed in the RTL. The drop compares all  hazards run, test victim_wake_beside_entry held, test added
+     drop clears the entries of the buffer woken in           four bits of the wake-up's buffer number with
+     the cycle. Victim buffer 8 + *n* shares bits             the entry's fill buffer, and only loads
      2:0 with fill buffer *n*, and the                        answered WAIT on a fill buffer take an entry,
      specification does not say that a victim                 so a victim buffer's wake-up neither drops nor
      buffer's wake-up leaves the entries alone. A             holds back an entry. The Drop step now says
