@@ -10,14 +10,14 @@ DESIGN_JSON := design.json
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 REVISION_DIR := $(BUILD)
 CHECK_FIGURES ?= runs/figures
-CHECK_PLANNED ?= 48000
+CHECK_PLANNED := 48000
 CHECK_LAYOUT_UTILIZATION := 50 52
 else ifeq ($(REVISION),restart)
 DESIGN_JSON := design_restart.json
 SIGNOFF_CONFIG := signoff/$(TOP)_restart.toml
 REVISION_DIR := $(BUILD)/restart
 CHECK_FIGURES ?= runs/figures/restart
-CHECK_PLANNED ?= 52000
+CHECK_PLANNED := 52000
 CHECK_LAYOUT_UTILIZATION := 51 53
 else
 $(error REVISION is base or restart)
