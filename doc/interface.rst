@@ -291,7 +291,8 @@ where the LSU's buffer numbers have four.
 
 Each miss request is answered by exactly two fill beats for its buffer, the
 half named by ``l2_miss_half`` first. The two beats of one fill are sent one
-after the other, with no beat of another fill between them, and fills of
+after the other, with no beat of another fill between them, though idle
+cycles may separate them, and fills of
 different buffers may come in any order. An eviction is two beats, half 0
 then half 1, with no other eviction between them. Only dirty lines are
 written back. The last beat of a dirty line's eviction is accepted before
@@ -351,8 +352,8 @@ miss in the cycle after a miss to the same   stalled or RETRY
 physical set
 store to a line being moved or evicted       its data is in the moved or evicted
                                              line, or the store is not DONE
-fill beats of different buffers              any order; a fill's two beats are
-                                             consecutive
+fill beats of different buffers              any order; no beat of another fill
+                                             comes between a fill's two beats
 eviction and a miss to the same line         the eviction completes first
 AXI read and write of one register together  the read returns the old value
 ``WAY_DISABLE`` write during a flush         applied after the flush
