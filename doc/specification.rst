@@ -748,8 +748,9 @@ positions and the instance count. The directed cases in tests/cases/ come from
 the protocol models and are described there.
 
 The mutant check of the sign-off draws its mutants from the RTL, and a mutant
-that survives gets a directed test where a port can show it. Six mutants of
-the base revision survive the latest run of the check. The table lists them
+that survives gets a directed test where a port can show it. Five mutants of
+the base revision survive the latest run of the check, after the test for a
+sixth, ``held_color_lookup``, was added. The table lists them
 with the proof that covers them, if any, and adds the ``fill_waited`` mutant,
 which the check's own proof replaced in that run but which survived an earlier
 run when that proof ran out of time.
@@ -777,9 +778,10 @@ unconstrained inputs, the ``victim_dirty`` and ``held_color`` mutants change
 its registers, so a proof has to include the tag macros, the reverse index and
 the stalls of the pipeline. They rest on the argument in the table alone, and
 if it holds, no test can show them at the ports of the cache. The
-``held_color_lookup`` mutant is not hidden. An earlier testbench caught it in
-the hazards run, where a miss was requested for a line whose copy in L2 was
-stale, so it needs a directed test.
+``held_color_lookup`` mutant is not hidden, and the directed test
+``held_paired_location`` of the hazards run catches it: a miss through another
+color that would take the location held by fill buffer 2 as its paired victim
+must be answered RETRY.
 
 ===================== ========================================== ================== =============================================
 logic                 change                                     proof              reason
@@ -814,7 +816,8 @@ logic                 change                                     proof          
                                                                                     set with that miss or with a line of its set.
                                                                                     The one-cycle alias loop refuses it before
                                                                                     the hold is used.
-``held_color_lookup`` for way 1 and color 3, the hold by fill    none               Not hidden, as described above.
+``held_color_lookup`` for way 1 and color 3, the hold by fill    none               Not hidden; caught by the test
+                                                                                    ``held_paired_location`` (hazards run).
                       buffer 2 compares the way of fill buffer 3
 ===================== ========================================== ================== =============================================
 

@@ -2205,6 +2205,149 @@
     set_way_mask(4'b0000);
   endtask
 
+  // a miss placed in one fill buffer by leaving only that one free, and kept there until released
+  task automatic park_in_buffer(int index, int buffer, string what);
+    bit [37:0] line;
+    line = line_of(ops[index].ppn, ops[index].vaddr);
+    free_parked_buffer(buffer);
+    push_op(index);
+    wait_fill_job(line);
+    if (fill_job_buffer(line) != buffer)
+      fail($sformatf("%s: the miss request for line %h named fill buffer %0d, the only one free", what, line,
+                     fill_job_buffer(line)));
+    parked_op[buffer] = index;
+    parked_line[buffer] = line;
+  endtask
+
+  // A miss whose only usable way would take, as its paired victim, the location of a pending fill of color 3 in
+  // way 1, which sits in the second-to-last fill buffer. Way 0 of the miss's set is held by a second pending fill,
+  // either in the last buffer or in buffer 0 while the last buffer is free again after a fill into way 0. The miss
+  // must be refused until the first fill is written, and the filled line must keep its reverse-index entry, so
+  // that a load from another color moves it instead of fetching the stale copy from L2. Both orders of the two
+  // allocations are tried.
+  task automatic held_paired_location();
+    int held;
+    int spare;
+    held = model.line_buffers - 2;
+    spare = model.line_buffers - 1;
+    for (int round = 0; round < 4; round++) begin
+      bit [31:0] occupant;
+      bit [31:0] partner;
+      bit [31:0] pending;
+      bit [31:0] missed;
+      bit [31:0] blocker;
+      bit [31:0] neighbour;
+      bit [31:0] spare_fill;
+      bit [31:0] paired_count;
+      bit [31:0] moves;
+      bit [1:0]  shared;
+      bit [1:0]  color;
+      bit [1:0]  color_other;
+      bit [5:0]  line;
+      bit        spare_blocks;
+      bit        held_first;
+      int        blocker_buffer;
+      int        pending_op;
+      int        blocker_op;
+      int        spare_op;
+      int        miss_op;
+      int        misses_before;
+      int        index;
+      string     first;
+      string     what;
+      spare_blocks = round < 2 || model.line_buffers < 3;
+      held_first = round % 2 == 0;
+      blocker_buffer = spare_blocks ? spare : 0;
+      color = 2'(round % 3);
+      color_other = 2'((round + 1) % 3);
+      line = 6'(8 + 2 * round);
+      shared = 2'(round);
+      occupant = page(5000 + 8 * round, shared);
+      partner = page(5001 + 8 * round, shared);
+      pending = page(5002 + 8 * round, shared + 2'd1);
+      missed = page(5003 + 8 * round, shared + 2'd1);
+      blocker = page(5004 + 8 * round, shared + 2'd2);
+      neighbour = page(5005 + 8 * round, shared);
+      spare_fill = page(5006 + 8 * round, shared + 2'd3);
+      first = "way 0";
+      if (held_first)
+        first = "the paired location";
+      what = $sformatf("paired location held by fill buffer %0d, way 0 held by buffer %0d, %s allocated first", held,
+                       blocker_buffer, first);
+      flush_and_compare();
+
+      // The partner and the neighbour go to way 1, the only one enabled. The occupant then takes way 0 of color 3,
+      // because way 1 of its set would also evict the partner, whose reverse-index entry it would take.
+      set_way_mask(4'b1101);
+      do_load(partner, color, line, index);
+      do_load(neighbour, color_other, line + 6'd1, index);
+      set_way_mask(4'b1100);
+      read_register(REG_PAIRED_EVICTS, paired_count);
+      do_load(occupant, 2'd3, line, index);
+      settle();
+      expect_counter(REG_PAIRED_EVICTS, paired_count, what);
+
+      // the pending store fills way 1 of color 3, the blocker way 0 of the miss's set
+      park_every_buffer(5200 + 8 * round, line + 6'd16, 1'b1, what);
+      pending_op = store_op(pending, 2'd3, line, aligned_offset(2'd3, 6'd0, 6'd63), 2'd3, 1'b1);
+      blocker_op = store_op(blocker, color, line, aligned_offset(2'd3, 6'd0, 6'd63), 2'd3, 1'b1);
+      if (held_first) begin
+        park_in_buffer(pending_op, held, what);
+        park_in_buffer(blocker_op, blocker_buffer, what);
+      end else begin
+        park_in_buffer(blocker_op, blocker_buffer, what);
+        park_in_buffer(pending_op, held, what);
+      end
+      if (!spare_blocks) begin
+        spare_op = store_op(spare_fill, color_other, line + 6'd1, aligned_offset(2'd3, 6'd0, 6'd63), 2'd3, 1'b1);
+        park_in_buffer(spare_op, spare, what);
+        free_parked_buffer(spare);
+      end
+      for (int b = 0; b < model.line_buffers; b++)
+        if (b != held && b != blocker_buffer)
+          free_parked_buffer(b);
+
+      // way 0 is held by the blocker, and way 1's reverse-index entry by the pending fill
+      if (round % 2 == 0)
+        miss_op = load_op(missed, color, line, aligned_offset(2'd3, 6'd0, 6'd63), 2'd3, 1'b1);
+      else
+        miss_op = store_op(missed, color, line, aligned_offset(2'd3, 6'd0, 6'd63), 2'd3, 1'b1);
+      push_op(miss_op);
+      tick(40);
+      if (ops[miss_op].first_accept_cycle < 0)
+        fail($sformatf("%s: the miss to line %h was never accepted", what, {missed, line}));
+      else if (ops[miss_op].wait_cycle >= 0 || ops[miss_op].state == OP_COMPLETE)
+        fail($sformatf("%s: the miss to line %h was answered %0d while both enabled ways were held, expected RETRY",
+                       what, {missed, line}, ops[miss_op].status));
+
+      // the blocker is released first, so that the miss takes way 0 and the pending line stays in way 1
+      free_parked_buffer(blocker_buffer);
+      free_parked_buffer(held);
+      release_all_fills();
+      wait_ops_done();
+      settle();
+
+      misses_before = miss_log.size();
+      read_register(REG_ALIAS_MOVES, moves);
+      do_load(pending, color_other, line, index);
+      settle();
+      if (ops[index].first_status != STATUS_WAIT)
+        fail($sformatf("%s: the pending line %h, loaded from color %0d, answered %0d, expected WAIT on its move",
+                       what, {pending, line}, color_other, ops[index].first_status));
+      expect_counter(REG_ALIAS_MOVES, moves + 1, what);
+      for (int i = misses_before; i < miss_log.size(); i++)
+        if (miss_log[i] == {pending, line})
+          fail($sformatf("%s: line %h was fetched from L2 again, so its reverse-index entry was lost", what,
+                         {pending, line}));
+      do_load(missed, color, line, index);
+      do_load(occupant, 2'd3, line, index);
+      do_load(partner, color, line, index);
+      settle();
+    end
+    set_way_mask(4'b0000);
+    flush_and_compare();
+  endtask
+
   task automatic test_buffers();
     miss_ready_pct = 100;
     evict_ready_pct = 100;
@@ -2216,6 +2359,7 @@
     evict_store_race();
     fill_buffer_match();
     held_way_pairs();
+    held_paired_location();
   endtask
 
   // early restart

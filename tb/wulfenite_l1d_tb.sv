@@ -221,6 +221,7 @@ module wulfenite_l1d_tb;
   bit           reset_evict_waiting;
   bit           reset_forward_before;
   bit           stale_watch;
+  bit           reset_tail;
   bit           asked_lines [bit [37:0]];
 
   // load-store unit
@@ -574,6 +575,13 @@ module wulfenite_l1d_tb;
         || lsu_wake_valid !== 1'b0 || l2_miss_valid !== 1'b0 || l2_evict_valid !== 1'b0)
       fail($sformatf("outputs not low after a reset edge: req_ready %b fill_ready %b resp %b wake %b miss %b evict %b",
                      lsu_req_ready, l2_fill_ready, lsu_resp_valid, lsu_wake_valid, l2_miss_valid, l2_evict_valid));
+  endfunction
+
+  // the readies are still low at the edge after the last reset edge
+  function automatic void check_reset_tail();
+    if (lsu_req_ready !== 1'b0 || l2_fill_ready !== 1'b0)
+      fail($sformatf("ready at the edge after the last reset edge: req_ready %b fill_ready %b", lsu_req_ready,
+                     l2_fill_ready));
   endfunction
 
   // no request is accepted during the sweep, so nothing may be answered, woken or sent to L2
@@ -1045,6 +1053,9 @@ module wulfenite_l1d_tb;
   endtask
 
   task automatic core_edge();
+    if (reset_tail)
+      check_reset_tail();
+    reset_tail = core_reset_prev;
     if (core_reset_prev) begin
       check_reset_outputs();
       core_reset_prev = 1'b0;
@@ -1098,6 +1109,7 @@ module wulfenite_l1d_tb;
     end
     core_reset_prev = 1'b1;
     core_reset_acted = 1'b1;
+    reset_tail = 1'b0;
     sweep_active = 1'b0;
     tlb_ppn_next <= random32();
     tlb_hit_next <= random32() % 2;
@@ -1674,6 +1686,7 @@ module wulfenite_l1d_tb;
     reset_evict_waiting = 1'b0;
     reset_forward_before = 1'b0;
     stale_watch = 1'b0;
+    reset_tail = 1'b0;
     miss_ready_pct = 100;
     evict_ready_pct = 100;
     fill_ready_min = 2;
