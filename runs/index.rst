@@ -1,7 +1,8 @@
 Runs
 ====
 
-Every run below is of the full-size base revision. Timing is at SS (0.63 V,
+Every run below is of the full-size base revision, but S7, S9 and the
+restart half of S10, which are of the restart revision. Timing is at SS (0.63 V,
 100 C) for setup and FF for hold, with the 5% derates and 33/8 ps of
 uncertainty of the constraints. Figures before routing use placement
 parasitics, routed figures the flow's OpenRCX extraction, and sign-off
@@ -25,9 +26,17 @@ S2  2026-12-20 35,010        sign-off   +37.9 ps       0              +5.25 ps n
 S3  2026-12-20 38,679        sign-off   +44.6 ps       0              +8.42 ps 1 track        0          6,677         2026-12-20-s3-four-buffers
 S4  2026-12-20 38,679        sign-off   +44.6 ps       0              +8.42 ps n.m.           0          6,677         2026-12-20-s4-record
 S5  2026-12-20 38,679        sign-off   +44.6 ps       0              +8.42 ps 1 track        0          6,677         2026-12-20-s5-clean-signoff
+S6  2026-12-20 38,679        sign-off   +44.6 ps       0              +8.42 ps n.m.           0          6,677         2026-12-20-s6-supply-points
+S7  2026-12-20 41,674        sign-off   +52.2 ps       0              +5.19 ps 1 track        0          n.m.          2026-12-20-s7-restart-layout
+S8  2026-12-20 39,520        sign-off   +40.5 ps       0              +6.17 ps 1 track        0          6,712         2026-12-20-s8-base-final-rtl
+S9  2026-12-20 41,674        sign-off   +52.2 ps       0              +5.19 ps 1 track        0          7,095         2026-12-20-s9-restart-record
+S10 2026-12-20 both          release    as S8 and S9   0              as S8/S9 n.m.           0          as S8/S9      2026-12-20-s10-release-1.0
 === ========== ============= ========== ============== ============== ======== ============== ========== ============= ==================================
 
 The cell areas of C2 to E4 are the layout's cells, taps and macros less the
 macros' 25,472 um2, and those of S1 to S3 are the sign-off command's cell
 area without taps. S3 and the runs after it have four line buffers and the
 taller outline, the runs before it three.
+
+S7 gives the last of its three restart layouts, judged with sign-off's timing
+checks only. S10 is the release run of both revisions from a clean checkout.

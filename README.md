@@ -24,8 +24,13 @@ protocol, so it ships only once the core team has approved the replay change
 the restart in run S9 (29 checks passed each, the restart's outline, pins and
 pin order equal to the base's by its `[frozen]` check), both built from
 commit 4285173's RTL and layout scripts, and the project's own checks passed on
-both layouts. The release run of both revisions from a clean checkout is
-recorded in runs/ (see "Release" below). Nothing stands in signoff/pending.
+both layouts. **Release 1.0 is commit db5c948 (tag `v1.0`)**: `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of it (run S10) gave SIGNOFF
+PASS for the base (30 passed) and the restart (31 passed, frozen outline and
+pins included), with every figure equal to S8 and S9 by the record check, and
+every own check, worst-path report and view passed on both. Nothing stands in
+signoff/pending. The figures below come from commit 4285173's RTL and layout
+scripts, which db5c948 carries unchanged.
 
 ## Targets and results
 
