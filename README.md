@@ -58,7 +58,7 @@ typical-only model.
 | pins | LSU and TLB south, L2 north, AXI4-Lite west | every pin from one table | equal to the base | own script, `[frozen]` |
 | signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 | signals on M2 to M7 | own script |
 | clock skew, insertion delay of `clk` | bounded | 32.7 ps, 252.0 ps | 26.2 ps, 264.3 ps | own script |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 27, 17 | 28, 17 | sign-off |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 27, 17 (28, 17 after the test held_paired_location, f3fa163) | 28, 17 | sign-off |
 | coverage, lines and branches | 90% each | 99.6%, 99.0% | 99.7%, 99.0% | sign-off |
 
 The worst slack of each port group and path class, from the project's
