@@ -185,7 +185,7 @@ equivalence-place: globalplace
 check-floorplan: globalplace
 	CHECK_DEF=$(LAYOUT_DIR)/globalplace.def openroad -exit scripts/check_floorplan.tcl
 
-# the same targets on the signed-off layout, where utilization must have reached 51%
+# the same targets on the finished layout, with the utilization band of the revision
 check-layout:
 	CHECK_DEF=$(LAYOUT_DIR)/eco.def CHECK_UTILIZATION="$(CHECK_LAYOUT_UTILIZATION)" CHECK_FIGURES=$(CHECK_FIGURES) openroad -exit scripts/check_floorplan.tcl
 
