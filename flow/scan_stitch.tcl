@@ -69,31 +69,47 @@ proc port_net {block name} {
   return $net
 }
 
-# the scan outputs come tied low from the netlist, and a tie cell left without
-# a load goes
+# the scan outputs come tied low from the netlist, through a buffer that
+# synthesis puts between the tie cell and the port. Once the port moves to its
+# chain, the buffer and the tie cell behind it go, or the tie is left driving
+# nothing.
+proc sweep_unloaded {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  set inputs {}
+  foreach driver $drivers {
+    set master_name [[$driver getMaster] getName]
+    if {![string match TIE* $master_name] && ![string match BUF* $master_name] && ![string match INV* $master_name]} {
+      utl::error FLW 944 "scan output tie: [$driver getName] ($master_name) is neither a tie cell nor a repeater"
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    sweep_unloaded $input
+  }
+}
+
 proc attach_output {block port_name net} {
   set bterm [$block findBTerm $port_name]
   set old_net [$bterm getNet]
   $bterm disconnect
   $bterm connect $net
-  if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
-    set loads 0
-    set drivers {}
-    foreach iterm [$old_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend drivers [$iterm getInst]
-      } else {
-        incr loads
-      }
-    }
-    if {$loads == 0} {
-      foreach driver $drivers {
-        if {[[$driver getMaster] getName] ne "" && [string match TIE* [[$driver getMaster] getName]]} {
-          odb::dbInst_destroy $driver
-        }
-      }
-      odb::dbNet_destroy $old_net
-    }
+  if {$old_net ne "NULL"} {
+    sweep_unloaded $old_net
   }
 }
 
@@ -121,3 +137,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   attach_output $block "scan_out\[$chain\]" $previous
   utl::info FLW 943 "scan chain $chain: [llength [lindex $chains $chain]] flops"
 }
+
+# spare cells, placed from this first placement of the logic
+source $::env(SPARES_TCL)

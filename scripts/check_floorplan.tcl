@@ -396,11 +396,19 @@ foreach layer_name {M8 M9} {
 # buffers or inverters that repair added
 set chain_count [setting SCAN_CHAINS]
 set sync_pattern [expr {[info exists ::env(SCAN_SYNC_PATTERN)] ? $::env(SCAN_SYNC_PATTERN) : "*sync*"}]
+# spare flops stay off the chains until a change uses them
 set flops {}
 set plain_flops 0
 set stitched 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match spare_* [$inst getName]]} {
+    if {[$master isSequential]} {
+      incr spare_flops
+    }
+    continue
+  }
   if {[$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL"} {
     dict set flops [$inst getName] 0
     if {[[$inst findITerm SI] getNet] ne "NULL"} {
@@ -413,7 +421,7 @@ foreach inst [$block getInsts] {
 if {$plain_flops > 0} {
   fail scan "$plain_flops flops without scan"
 } else {
-  pass scan "[dict size $flops] scan flops, no flop without scan"
+  pass scan "[dict size $flops] scan flops, no flop without scan, $spare_flops spare registers and clock gates"
 }
 
 # buffers and inverters of the kit, clock and hold cells among them
@@ -563,6 +571,34 @@ dict for {name chain} $flops {
 }
 if {$enable_failures == 0} {
   pass enable "scan_en reaches [llength $loads] SE pins through $repeaters buffers"
+}
+
+# tie cells, each with a load
+set unloaded_ties {}
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+      incr loads [llength [$net getBTerms]]
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} {
+          incr loads
+        }
+      }
+    }
+  }
+  if {$loads == 0} {
+    lappend unloaded_ties [$inst getName]
+  }
+}
+if {[llength $unloaded_ties] > 0} {
+  fail ties "[llength $unloaded_ties] tie cells drive nothing: [lrange $unloaded_ties 0 4]"
+} else {
+  pass ties "every tie cell has a load"
 }
 
 puts "check_floorplan: $failures failures"

@@ -6,6 +6,7 @@ set tolerance [expr {[info exists ::env(CHECK_TOLERANCE_PCT)] ? $::env(CHECK_TOL
 
 set cells 0
 set macros 0
+set spares 0
 set unplaced {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -17,6 +18,9 @@ foreach inst [$block getInsts] {
   }
   if {[$master isBlock]} {
     incr macros
+  } elseif {[string match spare_* [$inst getName]]} {
+    incr spares
+    incr cells
   } else {
     incr cells
   }
@@ -30,8 +34,9 @@ if {$count == 0} {
   puts "FAIL instance_count: no instances"
   exit 1
 }
-puts "standard cells $cells, macros $macros"
+puts "standard cells $cells (spare and their tie cells $spares), macros $macros, [expr {$count - $spares}] instances without the spares"
 report_figure instances $count
+report_figure spare_instances $spares
 
 set low [expr {round($planned * (1 - $tolerance / 100.0))}]
 set high [expr {round($planned * (1 + $tolerance / 100.0))}]

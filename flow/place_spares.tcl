@@ -1,0 +1,262 @@
+# the flow sources this inside a procedure, and the procedures below share these
+global db spare_kinds icg_master tie_master pitch rows_by_y row_height taken
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# cluster contents: kind, master, count
+set spare_kinds {
+  inv   INVx2_ASAP7_75t_R   2
+  buf2  BUFx2_ASAP7_75t_R   1
+  buf4  BUFx4_ASAP7_75t_R   1
+  nand2 NAND2x1_ASAP7_75t_R 2
+  nor2  NOR2x1_ASAP7_75t_R  2
+  aoi21 AOI21x1_ASAP7_75t_R 1
+  oai21 OAI21x1_ASAP7_75t_R 1
+  aoi22 AOI22x1_ASAP7_75t_R 1
+  oai22 OAI22x1_ASAP7_75t_R 1
+  ao22  AO22x1_ASAP7_75t_R  1
+  xor2  XOR2x1_ASAP7_75t_R  1
+  flop  SDFHx1_ASAP7_75t_R  2
+}
+set icg_master [$db findMaster ICGx1_ASAP7_75t_R]
+set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
+
+# control registers: the arbiter, the line buffers and miss queue, the alias
+# path, the flush walk, the register block and the pending loads, without the
+# data registers beside them
+set control_pattern {^(arbiter|flush|regs|pipeline|miss_unit|pending_loads)\.}
+set data_pattern {data|evict_upper|_stage}
+
+set pitch [expr {round($::env(SPARE_PITCH) * $dbu)}]
+set sparse_step $::env(SPARE_SPARSE_STEP)
+set control_min $::env(SPARE_CONTROL_MIN)
+set icg_step $::env(SPARE_ICG_STEP)
+
+# logic and control registers by bin, from the first placement
+set core [$block getCoreArea]
+set bins_x [expr {([$core dx] + $pitch - 1) / $pitch}]
+set bins_y [expr {([$core dy] + $pitch - 1) / $pitch}]
+set logic_count {}
+set control_count {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set bin [list [expr {(([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / $pitch}] \
+    [expr {(([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $pitch}]]
+  dict incr logic_count $bin
+  set name [$inst getName]
+  if {[$master isSequential] && [regexp $control_pattern $name] && ![regexp $data_pattern $name]} {
+    dict incr control_count $bin
+  }
+}
+
+# cluster sites: every bin with control registers, and every other bin in each
+# direction where there is other logic
+set sites {}
+for {set by 0} {$by < $bins_y} {incr by} {
+  for {set bx 0} {$bx < $bins_x} {incr bx} {
+    set bin [list $bx $by]
+    set control [expr {[dict exists $control_count $bin] ? [dict get $control_count $bin] : 0}]
+    set logic [expr {[dict exists $logic_count $bin] ? [dict get $logic_count $bin] : 0}]
+    if {$control >= $control_min} {
+      lappend sites [list $bx $by control]
+    } elseif {$logic > 0 && $bx % $sparse_step == 0 && $by % $sparse_step == 0} {
+      lappend sites [list $bx $by logic]
+    }
+  }
+}
+
+# free row spans, without the macros, their halos, blockages, taps and
+# anything else already fixed
+set rows_by_y {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend rows_by_y [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+}
+set taken {}
+proc take {y x0 x1} {
+  dict lappend ::taken $y [list $x0 $x1]
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ni {FIXED FIRM LOCKED COVER}} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict for {y segments} $rows_by_y {
+    if {$y < [$box yMax] && $y >= [$box yMin] - 1} {
+      take $y [$box xMin] [$box xMax]
+    }
+  }
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  dict for {y segments} $rows_by_y {
+    if {$y < [$box yMax] && $y + $row_height > [$box yMin]} {
+      take $y [$box xMin] [$box xMax]
+    }
+  }
+}
+
+proc span_free {y x0 x1} {
+  if {![dict exists $::rows_by_y $y]} {
+    return 0
+  }
+  set inside 0
+  foreach segment [dict get $::rows_by_y $y] {
+    if {$x0 >= [lindex $segment 0] && $x1 <= [lindex $segment 1]} {
+      set inside 1
+    }
+  }
+  if {!$inside || ![dict exists $::taken $y]} {
+    return $inside
+  }
+  foreach span [dict get $::taken $y] {
+    if {$x0 < [lindex $span 1] && $x1 > [lindex $span 0]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc row_of {y} {
+  return [lindex [dict get $::rows_by_y $y] 0]
+}
+
+# cluster: two rows of cells, ties at the west end of each
+proc cluster_rows {with_icg} {
+  set cells {}
+  foreach {kind master_name count} $::spare_kinds {
+    for {set index 0} {$index < $count} {incr index} {
+      lappend cells [list $kind $index [$::db findMaster $master_name]]
+    }
+  }
+  if {$with_icg} {
+    lappend cells [list icg 0 $::icg_master]
+  }
+  set total 0
+  foreach cell $cells {
+    incr total [[lindex $cell 2] getWidth]
+  }
+  set rows {{} {}}
+  set width 0
+  foreach cell $cells {
+    set row [expr {$width < $total / 2 ? 0 : 1}]
+    lset rows $row [concat [lindex $rows $row] [list $cell]]
+    incr width [[lindex $cell 2] getWidth]
+  }
+  lset rows 0 [concat [list [list tie 0 $::tie_master]] [lindex $rows 0]]
+  lset rows 1 [concat [list [list tie 1 $::tie_master]] [lindex $rows 1]]
+  return $rows
+}
+
+proc row_width {cells} {
+  set width 0
+  foreach cell $cells {
+    incr width [[lindex $cell 2] getWidth]
+  }
+  return $width
+}
+
+# nearest free pair of rows and column to a point, searched outwards
+proc find_place {x y widths} {
+  set best {}
+  set ys [lsort -integer [dict keys $::rows_by_y]]
+  set reach [expr {$::pitch}]
+  foreach y0 $ys {
+    set y1 [expr {$y0 + $::row_height}]
+    if {abs($y0 - $y) > $reach || ![dict exists $::rows_by_y $y1]} {
+      continue
+    }
+    set site [lindex [row_of $y0] 3]
+    set width [expr {max([lindex $widths 0], [lindex $widths 1])}]
+    for {set dx 0} {$dx <= $reach} {incr dx $site} {
+      foreach x0 [list [expr {$x - $dx}] [expr {$x + $dx}]] {
+        set origin [lindex [row_of $y0] 0]
+        set x0 [expr {$origin + (($x0 - $origin) / $site) * $site}]
+        set cost [expr {abs($x0 - $x) + abs($y0 - $y)}]
+        if {$best ne "" && $cost >= [lindex $best 0]} {
+          continue
+        }
+        if {[span_free $y0 $x0 [expr {$x0 + [lindex $widths 0]}]] && [span_free $y1 $x0 [expr {$x0 + [lindex $widths 1]}]]} {
+          set best [list $cost $x0 $y0]
+        }
+      }
+      if {$best ne "" && $dx > [lindex $best 0]} {
+        break
+      }
+    }
+  }
+  return $best
+}
+
+set vdd [$block findNet VDD]
+set vss [$block findNet VSS]
+set placed_clusters 0
+set control_clusters 0
+set placed_cells 0
+set skipped 0
+set spares {}
+set lows {}
+foreach site $sites {
+  lassign $site bx by kind
+  set x [expr {[$core xMin] + $bx * $pitch + $pitch / 2}]
+  set y [expr {[$core yMin] + $by * $pitch + $pitch / 2}]
+  set with_icg [expr {$kind eq "control" && $control_clusters % $icg_step == 0}]
+  set rows [cluster_rows $with_icg]
+  set widths [list [row_width [lindex $rows 0]] [row_width [lindex $rows 1]]]
+  set place [find_place $x $y $widths]
+  if {$place eq ""} {
+    incr skipped
+    continue
+  }
+  lassign $place cost x0 y0
+  set cluster [format "spare_%03d" $placed_clusters]
+  incr placed_clusters
+  if {$kind eq "control"} {
+    incr control_clusters
+  }
+  foreach row_index {0 1} {
+    set row_y [expr {$y0 + $row_index * $row_height}]
+    set orient [lindex [row_of $row_y] 2]
+    set cell_x $x0
+    set low ""
+    foreach cell [lindex $rows $row_index] {
+      lassign $cell kind index master
+      set inst [odb::dbInst_create $block $master "${cluster}_${kind}_$index"]
+      $inst setOrient $orient
+      $inst setLocation $cell_x $row_y
+      $inst setPlacementStatus FIRM
+      [$inst findITerm VDD] connect $vdd
+      [$inst findITerm VSS] connect $vss
+      take $row_y $cell_x [expr {$cell_x + [$master getWidth]}]
+      incr cell_x [$master getWidth]
+      incr placed_cells
+      if {$kind eq "tie"} {
+        set low [odb::dbNet_create $block "${cluster}_low_$index"]
+        [$inst findITerm L] connect $low
+        lappend lows $low
+      } else {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal]} {
+            $iterm connect $low
+          }
+        }
+      }
+      lappend spares $inst
+    }
+  }
+}
+# dont_touch keeps repair, buffer removal and the sweep of unloaded cells off
+# them, once they are wired
+foreach inst $spares {
+  $inst setDoNotTouch 1
+}
+foreach net $lows {
+  $net setDoNotTouch 1
+}
+utl::info FLW 971 "spares: $placed_clusters clusters, $placed_cells cells, $skipped sites without room"
