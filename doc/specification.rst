@@ -666,6 +666,91 @@ on the test enable of the clock gates. A chain ends at its ``scan_out`` port
 through the last flop's inverted output, so chains invert. Shift runs at
 100 MHz in mode ``shift``.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Both revisions carry spare cells, so that a logic fix found after tape-out
+costs only metal masks. Spares are grouped in clusters. A cluster holds the
+cells that a typical late fix needs (a few gates, one or two registers, an
+inverted or buffered copy of a signal) and two tie cells that hold every spare
+input low. All spares are RVT, the threshold of most of the logic, since a
+metal-only change cannot swap a threshold.
+
+============ ================ ===== ===================================================
+kind         cell             count use
+============ ================ ===== ===================================================
+``inv``      INVx2            2     inversion, the select of a multiplexer
+``buf2``     BUFx2            1     a copy of a signal, a hold delay
+``buf4``     BUFx4            1     a copy driving a longer wire or several loads
+``nand2``    NAND2x1          2     enables, gating of a condition
+``nor2``     NOR2x1           2     enables, a synchronous clear ahead of a register
+``aoi21``    AOI21x1          1     set and clear terms of a state bit
+``oai21``    OAI21x1          1     the dual of ``aoi21``
+``aoi22``    AOI22x1          1     two-term select, inverted
+``oai22``    OAI22x1          1     the dual of ``aoi22``
+``ao22``     AO22x1           1     2:1 multiplexer with an ``inv`` on the select (the
+                                    kit has no multiplexer cell without the barred
+                                    small drives)
+``xor2``     XOR2x1           1     compares, parity, a polarity change
+``flop``     SDFHx1           2     a register of the kind the design uses
+``icg``      ICGx1            0/1   a clock gate, in every fourth cluster over control
+                                    logic
+``tie``      TIELOx1          2     one for each of the cluster's two rows
+============ ================ ===== ===================================================
+
+The design's registers have no reset pin. Every reset is synchronous and
+goes through the logic ahead of ``D``, so a spare register with a reset uses
+a ``nor2``, ``aoi21`` or ``ao22`` of the same cluster ahead of its ``D``.
+A cluster is 8.5 um of cells in two rows (2.3 um2, 2.6 um2 with the clock
+gate), with the tie cells at the west end of each row.
+
+Clusters are placed from the first global placement, the one that the scan
+chains are stitched from, on a grid of 12 um bins over the core. Every bin
+that holds at least four registers of the control units gets a cluster at its
+centre: the arbiter, the line buffers and miss queue, the reverse-index and
+alias path, the flush walk, the register block and the pending loads, without
+their data registers. Every second bin in each direction that holds other
+logic gets one too, so that the datapath and the channels between the data
+macros are covered at 24 um. A cluster goes on the nearest free pair of rows
+to its bin's centre, clear of the macros, their halos, the channel mouths and
+the taps. It is placed as a fixed instance before the timing-driven global
+placement, which then places the logic around it, so no later stage moves,
+resizes or removes it. Its cells and tie nets are marked dont_touch, which
+keeps repair, buffer removal and the removal of unloaded cells off them.
+
+The count follows from the reach. Within a control bin every register lies
+within about 8.5 um of its cluster, and a cell of a bin without a cluster
+lies within one bin of one. The first placement of the base gives 87
+clusters, 30 of them over control logic, which is 1,400 spare cells and 174
+tie cells. That is 3.5% of the 39,520 cells from synthesis and about 200 um2,
+0.3 points of utilization (the routed base went from 51.07% to 51.40%). The restart places its own clusters by the same
+rule from its own first placement. The project's check of the finished
+layout reports the spares by kind and region and, for each kind, the largest
+distance from a control-unit cell to the nearest spare of that kind.
+
+Spare inputs, the clock, scan input and scan enable of the spare registers and
+the clock and enables of the clock gates are tied low through the cluster's tie
+cells, and spare outputs are left open. Spare registers are on no scan chain and
+on no clock tree. Clocked and chained, 174 registers would load the leaf nets,
+take hold buffers and burn clock power for cells that may never be used. A fix
+that uses one connects its clock to the nearest leaf net of the register tree
+(leaf nets are at most a few micrometres away in control areas) and keeps its
+scan enable low, so the register stays out of the chains and the scan check
+names it as a spare. Every spare name begins with ``spare_``, followed by the
+cluster number, the kind and an index (``spare_017_nand2_1``), and the tie nets
+are ``spare_017_low_0`` and ``spare_017_low_1``.
+
+A metal-only change may connect and disconnect pins of existing cells, take a
+spare into the logic by moving its inputs from the tie net to logic nets and
+connecting its output, tie a used spare off again, and route the nets it
+touches on any routing layer. It may not add, move, resize or remove any
+cell, tie, tap, filler and decap cells included, or change a cell's threshold.
+The flow's metal-only ECO stage starts from the released routed layout and a
+change script, refuses any change to the cells, reroutes only the touched nets
+and writes a new layout. The equivalence checker compares its netlist with the
+changed RTL, and the sign-off's frozen check compares its base layers, pins,
+pin order and outline with the released layout.
+
 Threshold voltages
 ------------------
 
