@@ -670,68 +670,79 @@ Spare cells and metal-only changes
 ----------------------------------
 
 Both revisions carry spare cells, so that a logic fix found after tape-out
-costs only metal masks. Spares are grouped in clusters. A cluster holds the
-cells that a typical late fix needs (a few gates, one or two registers, an
-inverted or buffered copy of a signal) and two tie cells that hold every spare
-input low. All spares are RVT, the threshold of most of the logic, since a
-metal-only change cannot swap a threshold.
+costs only metal masks. Spares are grouped in clusters of two kinds. A
+control cluster holds what a typical late fix in control logic needs (a few
+gates, two registers, an inverted or buffered copy of a signal), and a logic
+cluster holds one of each kind. Each cluster has two
+tie cells that hold every spare input low. All spares are RVT, the threshold
+of most of the logic, since a metal-only change cannot swap a threshold.
 
-============ ================ ===== ===================================================
-kind         cell             count use
-============ ================ ===== ===================================================
-``inv``      INVx2            2     inversion, the select of a multiplexer
-``buf2``     BUFx2            1     a copy of a signal, a hold delay
-``buf4``     BUFx4            1     a copy driving a longer wire or several loads
-``nand2``    NAND2x1          2     enables, gating of a condition
-``nor2``     NOR2x1           2     enables, a synchronous clear ahead of a register
-``aoi21``    AOI21x1          1     set and clear terms of a state bit
-``oai21``    OAI21x1          1     the dual of ``aoi21``
-``aoi22``    AOI22x1          1     two-term select, inverted
-``oai22``    OAI22x1          1     the dual of ``aoi22``
-``ao22``     AO22x1           1     2:1 multiplexer with an ``inv`` on the select (the
-                                    kit has no multiplexer cell without the barred
-                                    small drives)
-``xor2``     XOR2x1           1     compares, parity, a polarity change
-``flop``     SDFHx1           2     a register of the kind the design uses
-``icg``      ICGx1            0/1   a clock gate, in every fourth cluster over control
-                                    logic
-``tie``      TIELOx1          2     one for each of the cluster's two rows
-============ ================ ===== ===================================================
+========= ======= ======= ===== ================================================
+kind      cell    control logic use
+========= ======= ======= ===== ================================================
+``inv``   INVx2   2       1     inversion, the select of a multiplexer
+``buf2``  BUFx2   1       1     a copy of a signal, a hold delay
+``buf4``  BUFx4   1       1     a copy driving a longer wire or several loads
+``nand2`` NAND2x1 2       1     enables, gating of a condition
+``nor2``  NOR2x1  2       1     enables, a synchronous clear ahead of a register
+``aoi21`` AOI21x1 1       1     set and clear terms of a state bit
+``oai21`` OAI21x1 1       1     the dual of ``aoi21``
+``aoi22`` AOI22x1 1       1     two-term select, inverted
+``oai22`` OAI22x1 1       1     the dual of ``aoi22``
+``ao22``  AO22x1  1       1     2:1 multiplexer with an ``inv`` on the select (the
+                                kit has no multiplexer cell without the barred
+                                small drives)
+``xor2``  XOR2x1  1       1     compares, parity, a polarity change
+``flop``  SDFHx1  2       1     a register of the kind the design uses
+``icg``   ICGx1   0, 1    0, 1  a clock gate, in a cluster that has none in another
+                                within 48 um
+``tie``   TIELOx1 2       2     one for each of the cluster's two rows
+========= ======= ======= ===== ================================================
 
 The design's registers have no reset pin. Every reset is synchronous and
 goes through the logic ahead of ``D``, so a spare register with a reset uses
 a ``nor2``, ``aoi21`` or ``ao22`` of the same cluster ahead of its ``D``.
-A cluster is 8.5 um of cells in two rows (2.3 um2, 2.6 um2 with the clock
-gate), with the tie cells at the west end of each row.
+A control cluster is 8.5 um of cells in two rows (2.3 um2), a logic cluster
+4.8 um (1.3 um2), with the tie cells at the west end of each row.
 
 Clusters are placed from the first global placement, the one that the scan
 chains are stitched from, on a grid of 12 um bins over the core. Every bin
-that holds at least four registers of the control units gets a cluster at its
-centre: the arbiter, the line buffers and miss queue, the reverse-index and
-alias path, the flush walk, the register block and the pending loads, without
-their data registers. Every second bin in each direction that holds other
-logic gets one too, so that the datapath and the channels between the data
-macros are covered at 24 um. A cluster goes on the nearest free pair of rows
-to its bin's centre, clear of the macros, their halos, the channel mouths and
-the taps. It is placed as a fixed instance before the timing-driven global
-placement, which then places the logic around it, so no later stage moves,
-resizes or removes it. Its cells and tie nets are marked dont_touch, which
-keeps repair, buffer removal and the removal of unloaded cells off them.
+that holds at least four registers of the control units gets a control
+cluster at its centre: the arbiter, the line buffers and miss queue, the
+reverse-index and alias path, the flush walk, the register block and the
+pending loads, without their data registers. Every second bin in each
+direction elsewhere gets a logic cluster, whether the first placement put
+logic there or not, because the timing-driven placement that follows moves
+logic into bins that the first one left empty. A cluster goes on the nearest
+free pair of rows to its bin's centre, clear of the macros, their halos, the
+channel mouths and the taps. It is placed as a fixed instance before the
+timing-driven global placement, which then places the logic around it, so no
+later stage moves, resizes or removes it. Its cells and tie nets are marked
+dont_touch, which keeps repair, buffer removal and the removal of unloaded
+cells off them.
 
-The count follows from the reach. Within a control bin every register lies
-within about 8.5 um of its cluster, and a cell of a bin without a cluster
-lies within one bin of one. The first placement of the base gives 87
-clusters, 30 of them over control logic, which is 1,400 spare cells and 174
-tie cells. That is 3.5% of the 39,520 cells from synthesis and about 200 um2,
-0.3 points of utilization (the routed base went from 51.07% to 51.40%). The restart places its own clusters by the same
-rule from its own first placement. The project's check of the finished
-layout reports the spares by kind and region and, for each kind, the largest
-distance from a control-unit cell to the nearest spare of that kind.
+The count follows from the reach. A control register lies within about 8.5
+um of a control cluster, and any point of the core within about 24 um of a
+cluster. Gate kinds of both recipes are thus within about 25 um of a control
+register, and its driver of ``D`` may lie up to 20 um further. The project's
+check bounds the distance from every control-unit cell (the registers and the
+cells driving their ``D``) to the nearest unused spare of each kind to 45 um,
+and to 70 um for the clock gate. The check also reports the spares by kind
+and region.
+
+The first placement of the base gives 130 clusters, 30 of them control
+clusters, with 1,704 spare cells (24 of them clock gates) and 260 tie cells.
+That is 3.6% of the layout's 46,791 other logic cells and about 245 um2, and
+it took the routed base from 51.07% to 51.44%. The restart places its own
+clusters by the same rule from its own first placement: 129 clusters (31
+control), 1,696 spares and 258 tie cells, 3.4% of its logic cells, at
+52.00%. In both routed layouts every kind but the clock gate lies within 21
+um of every control-unit cell, and the clock gate within 45 um.
 
 Spare inputs, the clock, scan input and scan enable of the spare registers and
 the clock and enables of the clock gates are tied low through the cluster's tie
 cells, and spare outputs are left open. Spare registers are on no scan chain and
-on no clock tree. Clocked and chained, 174 registers would load the leaf nets,
+on no clock tree. Clocked and chained, 160 registers would load the leaf nets,
 take hold buffers and burn clock power for cells that may never be used. A fix
 that uses one connects its clock to the nearest leaf net of the register tree
 (leaf nets are at most a few micrometres away in control areas) and keeps its
@@ -819,12 +830,73 @@ the reference model checks in every run that every response with
   its half on, at which no other response is registered, and before the
   wake-up of the buffer that the load waits on.
 
-The hazards run adds directed tests of early restart in that revision: two
-loads to different words of one line, each with a forwarded response of its
-own, second loads at each distance from the first beat, a full table, stores to
-the forwarded word, resets of each domain with every entry in use, and
-forwarded responses among back-to-back hits. The workload run also prints
-``FIGURE forward_load_to_use_cycles``. Both revisions pass all twelve runs.
+The directed tests of early restart are listed below with the run that holds
+them. The hazards run calls the eight tests of ``test_forward`` after its own
+tests, and only when ``INFO`` bit 8 reads 1. The testbench also accepts
+``+test=forward``, which runs those eight alone, but neither design
+description lists it, so sign-off runs them only inside the hazards run of the
+restart. ``one_edge_reset``, ``hazard_fill_wakeup`` and the cases of the
+replay model run in both revisions, and the base answers them without
+forwarded responses. The last column names the rows of *Wulfenite-L1D design
+review*, section Early restart, that a test answers. The other rows of that
+section are answered by layout runs and by the documents. Both revisions pass
+all twelve runs.
+
+=============================== ================================================= ==================== =======
+test                            checks                                            run                  rows
+=============================== ================================================= ==================== =======
+``forward_two_words``           two loads waiting on one absent line, to two      hazards, restart     none
+                                words of one half, one word in each half or the
+                                same word, each forwarded three cycles after the
+                                beat of its word, the second one cycle later
+                                where both share a beat
+``forward_late_wait``           a second load 1 to 13 cycles after the first,     hazards, restart     R3
+                                forwarded if answered WAIT at or before the first
+                                beat, or one edge after it with the other half,
+                                and otherwise issued again after the wake-up
+``forward_full_table``          five loads waiting at once, of which the first    hazards, restart     none
+                                four take the entries and the fifth gets none,
+                                even after an entry is freed
+``forward_store``               a store to the forwarded word or to the other     hazards, restart     R2
+                                half of its line, 1 to 12 cycles after the load,
+                                and the word read back
+``forward_resets``              every entry in use across ``rst_n``, which        hazards, restart     none
+                                abandons them, and across ``axi_aresetn``, which
+                                leaves them to be forwarded
+``forward_behind_hits``         a forwarded response among 40 back-to-back hits,  hazards, restart     none
+                                each of which keeps its five cycles
+``forward_around_first_beat``   a load answered WAIT at edge *w* on a buffer held hazards, restart     R3
+                                by a store miss, with either beat before, at and
+                                after *w*, which takes an entry as the Enter step
+                                says and is then forwarded two edges after the
+                                beat of its half
+``victim_wake_beside_entry``    the wake-up of victim buffer 8 + *n* while an     hazards, restart     R4
+                                entry of fill buffer *n* waits, at its forwarded
+                                response and later, which neither drops nor
+                                delays the entry
+``forward_load_to_use``         16 loads to absent lines in an idle cache, each   workload, restart    none
+                                forwarded at its first issue; prints ``FIGURE
+                                forward_load_to_use_cycles``
+``one_edge_reset``              ``rst_n`` low at one edge while a response is     resets, both         R1
+                                due, a miss request waits and, in the restart,
+                                an entry is ready. Nothing of before is
+                                answered, woken or sent to L2 after it, and in
+                                the restart a miss after the sweep is forwarded
+``hazard_fill_wakeup``          loads and stores to a line in every cycle around  hazards, both        R2
+                                its fill, with the reference model's check that
+                                no store to the line of a waiting load is
+                                answered DONE before its buffer's wake-up
+``entry_after_first_beat.case`` a load decided while the beat register holds its  cases, both          R3
+                                half, which takes no entry, and a later miss on
+                                the same fill buffer whose beat answers no
+                                earlier load
+``forward_at_wakeup.case``      two loads on one fill among back-to-back hits,    cases, both          none
+                                of which only the first is forwarded, and the
+                                second is issued again after the wake-up
+``wait_on_victim_buffer.case``  a load waiting on victim buffer 8 while fill      cases, both          R4
+                                buffer 0 receives the line that evicted it, which
+                                gets no forwarded response
+=============================== ================================================= ==================== =======
 
 Beside the testbench the project runs a scan-shift simulation through every
 chain, a four-state simulation in which no control output is unknown after

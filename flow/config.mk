@@ -50,12 +50,13 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_enable.tcl
 export PLACE_DENSITY = 0.55
 
 # spare cells: clusters on a 12 um grid where control registers are, on a
-# 24 um grid over the other logic, a clock gate in every fourth control cluster
+# 24 um grid elsewhere, and a clock gate in each cluster with none in another
+# within 48 um
 export SPARES_TCL = $(FLOW_DIR)/place_spares.tcl
 export SPARE_PITCH = 12
 export SPARE_SPARSE_STEP = 2
 export SPARE_CONTROL_MIN = 4
-export SPARE_ICG_STEP = 4
+export SPARE_ICG_SPACING = 48
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 

@@ -4,20 +4,21 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# cluster contents: kind, master, count
+# cluster contents: kind, master, count in a control cluster, count in a
+# cluster over other logic
 set spare_kinds {
-  inv   INVx2_ASAP7_75t_R   2
-  buf2  BUFx2_ASAP7_75t_R   1
-  buf4  BUFx4_ASAP7_75t_R   1
-  nand2 NAND2x1_ASAP7_75t_R 2
-  nor2  NOR2x1_ASAP7_75t_R  2
-  aoi21 AOI21x1_ASAP7_75t_R 1
-  oai21 OAI21x1_ASAP7_75t_R 1
-  aoi22 AOI22x1_ASAP7_75t_R 1
-  oai22 OAI22x1_ASAP7_75t_R 1
-  ao22  AO22x1_ASAP7_75t_R  1
-  xor2  XOR2x1_ASAP7_75t_R  1
-  flop  SDFHx1_ASAP7_75t_R  2
+  inv   INVx2_ASAP7_75t_R   2 1
+  buf2  BUFx2_ASAP7_75t_R   1 1
+  buf4  BUFx4_ASAP7_75t_R   1 1
+  nand2 NAND2x1_ASAP7_75t_R 2 1
+  nor2  NOR2x1_ASAP7_75t_R  2 1
+  aoi21 AOI21x1_ASAP7_75t_R 1 1
+  oai21 OAI21x1_ASAP7_75t_R 1 1
+  aoi22 AOI22x1_ASAP7_75t_R 1 1
+  oai22 OAI22x1_ASAP7_75t_R 1 1
+  ao22  AO22x1_ASAP7_75t_R  1 1
+  xor2  XOR2x1_ASAP7_75t_R  1 1
+  flop  SDFHx1_ASAP7_75t_R  2 1
 }
 set icg_master [$db findMaster ICGx1_ASAP7_75t_R]
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
@@ -31,13 +32,12 @@ set data_pattern {data|evict_upper|_stage}
 set pitch [expr {round($::env(SPARE_PITCH) * $dbu)}]
 set sparse_step $::env(SPARE_SPARSE_STEP)
 set control_min $::env(SPARE_CONTROL_MIN)
-set icg_step $::env(SPARE_ICG_STEP)
+set icg_spacing [expr {round($::env(SPARE_ICG_SPACING) * $dbu)}]
 
-# logic and control registers by bin, from the first placement
+# control registers by bin, from the first placement
 set core [$block getCoreArea]
 set bins_x [expr {([$core dx] + $pitch - 1) / $pitch}]
 set bins_y [expr {([$core dy] + $pitch - 1) / $pitch}]
-set logic_count {}
 set control_count {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -47,7 +47,6 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set bin [list [expr {(([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / $pitch}] \
     [expr {(([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $pitch}]]
-  dict incr logic_count $bin
   set name [$inst getName]
   if {[$master isSequential] && [regexp $control_pattern $name] && ![regexp $data_pattern $name]} {
     dict incr control_count $bin
@@ -55,16 +54,16 @@ foreach inst [$block getInsts] {
 }
 
 # cluster sites: every bin with control registers, and every other bin in each
-# direction where there is other logic
+# direction elsewhere, since timing-driven placement later moves logic into
+# bins that the first placement left empty
 set sites {}
 for {set by 0} {$by < $bins_y} {incr by} {
   for {set bx 0} {$bx < $bins_x} {incr bx} {
     set bin [list $bx $by]
     set control [expr {[dict exists $control_count $bin] ? [dict get $control_count $bin] : 0}]
-    set logic [expr {[dict exists $logic_count $bin] ? [dict get $logic_count $bin] : 0}]
     if {$control >= $control_min} {
       lappend sites [list $bx $by control]
-    } elseif {$logic > 0 && $bx % $sparse_step == 0 && $by % $sparse_step == 0} {
+    } elseif {$bx % $sparse_step == 0 && $by % $sparse_step == 0} {
       lappend sites [list $bx $by logic]
     }
   }
@@ -128,10 +127,10 @@ proc row_of {y} {
 }
 
 # cluster: two rows of cells, ties at the west end of each
-proc cluster_rows {with_icg} {
+proc cluster_rows {control with_icg} {
   set cells {}
-  foreach {kind master_name count} $::spare_kinds {
-    for {set index 0} {$index < $count} {incr index} {
+  foreach {kind master_name control_count logic_count} $::spare_kinds {
+    for {set index 0} {$index < ($control ? $control_count : $logic_count)} {incr index} {
       lappend cells [list $kind $index [$::db findMaster $master_name]]
     }
   }
@@ -197,7 +196,7 @@ proc find_place {x y widths} {
 set vdd [$block findNet VDD]
 set vss [$block findNet VSS]
 set placed_clusters 0
-set control_clusters 0
+set icg_points {}
 set placed_cells 0
 set skipped 0
 set spares {}
@@ -206,8 +205,13 @@ foreach site $sites {
   lassign $site bx by kind
   set x [expr {[$core xMin] + $bx * $pitch + $pitch / 2}]
   set y [expr {[$core yMin] + $by * $pitch + $pitch / 2}]
-  set with_icg [expr {$kind eq "control" && $control_clusters % $icg_step == 0}]
-  set rows [cluster_rows $with_icg]
+  set with_icg 1
+  foreach gate $icg_points {
+    if {abs([lindex $gate 0] - $x) + abs([lindex $gate 1] - $y) <= $icg_spacing} {
+      set with_icg 0
+    }
+  }
+  set rows [cluster_rows [expr {$kind eq "control"}] $with_icg]
   set widths [list [row_width [lindex $rows 0]] [row_width [lindex $rows 1]]]
   set place [find_place $x $y $widths]
   if {$place eq ""} {
@@ -217,8 +221,8 @@ foreach site $sites {
   lassign $place cost x0 y0
   set cluster [format "spare_%03d" $placed_clusters]
   incr placed_clusters
-  if {$kind eq "control"} {
-    incr control_clusters
+  if {$with_icg} {
+    lappend icg_points [list $x $y]
   }
   foreach row_index {0 1} {
     set row_y [expr {$y0 + $row_index * $row_height}]

@@ -11,9 +11,9 @@ CHECK_DEF ?= $(LAYOUT_DIR)/$(CHECK_STAGE).def
 CHECK_NETLIST ?= $(LAYOUT_DIR)/$(CHECK_STAGE).v
 SRAM_MODELS := tb/models/fakeram7_256x34.sv tb/models/fakeram_256x128.sv
 
-.PHONY: checks check-vt check-instances check-skew check-scan check-reset
+.PHONY: checks check-vt check-instances check-skew check-scan check-reset check-spares
 
-checks: check-vt check-instances check-skew check-scan check-reset
+checks: check-vt check-instances check-skew check-scan check-reset check-spares
 
 # script, its figures; a figure of an earlier run is removed first, so that a failed run leaves none behind
 layout_check = rm -f $(addprefix $(CHECK_FIGURES)/,$(2)); CHECK_DEF=$(CHECK_DEF) CHECK_FIGURES=$(CHECK_FIGURES) CHECK_WORK=$(CHECKS_DIR) \
@@ -26,11 +26,15 @@ check-vt:
 
 check-instances:
 	@mkdir -p $(CHECKS_DIR)
-	@$(call layout_check,instance_count,instances.txt)
+	@$(call layout_check,instance_count,instances.txt spare_instances.txt)
 
 check-skew:
 	@mkdir -p $(CHECKS_DIR)
 	@$(call layout_check,clock_skew,clock_skew_*_ps.txt clock_insertion_*_ps.txt)
+
+check-spares:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call layout_check,spare_cells,spare_*.txt)
 
 # scan shift through every chain, with the lengths traced in the netlist
 check-scan:

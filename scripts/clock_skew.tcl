@@ -111,12 +111,29 @@ foreach clock [all_clocks] {
   }
 }
 
-# every register and macro clock pin must belong to a clock
-set all_sinks [llength [all_registers -clock_pins]]
-if {[dict size $clocked] < $all_sinks} {
-  puts "FAIL clock_skew: [expr {$all_sinks - [dict size $clocked]}] of $all_sinks clock pins are reached by no clock"
+# every register and macro clock pin must belong to a clock, but for the
+# spares, whose clock pins are tied low until a change uses them
+set all_sinks 0
+set spare_sinks 0
+foreach pin [all_registers -clock_pins] {
+  if {[string match spare_* [get_full_name $pin]]} {
+    incr spare_sinks
+  } else {
+    incr all_sinks
+  }
+}
+set clocked_sinks 0
+foreach pin [dict keys $clocked] {
+  if {![string match spare_* $pin]} {
+    incr clocked_sinks
+  }
+}
+if {$clocked_sinks < $all_sinks} {
+  puts "FAIL clock_skew: [expr {$all_sinks - $clocked_sinks}] of $all_sinks clock pins are reached by no clock"
   incr failures
 }
+puts "$spare_sinks clock pins of spare cells, tied low, left out"
+
 if {$failures > 0} {
   exit 1
 }
