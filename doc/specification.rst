@@ -838,9 +838,9 @@ description lists it, so sign-off runs them only inside the hazards run of the
 restart. ``one_edge_reset``, ``hazard_fill_wakeup`` and the cases of the
 replay model run in both revisions, and the base answers them without
 forwarded responses. The last column names the rows of *Wulfenite-L1D design
-review*, section Early restart, that a test answers. The other rows of that
-section are answered by layout runs and by the documents. Both revisions pass
-all twelve runs.
+review*, section Early restart, that a test answers. Rows R5 to R11 have no
+directed test of early restart, and that section gives what answers them.
+Both revisions pass all twelve runs.
 
 =============================== ================================================= ==================== =======
 test                            checks                                            run                  rows
@@ -866,10 +866,10 @@ test                            checks                                          
 ``forward_behind_hits``         a forwarded response among 40 back-to-back hits,  hazards, restart     none
                                 each of which keeps its five cycles
 ``forward_around_first_beat``   a load answered WAIT at edge *w* on a buffer held hazards, restart     R3
-                                by a store miss, with either beat before, at and
-                                after *w*, which takes an entry as the Enter step
-                                says and is then forwarded two edges after the
-                                beat of its half
+                                by a store miss, with the two beats at edges from
+                                before *w* to after it, which takes an entry as
+                                the Enter step says and is then forwarded two
+                                edges after the beat of its half
 ``victim_wake_beside_entry``    the wake-up of victim buffer 8 + *n* while an     hazards, restart     R4
                                 entry of fill buffer *n* waits, at its forwarded
                                 response and later, which neither drops nor

@@ -34,7 +34,7 @@ check-skew:
 
 check-spares:
 	@mkdir -p $(CHECKS_DIR)
-	@$(call layout_check,spare_cells,spare_*.txt)
+	@$(call layout_check,spare_cells,spare_cells.txt spare_clusters.txt spare_pct.txt spare_reach_*.txt)
 
 # scan shift through every chain, with the lengths traced in the netlist
 check-scan:
@@ -65,18 +65,23 @@ check-reset:
 		|| { tail -n 5 $(CHECKS_DIR)/reset/sim.log; echo "FAIL reset_xcheck"; false; }
 
 # worst path of each class, setup at SS and hold at FF, on sign-off's extraction of the same layout; each
-# corner in a session of its own
+# corner in a session of its own. The excerpt of each corner goes beside the figures, for the run record.
 WORST_PATHS_SPEF ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics
 WORST_PATHS_FORWARD ?= $(if $(filter restart,$(REVISION)),1,0)
+WORST_PATHS_EXCERPTS ?= $(CHECK_FIGURES)
 
 .PHONY: worst-paths
 worst-paths:
 	@mkdir -p $(CHECKS_DIR)
-	@for corner in SS FF; do \
+	@status=0; for corner in SS FF; do \
+		log=$(CHECKS_DIR)/worst_paths_$$corner.log; \
+		rm -f $(WORST_PATHS_EXCERPTS)/worst_paths_$$corner.txt; \
 		CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(WORST_PATHS_SPEF)/$$corner.spef CHECK_CORNER=$$corner \
 		CHECK_REPORT=$(CHECKS_DIR)/worst_paths_$$corner.txt CHECK_FORWARD=$(WORST_PATHS_FORWARD) \
+		CHECK_EXCERPT=$(WORST_PATHS_EXCERPTS)/worst_paths_$$corner.txt \
+		CHECK_GENERATOR="make worst-paths REVISION=$(REVISION) CHECK_STAGE=$(CHECK_STAGE)" \
 		$(CHECK_OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/worst_paths.tcl \
-		> $(CHECKS_DIR)/worst_paths_$$corner.log 2>&1; status=$$?; \
-		grep -E " ps$$|^FAIL" $(CHECKS_DIR)/worst_paths_$$corner.log || tail -n 3 $(CHECKS_DIR)/worst_paths_$$corner.log; \
-		[ $$status -eq 0 ] || exit $$status; \
-	done
+		> $$log 2>&1; result=$$?; \
+		grep -E " ps$$|^(FAIL|EXCERPT)" $$log || tail -n 3 $$log; \
+		[ $$result -eq 0 ] || { status=1; echo "FAIL worst-paths: $$corner exited with $$result, log in $$log"; }; \
+	done; exit $$status

@@ -1,9 +1,7 @@
 # usage: CHECK_DEF=<routed DEF> CHECK_SPEF=<extracted SPEF> CHECK_CORNER=SS|FF CHECK_REPORT=<file>
-# [CHECK_FORWARD=1]
+# [CHECK_EXCERPT=<file> CHECK_GENERATOR=<command>] [CHECK_FORWARD=1]
 # Worst path of each class of the functional mode at one corner: setup at SS, hold at FF. One corner is
 # loaded a session, so that no view of the other corner leaks into the clock latencies.
-source [file join [file dirname [info script]] read_layout.tcl]
-
 foreach name {CHECK_SPEF CHECK_CORNER CHECK_REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL worst_paths: $name is not set"
@@ -19,6 +17,8 @@ if {![file readable $::env(CHECK_SPEF)]} {
   puts "FAIL worst_paths: no parasitics at $::env(CHECK_SPEF)"
   exit 2
 }
+
+source [file join [file dirname [info script]] read_layout.tcl]
 
 # cells of every threshold at this corner, and the macros' only view
 set lib_dir $platform/lib/NLDM
@@ -66,8 +66,120 @@ if {[info exists ::env(CHECK_FORWARD)] && $::env(CHECK_FORWARD)} {
   lappend classes "forward leg" [list -through [get_pins -of_objects $pending] -to $load_data_flops]
 }
 
+# Excerpt of one path report: start and end, launch and capture clock terms, the largest stages and the
+# totals. Each line is copied as the report prints it, and the times of every section must add up, so
+# that a line read wrongly fails the run.
+set largest_stages 5
+proc path_excerpt {name text slack} {
+  set header {}
+  set launch {}
+  set stages {}
+  set capture {}
+  set arrival ""
+  set required ""
+  set reported_slack ""
+  set closing {}
+  set section header
+  set time ""
+  foreach line [split $text \n] {
+    if {[string trim $line] eq "" || [regexp {^-+$} $line]} {
+      continue
+    }
+    switch $section {
+      header {
+        if {[regexp {^(Startpoint|Endpoint): } $line]} {
+          lappend header $line
+        } elseif {[regexp {^\s+\(} $line] && [llength $header] > 0} {
+          lset header end "[lindex $header end] [string trim $line]"
+        } elseif {[regexp {^Fanout\s+Delay\s+Time\s+Description$} $line]} {
+          set columns $line
+          set section launch
+        } elseif {![regexp {^Path (Group|Type): } $line]} {
+          error "unexpected line in the header of $name: $line"
+        }
+        continue
+      }
+      summary {
+        if {[regexp {^\s*(-?[0-9]+\.[0-9])\s+slack \((MET|VIOLATED)\)$} $line -> reported_slack]} {
+          lappend closing $line
+          set section done
+        } elseif {![regexp {^\s*-?[0-9]+\.[0-9]\s+data (required|arrival) time$} $line]} {
+          error "unexpected line in the summary of $name: $line"
+        }
+        continue
+      }
+      done {
+        error "unexpected line after the slack of $name: $line"
+      }
+    }
+
+    # fanout, delay and time, or the time alone
+    if {[regexp {^\s*(?:[0-9]+\s+)?(-?[0-9]+\.[0-9])\s+(-?[0-9]+\.[0-9])\s+(?:([v^])\s+)?(\S.*)$} $line -> delay at edge what]} {
+    } elseif {[regexp {^\s*(-?[0-9]+\.[0-9])\s+(?:([v^])\s+)?(\S.*)$} $line -> at edge what]} {
+      set delay ""
+    } else {
+      error "unparsed line in $name: $line"
+    }
+    if {$time ne "" && abs($time + ($delay eq "" ? 0 : $delay) - $at) > 0.16} {
+      error "times of $name do not add up at: $line"
+    }
+    set time $at
+    set pin [expr {$edge ne "" && ![string match "* external delay" $what]}]
+    if {$what eq "data arrival time"} {
+      set arrival $line
+      set section capture
+      set time ""
+      continue
+    }
+    if {$what eq "data required time"} {
+      set required $line
+      set section summary
+      continue
+    }
+    # clock terms of no delay are left out, the port budgets are not
+    set term [expr {[string match "* external delay" $what] || ($delay ne "" && $delay != 0)}]
+    if {$section eq "launch"} {
+      if {$pin} {
+        lappend stages [list $delay $line]
+      } elseif {$term} {
+        lappend launch $line
+      }
+    } elseif {$pin || $term} {
+      lappend capture $line
+    }
+  }
+  if {[llength $header] != 2 || [llength $stages] < 2 || $arrival eq "" || $required eq "" || $reported_slack eq ""} {
+    error "the report of $name lacks its start, end, stages, arrival, required time or slack"
+  }
+  if {abs($reported_slack - $slack) > 0.06} {
+    error "the report of $name gives slack $reported_slack, the path $slack"
+  }
+
+  # the launch pin and the endpoint pin stay, and of the stages between them the largest; each run of
+  # smaller stages is summed on one line
+  set inner [lrange $stages 1 end-1]
+  set kept [lrange [lsort -real -decreasing -index 0 $inner] 0 [expr {$::largest_stages - 1}]]
+  set body [list [lindex $stages 0 1]]
+  set skipped {}
+  foreach stage [concat $inner [list [lindex $stages end]]] {
+    if {$stage ni $kept && $stage ne [lindex $stages end]} {
+      lappend skipped [lindex $stage 0]
+      continue
+    }
+    if {[llength $skipped] > 0} {
+      lappend body [format "%13.1f%10s%d smaller stage%s" [tcl::mathop::+ {*}$skipped] "" [llength $skipped] \
+        [expr {[llength $skipped] > 1 ? "s" : ""}]]
+      set skipped {}
+    }
+    lappend body [lindex $stage 1]
+  }
+
+  return [concat $header [list $columns] $launch $body [list $arrival ""] $capture [list $required] $closing]
+}
+
 set report $::env(CHECK_REPORT)
 close [open $report w]
+set excerpt {}
 set status 0
 foreach {name options} $classes {
   set paths [find_timing_paths -path_delay $check {*}$options -group_path_count 1]
@@ -78,9 +190,31 @@ foreach {name options} $classes {
   }
   set slack [get_property [lindex $paths 0] slack]
   puts [format "%-40s %s %s %8.1f ps" $name $corner $kind $slack]
+  with_output_to_variable text [list report_checks -path_delay $check {*}$options -format full -digits 1 -fields {fanout}]
   set out [open $report a]
   puts $out "== $name, $kind at $corner, slack [format %.1f $slack] ps"
+  puts $out $text
   close $out
-  report_checks -path_delay $check {*}$options -format full -digits 1 -fields {fanout} >> $report
+  if {[catch {path_excerpt $name $text $slack} lines]} {
+    puts "FAIL worst_paths: $lines"
+    set status 1
+    continue
+  }
+  lappend excerpt "" "== $name, $kind at $corner, slack [format %+.1f $slack] ps" {*}$lines
+}
+
+# the excerpt is written only when every class was found and read
+if {[info exists ::env(CHECK_EXCERPT)] && $::env(CHECK_EXCERPT) ne ""} {
+  file delete $::env(CHECK_EXCERPT)
+  if {$status == 0} {
+    set generator [expr {[info exists ::env(CHECK_GENERATOR)] && $::env(CHECK_GENERATOR) ne ""
+      ? $::env(CHECK_GENERATOR) : "scripts/worst_paths.tcl"}]
+    file mkdir [file dirname $::env(CHECK_EXCERPT)]
+    set out [open $::env(CHECK_EXCERPT) w]
+    puts $out "$generator: worst $kind path of each class at $corner, functional mode, on sign-off's extraction"
+    puts $out [join $excerpt \n]
+    close $out
+    puts "EXCERPT $::env(CHECK_EXCERPT)"
+  }
 }
 exit $status
