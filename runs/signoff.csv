@@ -5,19 +5,19 @@ wulfenite_l1d,bench_load_to_use_cycles,5
 wulfenite_l1d,bench_throughput_pct,100
 wulfenite_l1d,bench_workload_end_ns,5601
 wulfenite_l1d,bench_workload_start_ns,1151
-wulfenite_l1d,cell_area_um2,6711.54
+wulfenite_l1d,cell_area_um2,6943.54
 wulfenite_l1d,core_area_um2,63548.5
 wulfenite_l1d,die_area_um2,65875.2
 wulfenite_l1d,die_aspect_ratio,1.96578
 wulfenite_l1d,excepted_endpoints,0
 wulfenite_l1d,exceptions,2
-wulfenite_l1d,hold_slack_ns,0.006173
+wulfenite_l1d,hold_slack_ns,0.01245
 wulfenite_l1d,period_ns,1.111
-wulfenite_l1d,power_mw,160.351
-wulfenite_l1d,setup_slack_ns,0.040542
+wulfenite_l1d,power_mw,160.246
+wulfenite_l1d,setup_slack_ns,0.033473
 wulfenite_l1d,synth_cells,39520
 wulfenite_l1d,timed_endpoints,37978
-wulfenite_l1d,wire_length_um,649245
+wulfenite_l1d,wire_length_um,659884
 wulfenite_l1d_restart,bench_clean_store_throughput_pct,50
 wulfenite_l1d_restart,bench_cycles,6939
 wulfenite_l1d_restart,bench_forward_load_to_use_cycles,10
@@ -25,16 +25,16 @@ wulfenite_l1d_restart,bench_load_to_use_cycles,5
 wulfenite_l1d_restart,bench_throughput_pct,100
 wulfenite_l1d_restart,bench_workload_end_ns,5505
 wulfenite_l1d_restart,bench_workload_start_ns,1055
-wulfenite_l1d_restart,cell_area_um2,7094.96
+wulfenite_l1d_restart,cell_area_um2,7301.81
 wulfenite_l1d_restart,core_area_um2,63548.5
 wulfenite_l1d_restart,die_area_um2,65875.2
 wulfenite_l1d_restart,die_aspect_ratio,1.96578
 wulfenite_l1d_restart,excepted_endpoints,0
 wulfenite_l1d_restart,exceptions,2
-wulfenite_l1d_restart,hold_slack_ns,0.005187
+wulfenite_l1d_restart,hold_slack_ns,0.009297
 wulfenite_l1d_restart,period_ns,1.111
-wulfenite_l1d_restart,power_mw,160.798
-wulfenite_l1d_restart,setup_slack_ns,0.052195
+wulfenite_l1d_restart,power_mw,161.168
+wulfenite_l1d_restart,setup_slack_ns,0.030619
 wulfenite_l1d_restart,synth_cells,41674
 wulfenite_l1d_restart,timed_endpoints,39300
-wulfenite_l1d_restart,wire_length_um,702008
+wulfenite_l1d_restart,wire_length_um,701125
