@@ -16,19 +16,21 @@ protocol but no port.
 ========= =========== ================= =========== ========================= ======
 revision  stepping    ``EARLY_RESTART`` INFO bit 8  state                     run
 ========= =========== ================= =========== ========================= ======
-base      first       0                 0           signed off (SIGNOFF PASS) S8
-restart   production  1                 1           signed off (SIGNOFF PASS) S9
+base      first       0                 0           signed off (SIGNOFF PASS) S11
+restart   production  1                 1           signed off (SIGNOFF PASS) S12
 ========= =========== ================= =========== ========================= ======
 
 Every measured figure below names the run that gave it, from the project's run
-records. The base revision's figures come from its sign-off in run S8 and the
-restart revision's from its sign-off in run S9. The project's own checks of
-clock tree, utilization and scan ran on the same two layouts. The SRAM macros
+records. The base revision's figures come from its sign-off in run S11 and
+the restart revision's from its sign-off in run S12, the layouts of release
+1.1 with spare cells. The project's own checks of clock tree, utilization,
+scan and spares ran on the same two layouts. The SRAM macros
 have a typical timing and power view only, so figures of power, IR drop and
 timing through a macro pin are estimates and are marked so.
 
-The release run of both revisions from a clean checkout, the release of 1.0,
-is recorded in runs/ as S10. Its figures are not quoted here.
+The release runs of both revisions from a clean checkout are recorded in
+runs/ as S10 (release 1.0, without spare cells) and S13 (release 1.1). Their
+figures are not quoted here.
 
 Outline
 -------
@@ -40,13 +42,13 @@ reverse-index macros stand in the south half, centred on the clock pin.
 ============================ ================================================== ==========
 quantity                     value                                              from
 ============================ ================================================== ==========
-die                          359.856 x 183.060 um (1.97:1), 65,875.2 um2        S8, S9
-core                         inset 2.160 um on each side, 355.536 x 178.740 um, S8, S9
+die                          359.856 x 183.060 um (1.97:1), 65,875.2 um2        S11, S12
+core                         inset 2.160 um on each side, 355.536 x 178.740 um, S11, S12
                              63,548.5 um2
 standard-cell rows           662 rows of 0.270 um                               layout
 data macros                  16 of 16.72 x 84.0 um (fakeram_256x128)            layout
 tag and reverse-index macros 8 of 8.93 x 42.0 um (fakeram7_256x34)              layout
-signal layers                M2 to M7, M1 inside the cells                      S8, S9
+signal layers                M2 to M7, M1 inside the cells                      S11, S12
 power layers                 M8 and M9                                          layout
 ============================ ================================================== ==========
 
@@ -56,12 +58,14 @@ and M9 carry its grid and the bumps, so no chip wiring crosses the block.
 ========= ================= ============ =========== =========== ======
 revision  synthesized cells utilization  instances   SLVT share  run
 ========= ================= ============ =========== =========== ======
-base      39,520            51.07%       47,038      2.0%        S8
-restart   41,674            51.68%       49,740      0.8%        S9
+base      39,520            51.44%       48,779      1.1%        S11
+restart   41,674            52.00%       52,324      3.4%        S12
 ========= ================= ============ =========== =========== ======
 
 Utilization counts standard cells, taps and macros over the core. Instances
-count placed standard cells and macros, without taps, fill and decap cells.
+count placed standard cells and macros, without taps, fill and decap cells,
+and include the spare cells and their tie cells (1,964 in the base, 1,954 in
+the restart).
 Synthesized cells are the sign-off command's count of the synthesized netlist,
 and the SLVT share is that of the placed standard cells.
 
@@ -254,9 +258,9 @@ all), added at full rate to their typical-only model.
 revision  supply power      of it macros      static IR drop, worst run
                                               rail
 ========= ================= ================= ===================== =====
-base      160.35 mW         139.25 mW         1.69% (11.86 mV)      S8
+base      160.25 mW         139.19 mW         1.70% (11.9 mV)       S11
           (estimate)        (estimate)        (estimate)
-restart   160.80 mW         139.23 mW         1.70% (11.89 mV)      S9
+restart   161.17 mW         139.10 mW         1.70% (11.9 mV)       S12
           (estimate)        (estimate)        (estimate)
 ========= ================= ================= ===================== =====
 
@@ -312,8 +316,8 @@ without derates, from the project's clock check.
 revision  ``clk``, latest   ``clk``      ``clk_axi``, from  ``clk_axi``   run
           arrival           skew         the gate, latest   skew
 ========= ================= ============ ================== ============= ======
-base      252.0 ps          32.7 ps      66.2 ps            3.2 ps        S8
-restart   264.3 ps          26.2 ps      64.6 ps            1.7 ps        S9
+base      257.8 ps          29.3 ps      64.5 ps            4.4 ps        S11
+restart   260.9 ps          29.4 ps      61.7 ps            0.9 ps        S12
 ========= ================= ============ ================== ============= ======
 
 The mean arrival of ``clk`` at the registers, from which the port budgets
@@ -404,14 +408,13 @@ the ``clk`` pin and so include the insertion delay.
 revision  setup slack, setup slack, setup slack, hold slack,  hold slack,   run
           ``func``, SS ``func``, TT ``func``, FF ``func``, FF ``shift``, FF
 ========= ============ ============ ============ ============ ============= ======
-base      +40.5 ps     +115.2 ps    +157.6 ps    +11.0 ps     +6.2 ps       S8
-restart   +52.2 ps     +128.2 ps    +171.0 ps    +5.2 ps      +5.2 ps       S9
+base      +33.5 ps     +115.1 ps    +160.3 ps    +12.4 ps     +12.4 ps      S11
+restart   +30.6 ps     +116.8 ps    +164.2 ps    +12.0 ps     +9.3 ps       S12
 ========= ============ ============ ============ ============ ============= ======
 
 In both revisions the LSU request into the tag macros is the worst setup
-path at SS. The worst path of each class is listed in run S8 for the base
-revision and in run S7 for the restart revision, on the layout that S9
-signed off.
+path at SS. The worst path of each class is listed in runs S11 and S12, with
+excerpts of each path in runs/figures/ and runs/figures/restart/.
 
 Scan
 ----
@@ -435,13 +438,13 @@ Shift runs on ``clk`` at 100 MHz (10 ns) in the mode ``shift``, with 5 ns of
 port budget in and out.
 
 ========================== ============================ ============================
-item                       base, S8                     restart, S9
+item                       base, S11                    restart, S12
 ========================== ============================ ============================
 scan flops                 7,980                        8,310
 chain length               four of 998 and four of 997  six of 1,039 and two of
                            flops                        1,038 flops
-setup slack in shift, SS   +4,441.6 ps                  +4,408.5 ps
-hold slack in shift, FF    +6.2 ps                      +5.2 ps
+setup slack in shift, SS   +4,422.4 ps                  +4,449.8 ps
+hold slack in shift, FF    +12.4 ps                     +9.3 ps
 shift simulation           all 8 chains, no bit wrong   all 8 chains, no bit wrong
 ========================== ============================ ============================
 
@@ -512,7 +515,7 @@ The two revisions have the same ports, the same outline and the same pin
 placement. ``lsu_resp_forward`` is a port of both and is always 0 in the
 base revision. The restart revision's sign-off configuration holds its
 outline, pins and pin order equal to those of the base layout signed off in
-S8, and S9 found them equal. The two LEF abstracts are therefore
+S11, and S12 found them equal. The two LEF abstracts are therefore
 interchangeable. Software can tell the revisions apart by ``INFO`` bit 8.
 
 They differ in the LSU protocol. In the restart revision a load miss
@@ -541,7 +544,7 @@ with L2 taking the miss request at once and sending the critical half one
 cycle later.
 
 ========================================= ============ ============
-load                                      base, S8     restart, S9
+load                                      base, S11    restart, S12
 ========================================= ============ ============
 hit without bank conflict                 5 cycles     5 cycles
 miss answered by a forwarded response     not possible 10 cycles
@@ -559,7 +562,7 @@ Known limits
   such store rewrites its tag with the dirty bit and holds
   ``lsu_req_ready`` low for that cycle. Stores to dirty lines and loads run at
   one a cycle without bank conflict. The workload run measured 50% for clean
-  stores and 100% for hits in both revisions (S8, S9).
+  stores and 100% for hits in both revisions (S11, S12).
 * A request to the data bank that the store one ahead is merging into waits
   one cycle, and its response is one cycle late.
 * A miss that cannot start now is answered RETRY and is not held in the

@@ -489,8 +489,10 @@ registers at the south edge, with the aligners between them and the beat
 register. The only reset flops added are the eight ``waiting`` and
 ``ready`` bits, on the internal reset, so the reset pin keeps its load.
 Synthesis gives 41,698 cells for the restart revision against 39,544 for the
-base, 5.4% more, and the routed restart has 49,740 instances against the
-base's 47,038 (runs S7 and S8).
+base, 5.4% more. Without spare cells the routed restart had 49,740 instances
+against the base's 47,038 (runs S7 and S8), and with them it has 52,324
+against 48,779 (runs S12 and S11), of which 1,954 and 1,964 are spare and
+tie cells.
 
 No port is added. ``lsu_resp_forward`` is a port of both revisions, tied to
 0 in the base, because the pin placement of the first stepping is kept for
@@ -572,6 +574,8 @@ macro area                   16 x 16.72 x 84.0 + 8 x 8.93 x 42.0    22,472 + 3,0
 cells and taps at 51%        0.51 x 63,548 - 25,472                 6,938 um2
 restart revision             the routed restart's cells and taps:   51.68% (run S7), against the base's
                              (25,472 + 7,370) / 63,548              51.07% (run S8)
+spare cells                  the routed layouts with spares         base 51.44% (run S11), restart 52.00%
+                                                                    (run S12)
 ============================ ====================================== ========================================
 
 Utilization is standard cells, taps and macros over the core area, as the
@@ -585,6 +589,8 @@ macros, 40% of the core, do not grow. The requirements' "about 55%" is that
 scaling of the whole utilization. Under this definition the same growth of
 the cells alone gives about 52%, which the own check of the restart accepts
 from 51% to 53%. Its 49,740 instances lie within 10% of the planned 52,000.
+The spare cells of release 1.1 add about 0.35 points to each revision (runs
+S11 and S12), which both bands hold.
 
 The sixteen data macros form one row along the north core edge, in four bank
 groups from west to east. Each group holds the four ways of one bank as two

@@ -1,8 +1,8 @@
 Runs
 ====
 
-Every run below is of the full-size base revision, but S7, S9 and the
-restart half of S10, which are of the restart revision. Timing is at SS (0.63 V,
+Every run below is of the full-size base revision, but S7, S9, S12 and the
+restart halves of S10 and S13, which are of the restart revision. Timing is at SS (0.63 V,
 100 C) for setup and FF for hold, with the 5% derates and 33/8 ps of
 uncertainty of the constraints. Figures before routing use placement
 parasitics, routed figures the flow's OpenRCX extraction, and sign-off
@@ -31,6 +31,8 @@ S7  2026-12-20 41,674        sign-off   +52.2 ps       0              +5.19 ps 1
 S8  2026-12-20 39,520        sign-off   +40.5 ps       0              +6.17 ps 1 track        0          6,712         2026-12-20-s8-base-final-rtl
 S9  2026-12-20 41,674        sign-off   +52.2 ps       0              +5.19 ps 1 track        0          7,095         2026-12-20-s9-restart-record
 S10 2026-12-20 both          release    as S8 and S9   0              as S8/S9 n.m.           0          as S8/S9      2026-12-20-s10-release-1.0
+S11 2026-12-20 39,520        sign-off   +33.5 ps       0              +12.4 ps 3 tracks        0          6,944         2026-12-20-s11-base-spares
+S12 2026-12-20 41,674        sign-off   +30.6 ps       0              +9.3 ps  1 track        0          7,302         2026-12-20-s12-restart-spares
 === ========== ============= ========== ============== ============== ======== ============== ========== ============= ==================================
 
 The cell areas of C2 to E4 are the layout's cells, taps and macros less the
