@@ -12,7 +12,9 @@ same way. Rows H1 to H5 come from a second review of the plan against the
 requirements, which worked its hazards through by reading. Each of them held
 for the plan. Each was then written as a directed test and run on the design,
 and only H4 needed a change of the design. *Covered by* names the testbench run, the directed case in
-tests/cases/, the model or the layout run that shows the fix holds.
+tests/cases/, the model or the layout run that shows the fix holds. Rows R1
+to R11 come from the review of the restart revision, and rows R12 to R21
+from the review of the spare cells and metal-only changes.
 
 ==== ============================================== ======== ========================================== ========================================
 id   failing case                                   severity fix, or reason for none                    covered by
@@ -294,4 +296,140 @@ R11  The floorplan table derives the restart's      editorial The derivation use
      added cells give about 50,400 instances
      against the planned 52,000. Neither figure has
      been measured on the restart.
+==== ============================================== ========= ============================================== ========================================== ==================
+
+Spare cells and metal-only changes
+----------------------------------
+
+The spare cells and the rules for metal-only changes were reviewed in the same
+way, from the requirements, the specification and the routed base with its
+spares. Six cases were worked through: a fix that needs a register in the
+alias loop's region, a fix on the LSU request path, a fix in the register
+block on ``clk_axi``, a fix across the data macro row, the spare registers
+against the scan chains, and the spares against the power grid. Distances were
+measured between cell centres on the layout. Each change was made in the
+static timer on the routed base by rewiring real spares, with every net
+estimated from placement before and after, setup at SS and hold at FF, without
+the 5% derate, and the difference is given as what the change costs. These
+figures are estimates. Figures of the whole block come from run S11, the
+base's sign-off with spares. Rows R12, R16, R18 and R20 held. R13, R14,
+R17, R19 and R21 were rules missing from the specification, which now gives
+them. R15 needs the spares placed again and stays open.
+
+==== ============================================== ========= ============================================== ========================================== ==================
+id   failing case                                   severity  fix, or reason for none                        covered by                                 status
+==== ============================================== ========= ============================================== ========================================== ==================
+R12  A fix needs a new register beside the alias    serious   None needed. 16 spare registers lie within 12  Not covered by a run. Measured on the      held
+     loop's decision logic, clocked by ``clk``, and           um of the 20 ``held_main`` and ``held_color``  routed base with spares. A later change is
+     a gate on a loop net. A spare register far               registers, the farthest 8.8 um away.           timed by the sign-off of its ECO
+     from the loop's registers or from a register             ``spare_044_flop_1`` lies 1.1 um from the      configuration.
+     leaf, or its clock load, could cost the                  decision logic and 2.0 um from leaf
+     one-cycle loop its margin.                               ``clknet_leaf_94_clk`` (32 registers). Joined
+                                                              to that leaf, with its D on a decision net, it
+                                                              moved the clock of the leaf's other registers
+                                                              by 0.2 ps and the loop's worst path by 2.8 ps,
+                                                              and its D has 413 ps of setup slack and 93 ps
+                                                              of hold slack at FF. A ``nand2`` of the same
+                                                              cluster on a two-pin loop net costs 23.9 ps
+                                                              and an ``ao22`` 48.0 ps, against the loop's
+                                                              85.1 ps in run S11. The clock pin nearest
+                                                              ``spare_066_flop_1`` (0.9 um) is on the clock
+                                                              net of reverse-index macro 1, which arrives
+                                                              7.8 ps before the register leaves, so only a
+                                                              leaf of the register tree is taken, as the
+                                                              specification says.
+R13  A fix on the LSU request path, the base's      serious   The specification now says that a change on a  Not covered. The ECO drill changes the     fixed
+     binding path (+40.5 ps in run S8, +33.5 ps in            path with less slack than its                  register block, and ``check-spares``
+     run S11). On ``lsu_req_vaddr[12]`` to tag bank           gates cost (the LSU request, and the TLB page  measures distance, not slack.
+     3 ``addr_in[6]`` the nearest spares (cluster             at +40.1 ps in run S11) goes ahead of the hold
+     ``spare_068``) lie 5 to 7 um from the path.              buffers and takes one of them out in the same
+     Put ahead of its two hold buffers, a ``nand2``           change, timed at SS and FF. Taking out
+     costs 28.8 ps, a ``nor2`` 32.3 ps, a ``buf2``            ``hold10324`` (34 ps at SS) made the ``nand2``
+     47.2 ps, an ``ao22`` 65.0 ps and an ``xor2``             cost nothing (-0.4 ps) and the ``ao22`` 33.1
+     65.8 ps. On the 34 um net to the macro pin a             ps, and raised the path's hold slack at FF by
+     ``nand2`` costs 59.7 to 74.9 ps and an                   4.0 and 12.2 ps, where taking out the buffer
+     ``ao22`` 115.8 ps. A multiplexer or a compare            alone lowers it by 12.3 ps from 17.8 ps.
+     on this path misses setup at SS by about 30              Faster spares are no answer: an AO22x2 of LVT
+     ps, and a ``nand2`` leaves about 5 ps.                   in the same place still costs 45.1 ps.
+R14  A fix in the register block needs a register   minor     The specification now says that a              The ECO drill, for a ``clk_axi`` leaf. A   fixed
+     on ``clk_axi``. The plan joins a spare                   spare register takes a leaf net of the clock   register on the wrong clock is caught by
+     register to the nearest leaf net of the                  of the registers whose logic it joins, for the the timing of the ECO configuration only
+     register tree. The block's 47 registers hang             register block a ``clk_axi`` leaf (1.8 to 13.9 where it misses, as in the case measured.
+     on three ``clk_axi`` leaves, and for three of            um from the spare registers beside it), and
+     the eight spare registers within 25 um of them           never a macro's clock net. The ECO drill
+     a ``clk`` leaf is nearer, among them                     already does so, and its register takes the
+     ``spare_047_flop_0`` (13.3 um to ``clk``, 13.9           leaf of ``regs.write_pending``.
+     um to ``clk_axi``) and ``spare_070_flop_0``
+     (9.4 against 11.3 um). ``spare_046_flop_1``,
+     given the D of ``regs.axi_awready``, has
+     +697.7 ps of setup slack on a ``clk_axi`` leaf
+     and -412.5 ps on the nearest ``clk`` leaf.
+R15  The register block's read data and the event   minor     Open, since it moves every spare of both       Not covered. ``check-spares`` inherits the open
+     counters get no control cluster. The placement           layouts. Count ``regs.axi_rdata`` and the      patterns.
+     script counts only the units it lists and                counters as control registers and keep the
+     leaves out names that contain ``data``, so the           data exclusion for the datapath units, which
+     28 ``regs.axi_rdata`` and 81 ``counters``                gives those two bins control clusters.
+     registers that the first placement put in two            ``check-spares`` takes its control registers
+     12 um bins at the west edge count as none, and           from the same patterns and passes as it is
+     those bins get only the 24 um grid. In the               (bound 45 um).
+     routed base 4 spare registers lie within 12 um
+     of the block's 47 registers and 1 within 12 um
+     of the 96 counter registers, the nearest at up
+     to 21.6 and 23.1 um, against 16 within 12 um
+     of the alias path's 20 ``held_`` registers.
+R16  A fix with logic on both sides of the data     minor     None needed. No spare lies under a data macro. ``check-spares`` (spares by region, the    held
+     macro row, or in a channel, needs spares there           Every channel holds clusters about 105, 129,   distance bound), run S11 (routing)
+     and routing across the macros, where metals 1            153 and 176 um up, and every channel cell lies
+     to 4 are blocked and metals 5 to 7 carry                 within 18.8 um of a ``nand2`` and 18.6 um of a
+     straps and the fill data.                                spare register. The 15 grid sites without room
+                                                              are logic sites over the macros. Over the data
+                                                              macros signal wires take 5.6%, 20.5% and 6.4%
+                                                              of the tracks of metals 5, 6 and 7.
+                                                              ``l2_miss_valid`` runs from its register at
+                                                              (156, 79) um up channel 3 to its output buffer
+                                                              at (154, 168) um. A ``nand2`` of the channel's
+                                                              cluster at 128 um costs 20.9 ps of its 234.5
+                                                              ps, and an ``ao22`` 29.5 ps.
+R17  The plan takes the spares nearest the nets     minor     The specification now says that a              The timing of the ECO configuration, which fixed
+     that a fix touches. A net that crosses the               spare is taken beside the pin whose net it     shows such a choice only once it misses
+     macro row has its ends far apart. Gating                 cuts, the driver for a gate on an output and
+     ``l2_miss_valid`` at its register with a                 the load for a gate on an input, on the same
+     ``nand2`` costs 18.0 ps when the spare is                side of the macro row, and the ECO stage
+     taken beside the register (``spare_076``, 3.9            should report the wire that it adds to each
+     um) and 220.7 ps of the 234.5 ps when it is              net.
+     taken from the channel cluster about 50 um up
+     the net (``spare_104``), because the net then
+     runs up the channel and back.
+R18  Spare registers off the scan chains, with      minor     None needed. The 160 spare registers have      Run S11 (constraints), the floorplan       held
+     their clock tied low, could stop the scan and            clock, scan enable and scan input on their tie check's scan item, which counts spare
+     constraint checks, and a used one could break            nets, and the 7,980 design registers stay on   registers apart, and the ECO drill
+     a chain.                                                 the eight chains of run S8. The static timer's
+                                                              setup check lists exactly the 160 spare clock
+                                                              pins as unclocked, while the constraint check
+                                                              of run S11 reports no register clock pin
+                                                              without a clock, so the tied clocks need no
+                                                              entry. A used spare register keeps scan enable
+                                                              and scan input on the tie net and stays off
+                                                              the chains, as the drill's register does.
+R19  A fix puts existing registers behind a spare   minor     The specification now says that a used clock   Not covered. The ECO drill uses no clock   fixed
+     clock gate. The plan ties the gate's clock and           gate takes ``scan_en`` on its test enable, as  gate, and the drill's stage runs no scan
+     both enables low and says what a used register           ``axi_clock_gate`` does. The 24 spare clock    shift simulation.
+     does with its scan enable, but not what a used           gates lie 0.7 to 13.8 um from a ``scan_en``
+     clock gate does with its test enable. Left on            net over control logic, and up to 88.3 um in
+     the tie net, the gate is closed in ``shift``             the empty corners.
+     whenever its enable is low, and the registers
+     behind it stop shifting.
+R20  Spares could break rails or the tap rule, or   minor     None needed. All 1,964 spares stand in the     Run S11 (placement, grid, IR drop, power)  held
+     add drop or power.                                       orientation of their row, the sign-off finds
+                                                              the placement legal with every cell within
+                                                              12.42 um of a tap, and with their inputs tied
+                                                              the spares do not switch. Their leakage at SS
+                                                              is 2.8 uW of the block's 3.23 mW. Run S11
+                                                              gives 1.56% drop on VDD and 1.70% on VSS
+                                                              (1.58% and 1.69% in run S8) and 160.25 mW on
+                                                              the workload (160.35 mW in S8).
+R21  The plan lets a metal-only change route the    editorial The specification now says metals 2 to 7,      The sign-off's routing check of the ECO    fixed
+     nets it touches on any routing layer. Metals 8           the layers of the flow's router.               configuration, whose top layer is M7
+     and 9 carry only power, and the flow routes
+     signals on metals 2 to 7.
 ==== ============================================== ========= ============================================== ========================================== ==================

@@ -750,18 +750,32 @@ the clock and enables of the clock gates are tied low through the cluster's tie
 cells, and spare outputs are left open. Spare registers are on no scan chain and
 on no clock tree. Clocked and chained, 160 registers would load the leaf nets,
 take hold buffers and burn clock power for cells that may never be used. A fix
-that uses one connects its clock to the nearest leaf net of the register tree
-(leaf nets are at most a few micrometres away in control areas) and keeps its
-scan enable low, so the register stays out of the chains and the scan check
-names it as a spare. Every spare name begins with ``spare_``, followed by the
+that uses one connects its clock to the nearest leaf net of the clock of the
+registers whose logic it joins, ``clk_axi`` for the register block and ``clk``
+elsewhere, and never to a macro's clock net. Leaf nets are a few micrometres
+away in control areas. The register keeps its scan enable low, so it stays out
+of the chains and the scan check names it as a spare. A fix that uses a spare
+clock gate connects its test enable to the nearest net of the ``scan_en``
+tree, as the register block's clock gate has it, so that the registers behind
+it still shift. Every spare name begins with ``spare_``, followed by the
 cluster number, the kind and an index (``spare_017_nand2_1``), and the tie nets
 are ``spare_017_low_0`` and ``spare_017_low_1``.
 
 A metal-only change may connect and disconnect pins of existing cells, take a
 spare into the logic by moving its inputs from the tie net to logic nets and
-connecting its output, tie a used spare off again, and route the nets it
-touches on any routing layer. It may not add, move, resize or remove any
-cell, tie, tap, filler and decap cells included, or change a cell's threshold.
+connecting its output, tie a used spare off again, take a cell out of a path
+by rewiring around it, and route the nets it touches on metals 2 to 7. It may
+not add, move, resize or remove any cell, tie, tap, filler and decap cells
+included, or change a cell's threshold.
+
+A spare is taken beside the pin whose net the fix cuts, beside the driver for
+a gate on an output and beside the load for a gate on an input, and on the
+same side of the data macro row. Taken from a cluster half-way along a long
+net, it adds the detour to the net. A spare gate costs 24 to 66 ps on a short
+net at SS, so a fix on a path with less slack than that, such as the LSU
+request or the TLB page into the tag macros, goes ahead of the path's hold
+buffers and takes one of them out of the path in the same change, and is
+timed at SS and FF.
 The flow's metal-only ECO stage starts from the released routed layout and a
 change script, refuses any change to the cells, reroutes only the touched nets
 and writes a new layout. The equivalence checker compares its netlist with the
