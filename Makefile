@@ -119,7 +119,9 @@ CTS_FILES := $(wildcard flow/cts*.tcl)
 ROUTE_FILES := $(wildcard flow/route*.tcl flow/grt*.tcl flow/fill*.tcl)
 FINISH_FILES := $(wildcard flow/finish*.tcl)
 ECO_FILES := $(wildcard flow/eco*.tcl)
-FLOORPLAN_FILES := $(filter-out $(FLOW_COMMON) $(PLACE_FILES) $(CTS_FILES) $(ROUTE_FILES) $(FINISH_FILES) $(ECO_FILES),$(wildcard flow/*))
+METAL_ECO_FILES := $(wildcard flow/metal_eco*.tcl)
+FLOORPLAN_FILES := $(filter-out $(FLOW_COMMON) $(PLACE_FILES) $(CTS_FILES) $(ROUTE_FILES) $(FINISH_FILES) $(ECO_FILES) \
+	$(METAL_ECO_FILES),$(wildcard flow/*))
 
 # The netlist and SDC enter the flow in place of its own synthesis. The synthesis stages go with the netlist,
 # since they guide the equivalence check of every later netlist of the flow.
@@ -237,3 +239,6 @@ signoff-revision:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/ci $(VIEWS_DIR)
+
+# metal-only changes of a released layout, and the ECO drill
+include scripts/metal_eco.mk
