@@ -33,6 +33,7 @@ S9  2026-12-20 41,674        sign-off   +52.2 ps       0              +5.19 ps 1
 S10 2026-12-20 both          release    as S8 and S9   0              as S8/S9 n.m.           0          as S8/S9      2026-12-20-s10-release-1.0
 S11 2026-12-20 39,520        sign-off   +33.5 ps       0              +12.4 ps 3 tracks        0          6,944         2026-12-20-s11-base-spares
 S12 2026-12-20 41,674        sign-off   +30.6 ps       0              +9.3 ps  1 track        0          7,302         2026-12-20-s12-restart-spares
+D1  2026-12-20 39,520        metal ECO  +33.5 ps       0              +12.4 ps n.m.           0          6,944         2026-12-20-d1-eco-drill
 === ========== ============= ========== ============== ============== ======== ============== ========== ============= ==================================
 
 The cell areas of C2 to E4 are the layout's cells, taps and macros less the
@@ -42,3 +43,6 @@ taller outline, the runs before it three.
 
 S7 gives the last of its three restart layouts, judged with sign-off's timing
 checks only. S10 is the release run of both revisions from a clean checkout.
+S11 and the runs after it carry spare cells. D1 is the ECO drill, a
+metal-only change of S11's layout that is never released, judged with
+sign-off's frozen, routing, electrical and timing checks only.
