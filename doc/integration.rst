@@ -555,6 +555,29 @@ of the replay protocol, because the LSU must keep the id of a waiting load
 and must not issue again a load that has been answered. Until then the base
 revision is the one to integrate, although both revisions are signed off.
 
+Spare cells
+-----------
+
+Both revisions carry spare cells for metal-only changes after tape-out, 1,704
+in the base and 1,696 in the restart, in clusters of gates, registers and
+clock gates spread over the core and weighted to the control logic (section
+Spare cells and metal-only changes of the specification). Every spare and its
+tie cells are named ``spare_*``. They are in the views' netlist, with every
+input tied low and every output open, and they add no arc, pin or obstruction
+to the Liberty models or the LEF abstract. The spare registers are on no scan
+chain and no clock tree, so the chains are those of the scan section, and the
+spare clock pins, tied low, are the only unclocked register pins of the
+netlist.
+
+A metal-only change is made with ``make metal-eco`` on the released layout of
+a revision and a change script that names the spares and the connections to
+break. The stage rewires and reroutes only the nets that the change touches,
+and refuses any change that adds, moves, resizes or removes a cell, so that
+the base layers of the released layout stay as they are. Its result is judged
+by the equivalence checker against the changed RTL and by the sign-off with a
+``[frozen]`` table that keeps the base layers, pins, pin order and outline of
+the released layout.
+
 Known limits
 ------------
 
