@@ -34,6 +34,7 @@ S10 2026-12-20 both          release    as S8 and S9   0              as S8/S9 n
 S11 2026-12-20 39,520        sign-off   +33.5 ps       0              +12.4 ps 3 tracks        0          6,944         2026-12-20-s11-base-spares
 S12 2026-12-20 41,674        sign-off   +30.6 ps       0              +9.3 ps  1 track        0          7,302         2026-12-20-s12-restart-spares
 D1  2026-12-20 39,520        metal ECO  +33.5 ps       0              +12.4 ps n.m.           0          6,944         2026-12-20-d1-eco-drill
+S13 2026-12-20 both          release    as S11, S12    0              as both  n.m.           0          as S11, S12   2026-12-20-s13-release-1.1
 === ========== ============= ========== ============== ============== ======== ============== ========== ============= ==================================
 
 The cell areas of C2 to E4 are the layout's cells, taps and macros less the
@@ -42,7 +43,8 @@ area without taps. S3 and the runs after it have four line buffers and the
 taller outline, the runs before it three.
 
 S7 gives the last of its three restart layouts, judged with sign-off's timing
-checks only. S10 is the release run of both revisions from a clean checkout.
+checks only. S10 and S13 are the release runs of both revisions from a clean
+checkout, of releases 1.0 and 1.1.
 S11 and the runs after it carry spare cells. D1 is the ECO drill, a
 metal-only change of S11's layout that is never released, judged with
 sign-off's frozen, routing, electrical and timing checks only.
