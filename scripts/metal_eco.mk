@@ -4,7 +4,7 @@
 ECO_CHANGE ?=
 ECO_START ?= $(LAYOUT_DIR)/eco.def
 METAL_ECO_SCRIPT ?= flow/metal_eco.tcl
-METAL_ECO_PATHS ?= flow/metal_eco_paths.tcl
+METAL_ECO_PATHS ?= scripts/metal_eco_paths.tcl
 METAL_ECO_NAME = $(notdir $(patsubst %/,%,$(ECO_CHANGE)))
 METAL_ECO_DIR = $(BUILD)/metal-eco/$(METAL_ECO_NAME)
 METAL_ECO_WORK = $(CURDIR)/$(METAL_ECO_DIR)/flow

@@ -51,3 +51,24 @@ proc report_figure {name value} {
 proc physical_only {master} {
   return [expr {[$master getType] in {CORE_WELLTAP CORE_SPACER}}]
 }
+
+set constraints_dir [file normalize [file join [file dirname [info script]] .. constraints]]
+
+# timing of one corner: cells of every threshold and the macros' only view, then the parasitics and the
+# functional constraints, which place the port budgets at the clock's mean arrival and so come last
+proc read_corner_timing {corner spef} {
+  set lib_dir $::platform/lib/NLDM
+  foreach vt {LVT RVT SLVT} {
+    foreach pattern [list AO_${vt}_${corner}_nldm_*.lib.gz INVBUF_${vt}_${corner}_nldm_*.lib.gz \
+        OA_${vt}_${corner}_nldm_*.lib.gz SEQ_${vt}_${corner}_nldm_*.lib SIMPLE_${vt}_${corner}_nldm_*.lib.gz] {
+      foreach file [glob -nocomplain $lib_dir/asap7sc7p5t_$pattern] {
+        read_liberty $file
+      }
+    }
+  }
+  read_liberty $lib_dir/fakeram7_256x34.lib
+  read_liberty $lib_dir/fakeram_256x128.lib
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc [file join $::constraints_dir func.sdc]
+}

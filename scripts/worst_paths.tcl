@@ -20,23 +20,7 @@ if {![file readable $::env(CHECK_SPEF)]} {
 
 source [file join [file dirname [info script]] read_layout.tcl]
 
-# cells of every threshold at this corner, and the macros' only view
-set lib_dir $platform/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  foreach pattern [list AO_${vt}_${corner}_nldm_*.lib.gz INVBUF_${vt}_${corner}_nldm_*.lib.gz \
-      OA_${vt}_${corner}_nldm_*.lib.gz SEQ_${vt}_${corner}_nldm_*.lib SIMPLE_${vt}_${corner}_nldm_*.lib.gz] {
-    foreach file [glob -nocomplain $lib_dir/asap7sc7p5t_$pattern] {
-      read_liberty $file
-    }
-  }
-}
-read_liberty $lib_dir/fakeram7_256x34.lib
-read_liberty $lib_dir/fakeram_256x128.lib
-
-# the constraints place the port budgets at the clock's mean arrival, so the parasitics come first
-read_spef $::env(CHECK_SPEF)
-set ::clock_tree_built 1
-read_sdc [file join [file dirname [info script]] .. constraints func.sdc]
+read_corner_timing $corner $::env(CHECK_SPEF)
 
 set check [expr {$corner eq "SS" ? "max" : "min"}]
 set kind [expr {$corner eq "SS" ? "setup" : "hold"}]

@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] .. scripts read_layout.tcl]
+source [file join [file dirname [info script]] read_layout.tcl]
 
 foreach name {CHECK_SPEF CHECK_CORNER CHECK_REPORT METAL_ECO_CELLS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -18,21 +18,8 @@ foreach file [list $::env(CHECK_SPEF) $::env(METAL_ECO_CELLS)] {
   }
 }
 
-# one corner a session, every threshold and the macros
-set lib_dir $platform/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  foreach pattern [list AO_${vt}_${corner}_nldm_*.lib.gz INVBUF_${vt}_${corner}_nldm_*.lib.gz \
-      OA_${vt}_${corner}_nldm_*.lib.gz SEQ_${vt}_${corner}_nldm_*.lib SIMPLE_${vt}_${corner}_nldm_*.lib.gz] {
-    foreach file [glob -nocomplain $lib_dir/asap7sc7p5t_$pattern] {
-      read_liberty $file
-    }
-  }
-}
-read_liberty $lib_dir/fakeram7_256x34.lib
-read_liberty $lib_dir/fakeram_256x128.lib
-read_spef $::env(CHECK_SPEF)
-set ::clock_tree_built 1
-read_sdc [file join [file dirname [info script]] .. constraints func.sdc]
+# one corner a session
+read_corner_timing $corner $::env(CHECK_SPEF)
 
 set check [expr {$corner eq "SS" ? "max" : "min"}]
 set kind [expr {$corner eq "SS" ? "setup" : "hold"}]
