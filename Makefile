@@ -3,18 +3,26 @@ THREADS ?= 4
 BUILD := build
 
 # revision: base (first stepping) or restart (early restart, production stepping), each with its own design
-# description, sign-off configuration and build folder; the base keeps the folders it was signed off in
+# description, sign-off configuration and build folder; the base keeps the folders it was signed off in.
+# GRADE is the speed grade that the revision is synthesized and laid out for; the production revision's one
+# layout is signed off at each of its grades, 1 GHz and 900 MHz.
 REVISION ?= base
 ifeq ($(REVISION),base)
 DESIGN_JSON := design.json
+GRADE := 900mhz
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_GRADES :=
+SIGNOFF_LAYOUT := $(SIGNOFF_CONFIG)
 REVISION_DIR := $(BUILD)
 CHECK_FIGURES ?= runs/figures
 CHECK_PLANNED := 48000
 CHECK_LAYOUT_UTILIZATION := 50 52
 else ifeq ($(REVISION),restart)
 DESIGN_JSON := design_restart.json
+GRADE := 1ghz
 SIGNOFF_CONFIG := signoff/$(TOP)_restart.toml
+SIGNOFF_GRADES := signoff/$(TOP)_1ghz.toml
+SIGNOFF_LAYOUT := signoff/$(TOP)_1ghz.toml
 REVISION_DIR := $(BUILD)/restart
 CHECK_FIGURES ?= runs/figures/restart
 CHECK_PLANNED := 52000
@@ -24,6 +32,11 @@ $(error REVISION is base or restart)
 endif
 CHECKS_DIR := $(REVISION_DIR)/checks
 export CHECK_PLANNED
+
+# The constraints read the grade from L1D_GRADE: synthesis, the flow and the own checks take the revision's.
+# Sign-off takes it from its configuration alone, so it runs without this make's.
+export L1D_GRADE := $(GRADE)
+SIGNOFF := env -u L1D_GRADE signoff
 
 include tools/tools.mk
 
@@ -59,17 +72,19 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# design checks, testbench, coverage and mutants, which need only the sources, and the restart's bench
+# design checks, testbench, coverage and mutants, which need only the sources, and the restart's bench at
+# each grade
 test:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/test -j $(THREADS)
-	signoff run signoff/$(TOP)_restart.toml --only design,bench --out $(BUILD)/ci/test-restart -j $(THREADS)
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/test -j $(THREADS)
+	$(SIGNOFF) run signoff/$(TOP)_restart.toml --only design,bench --out $(BUILD)/ci/test-restart -j $(THREADS)
+	$(SIGNOFF) run signoff/$(TOP)_1ghz.toml --only design,bench --out $(BUILD)/ci/test-1ghz -j $(THREADS)
 
 # synthesis
 SYNTH_DIR := $(REVISION_DIR)/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 $(SYNTH_DIR)/inputs.sha: $(RTL) $(FUNC_SDC) $(DESIGN_JSON) tools/synth.tcl tools/tools.mk FORCE
-	$(call content_stamp,$(SYNTH_LIBS) $(DONT_USE) $(DEFINES))
+	$(call content_stamp,$(SYNTH_LIBS) $(DONT_USE) $(DEFINES) $(GRADE))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	@echo "synthesis of $(TOP), log in $(SYNTH_DIR)/synth.log"
@@ -80,7 +95,7 @@ synth: $(NETLIST)
 	@cat $(SYNTH_DIR)/figures.txt
 
 early-synth: $(NETLIST)
-	signoff run $(SIGNOFF_CONFIG) --early $(NETLIST) --out $(SYNTH_DIR)/early -j $(THREADS)
+	$(SIGNOFF) run $(SIGNOFF_LAYOUT) --early $(NETLIST) --out $(SYNTH_DIR)/early -j $(THREADS)
 
 # equivalence of a netlist with the RTL; scan_out is taken off both, since the chains drive it only in the layout
 EQUIV_DROP := scan_out
@@ -135,7 +150,7 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FUNC_SDC)
 # stage, steps of the flow, its database, the database before it, its own scripts
 define flow_stage
 $(FLOW_STAMPS)/$(1).sha: $(4) $(5) $(FLOW_COMMON) FORCE
-	$$(call content_stamp)
+	$$(call content_stamp,$(GRADE))
 
 $(FLOW_RESULTS)/$(3): $(FLOW_STAMPS)/$(1).sha
 	@mkdir -p $(LAYOUT_DIR)/stage-logs
@@ -179,7 +194,7 @@ eco: finish $(ECO_RESULTS)/6_final.odb
 
 # what CI runs on the placed design
 early-place: globalplace
-	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/globalplace.def --out $(LAYOUT_DIR)/early -j $(THREADS)
+	$(SIGNOFF) run $(SIGNOFF_LAYOUT) --early $(LAYOUT_DIR)/globalplace.def --out $(LAYOUT_DIR)/early -j $(THREADS)
 
 equivalence-place: globalplace
 	$(call equivalence,$(LAYOUT_DIR)/equivalence,$(LAYOUT_DIR)/globalplace.v,$(LAYOUT_DIR)/stages)
@@ -230,12 +245,15 @@ signoff-revision:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR)
 	$(MAKE) eco REVISION=$(REVISION) THREADS=$(THREADS)
 	mkdir -p $(BUILD)/signoff
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SIGNOFF_NAME) -j $(THREADS); echo $$? > $(SIGNOFF_STATUS).status
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SIGNOFF_NAME) -j $(THREADS); echo $$? > $(SIGNOFF_STATUS).status
+	$(foreach config,$(SIGNOFF_GRADES),$(SIGNOFF) run $(config) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(basename $(notdir $(config))) \
+		-j $(THREADS); echo $$? > $(BUILD)/signoff/$(basename $(notdir $(config))).status;)
 	$(MAKE) -k checks check-layout REVISION=$(REVISION) CHECK_STAGE=eco; echo $$? > $(SIGNOFF_STATUS).checks.status
 	$(MAKE) -k worst-paths REVISION=$(REVISION) CHECK_STAGE=eco; echo $$? > $(SIGNOFF_STATUS).paths.status
 	$(MAKE) -j 4 views REVISION=$(REVISION); echo $$? > $(SIGNOFF_STATUS).views.status
 	exit $$(( $$(cat $(SIGNOFF_STATUS).status) | $$(cat $(SIGNOFF_STATUS).checks.status) \
-		| $$(cat $(SIGNOFF_STATUS).paths.status) | $$(cat $(SIGNOFF_STATUS).views.status) ))
+		| $$(cat $(SIGNOFF_STATUS).paths.status) | $$(cat $(SIGNOFF_STATUS).views.status) \
+		$(foreach config,$(SIGNOFF_GRADES),| $$(cat $(BUILD)/signoff/$(basename $(notdir $(config))).status)) ))
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/ci $(VIEWS_DIR)

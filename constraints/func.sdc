@@ -4,8 +4,28 @@ if {[info commands at_mean_arrival] eq ""} {
     source $::env(SIGNOFF_SDC_HELPER)
 }
 
-# core clock, 900 MHz
-create_clock -name clk -period 1111 [get_ports clk]
+# Speed grades: the core clock's period and each port group's budget, in ps. The 900 MHz grade is that of
+# releases 1.0 and 1.1; at 1 GHz every budget keeps the 900 MHz grade's share of the cycle, rounded up to the
+# picosecond. The AXI4-Lite budgets count on the divided clock, twice the core period. The grade is the Tcl or
+# environment variable L1D_GRADE, 900mhz where neither is set.
+set grades {
+    900mhz {period 1111 lsu 722 tlb 555 l2 445 axi 1110 other 555}
+    1ghz   {period 1000 lsu 650 tlb 500 l2 401 axi 1000 other 500}
+}
+if {[info exists ::L1D_GRADE]} {
+    set grade $::L1D_GRADE
+} elseif {[info exists ::env(L1D_GRADE)]} {
+    set grade $::env(L1D_GRADE)
+} else {
+    set grade 900mhz
+}
+if {![dict exists $grades $grade]} {
+    error "L1D_GRADE is $grade, which is none of [dict keys $grades]"
+}
+set budget [dict get $grades $grade]
+
+# core clock
+create_clock -name clk -period [dict get $budget period] [get_ports clk]
 
 # register-block clock, generated on the output of the gate that clk_axi_en opens every second cycle
 create_generated_clock -name clk_axi -source [get_ports clk] -edges {1 2 5} \
@@ -46,35 +66,35 @@ set axi [at_mean_arrival clk_axi]
 # load-store unit
 set lsu_inputs [get_ports -filter "direction == input" lsu_*]
 set lsu_outputs [get_ports -filter "direction == output" lsu_*]
-set_input_delay {*}$core -max 722 $lsu_inputs
+set_input_delay {*}$core -max [dict get $budget lsu] $lsu_inputs
 set_input_delay {*}$core -min 0 $lsu_inputs
-set_output_delay {*}$core -max 722 $lsu_outputs
+set_output_delay {*}$core -max [dict get $budget lsu] $lsu_outputs
 set_output_delay {*}$core -min 0 $lsu_outputs
 
 # data TLB
 set tlb_inputs [get_ports tlb_*]
-set_input_delay {*}$core -max 555 $tlb_inputs
+set_input_delay {*}$core -max [dict get $budget tlb] $tlb_inputs
 set_input_delay {*}$core -min 0 $tlb_inputs
 
 # L2 miss, fill and eviction channels
 set l2_inputs [get_ports -filter "direction == input" l2_*]
 set l2_outputs [get_ports -filter "direction == output" l2_*]
-set_input_delay {*}$core -max 445 $l2_inputs
+set_input_delay {*}$core -max [dict get $budget l2] $l2_inputs
 set_input_delay {*}$core -min 0 $l2_inputs
-set_output_delay {*}$core -max 445 $l2_outputs
+set_output_delay {*}$core -max [dict get $budget l2] $l2_outputs
 set_output_delay {*}$core -min 0 $l2_outputs
 
 # AXI4-Lite slave and its reset, on the divided clock
 set axi_inputs [get_ports -filter "direction == input" axi_*]
 set axi_outputs [get_ports -filter "direction == output" axi_*]
-set_input_delay {*}$axi -max 1110 $axi_inputs
+set_input_delay {*}$axi -max [dict get $budget axi] $axi_inputs
 set_input_delay {*}$axi -min 0 $axi_inputs
-set_output_delay {*}$axi -max 1110 $axi_outputs
+set_output_delay {*}$axi -max [dict get $budget axi] $axi_outputs
 set_output_delay {*}$axi -min 0 $axi_outputs
 
 # core reset, clock phase and scan ports: half a core cycle
 set other_inputs [get_ports {rst_n clk_axi_en scan_en scan_in*}]
-set_input_delay {*}$core -max 555 $other_inputs
+set_input_delay {*}$core -max [dict get $budget other] $other_inputs
 set_input_delay {*}$core -min 0 $other_inputs
-set_output_delay {*}$core -max 555 [get_ports scan_out*]
+set_output_delay {*}$core -max [dict get $budget other] [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
