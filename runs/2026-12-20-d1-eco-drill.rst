@@ -74,8 +74,8 @@ AXI in, setup at SS and hold at FF        +650.1, +30.2  +649.7, +29.7
 AXI out, setup at SS and hold at FF       +870.3, +56.7  +870.5, +56.5
 ========================================= ============== ==============
 
-The other path classes did not change, andshift          mode moved by less than
-0.2 ps.
+The other path classes did not change, and the ``shift`` mode moved by less
+than 0.2 ps.
 
 ``make eco-drill-bad`` runs tests/cases/eco_drill_bad, which moves the spare
 register and adds an inverter. The stage refused it and wrote no layout::
