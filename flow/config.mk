@@ -70,3 +70,12 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+
+# The 1 GHz grade's settings.
+ifeq ($(L1D_GRADE),1ghz)
+# Spare clusters: control clusters every second bin, as other clusters, and
+# none over the core's empty parts (the control patterns of this grade are in
+# the placement script).
+export SPARE_CONTROL_STEP = 2
+export SPARE_LOGIC_MIN = 20
+endif

@@ -105,6 +105,20 @@ utl::info FLW 962 "joined $joined macro clock pins to the nets above register tr
 # One more buffer ahead of the register tree then lets the branch reach the
 # macros before the registers around them.
 set root_buffer [$block findInst clkbuf_0_clk]
+if {$root_buffer eq "NULL"} {
+  # a tree without that name: its root is the one buffer on the clock port's net
+  set roots {}
+  foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend roots [$iterm getInst]
+    }
+  }
+  if {[llength $roots] != 1} {
+    utl::error FLW 964 "[llength $roots] buffers on the clock port's net, where the tree's root should be one"
+  }
+  set root_buffer [lindex $roots 0]
+  utl::info FLW 964 "the tree's root buffer is [$root_buffer getName]"
+}
 set root_net [[$root_buffer findITerm A] getNet]
 lassign [$root_buffer getLocation] root_x root_y
 set root_x [expr {$root_x / double($dbu)}]
@@ -195,5 +209,17 @@ set_dont_touch [get_cells {clock_register_delay macro_clock_*}]
 set_dont_touch [get_nets {clock_register_delay_clk macro_clock_*}]
 
 source [file join [file dirname [info script]] cts_port_buffers.tcl]
-repair_timing_helper
+
+# Hold repair may take the delay cells that HOLD_DELAY_CELLS names, which the
+# don't-use list keeps from every other repair; setup repair runs first,
+# without them.
+if {[env_var_exists_and_non_empty HOLD_DELAY_CELLS]} {
+  repair_timing_helper -setup
+  set delay_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+  unset_dont_use $delay_cells
+  repair_timing_helper -hold
+  set_dont_use $delay_cells
+} else {
+  repair_timing_helper
+}
 detailed_placement

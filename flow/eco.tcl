@@ -106,7 +106,14 @@ if {!$to_fix} {
 
   repair_design
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  if {[env_var_exists_and_non_empty HOLD_DELAY_CELLS]} {
+    set delay_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use $delay_cells
+  } else {
+    repair_timing -hold -hold_margin $hold_margin
+  }
 
   foreach inst [$block getInsts] {
     set name [$inst getName]

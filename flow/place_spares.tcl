@@ -1,5 +1,5 @@
 # the flow sources this inside a procedure, and the procedures below share these
-global db spare_kinds icg_master tie_master pitch rows_by_y row_height taken
+global db spare_kinds icg_master tie_master pitch rows_by_y row_height taken near near_bins
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -25,9 +25,18 @@ set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
 
 # control registers: the arbiter, the line buffers and miss queue, the alias
 # path, the flush walk, the register block and the pending loads, without the
-# data registers beside them
+# data registers beside them. These are release 1.1's patterns, which the base
+# layout keeps; they leave out the register block's read data, the event
+# counters and the restart's pending loads.
 set control_pattern {^(arbiter|flush|regs|pipeline|miss_unit|pending_loads)\.}
 set data_pattern {data|evict_upper|_stage}
+# The 1 GHz layout's patterns take those in (design review R15).
+set control_pattern_1ghz {^(arbiter|flush|regs|pipeline|miss_unit|counters|restart\.pending_loads)\.}
+set data_pattern_1ghz {[._]data|evict_upper|_stage}
+if {[info exists ::env(L1D_GRADE)] && $::env(L1D_GRADE) eq "1ghz"} {
+  set control_pattern $control_pattern_1ghz
+  set data_pattern $data_pattern_1ghz
+}
 
 set pitch [expr {round($::env(SPARE_PITCH) * $dbu)}]
 set sparse_step $::env(SPARE_SPARSE_STEP)
@@ -39,34 +48,138 @@ set core [$block getCoreArea]
 set bins_x [expr {([$core dx] + $pitch - 1) / $pitch}]
 set bins_y [expr {([$core dy] + $pitch - 1) / $pitch}]
 set control_count {}
+proc bin_of {inst} {
+  global pitch
+  set core [[ord::get_db_block] getCoreArea]
+  set box [$inst getBBox]
+  return [list [expr {(([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / $pitch}] \
+    [expr {(([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $pitch}]]
+}
+proc bin_value {counts bin} {
+  return [expr {[dict exists $counts $bin] ? [dict get $counts $bin] : 0}]
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] ne "CORE"} {
     continue
   }
-  set box [$inst getBBox]
-  set bin [list [expr {(([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / $pitch}] \
-    [expr {(([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $pitch}]]
+  set bin [bin_of $inst]
   set name [$inst getName]
   if {[$master isSequential] && [regexp $control_pattern $name] && ![regexp $data_pattern $name]} {
     dict incr control_count $bin
   }
 }
 
-# cluster sites: every bin with control registers, and every other bin in each
-# direction elsewhere, since timing-driven placement later moves logic into
-# bins that the first placement left empty
+# Where SPARE_LOGIC_MIN is set, a cluster over other logic needs that many
+# cells of the first placement within 20 um of its bin's centre, the test
+# that the spare check applies to the routed layout, so that none stands in
+# the core's empty parts.
+set logic_min [expr {[info exists ::env(SPARE_LOGIC_MIN)] ? $::env(SPARE_LOGIC_MIN) : 0}]
+set near [expr {20 * $dbu}]
+set near_bins {}
+if {$logic_min > 0} {
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict lappend near_bins [list [expr {$x / $near}] [expr {$y / $near}]] [list $x $y]
+  }
+}
+proc cells_near {x y} {
+  global near near_bins
+  set count 0
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set bin [list [expr {$x / $near + $dx}] [expr {$y / $near + $dy}]]
+      if {![dict exists $near_bins $bin]} {
+        continue
+      }
+      foreach point [dict get $near_bins $bin] {
+        if {hypot([lindex $point 0] - $x, [lindex $point 1] - $y) <= $near} {
+          incr count
+        }
+      }
+    }
+  }
+  return $count
+}
+
+# Where SPARE_CONTROL_STEP is above 1, control clusters stand on that
+# coarser grid too, each where its block of step by step bins holds
+# SPARE_CONTROL_MIN control registers: the control logic, the arbitration and
+# the alias path among it, is the densest and most critical logic, and a
+# cluster on every bin of it took the room that placement and repair needed
+# there, while a cluster every two bins still reaches every control register
+# well within the specification's bound.
+set control_step [expr {[info exists ::env(SPARE_CONTROL_STEP)] ? $::env(SPARE_CONTROL_STEP) : 1}]
+proc block_count {counts bx by step} {
+  set total 0
+  for {set dx 0} {$dx < $step} {incr dx} {
+    for {set dy 0} {$dy < $step} {incr dy} {
+      incr total [bin_value $counts [list [expr {$bx + $dx}] [expr {$by + $dy}]]]
+    }
+  }
+  return $total
+}
+
+# cluster sites: every bin (or block of bins) with control registers, and
+# every other bin in each direction elsewhere, since timing-driven placement
+# later moves logic into bins that the first placement left empty; a cluster
+# goes to the middle of its bin or block
+# With the coarser control grid, the blocks of control clusters are found
+# first, and clusters over other logic stand on every other bin of a
+# checkerboard outside them, twice as many as on the coarse grid, so that the
+# spares keep their share of the logic.
+set control_blocks {}
+set control_area {}
+if {$control_step > 1} {
+  for {set by 0} {$by < $bins_y} {incr by $control_step} {
+    for {set bx 0} {$bx < $bins_x} {incr bx $control_step} {
+      if {[block_count $control_count $bx $by $control_step] >= $control_min} {
+        dict set control_blocks [list $bx $by] 1
+        for {set dx 0} {$dx < $control_step} {incr dx} {
+          for {set dy 0} {$dy < $control_step} {incr dy} {
+            dict set control_area [list [expr {$bx + $dx}] [expr {$by + $dy}]] 1
+          }
+        }
+      }
+    }
+  }
+}
 set sites {}
+set empty_sites 0
 for {set by 0} {$by < $bins_y} {incr by} {
   for {set bx 0} {$bx < $bins_x} {incr bx} {
     set bin [list $bx $by]
-    set control [expr {[dict exists $control_count $bin] ? [dict get $control_count $bin] : 0}]
-    if {$control >= $control_min} {
-      lappend sites [list $bx $by control]
-    } elseif {$bx % $sparse_step == 0 && $by % $sparse_step == 0} {
+    if {$control_step > 1} {
+      if {[dict exists $control_blocks $bin]} {
+        lappend sites [list $bx $by control]
+        continue
+      }
+      set logic [expr {![dict exists $control_area $bin] && ($bx + $by) % $sparse_step == 0}]
+    } else {
+      if {[bin_value $control_count $bin] >= $control_min} {
+        lappend sites [list $bx $by control]
+        continue
+      }
+      set logic [expr {$bx % $sparse_step == 0 && $by % $sparse_step == 0}]
+    }
+    if {$logic} {
+      if {$logic_min > 0 && [cells_near [expr {[$core xMin] + $bx * $pitch + $pitch / 2}] \
+          [expr {[$core yMin] + $by * $pitch + $pitch / 2}]] < $logic_min} {
+        incr empty_sites
+        continue
+      }
       lappend sites [list $bx $by logic]
     }
   }
+}
+if {$logic_min > 0} {
+  utl::info FLW 976 "spares: $empty_sites logic cluster sites left out with fewer than $logic_min cells within 20 um"
 }
 
 # free row spans, without the macros, their halos, blockages, taps and
@@ -203,8 +316,9 @@ set spares {}
 set lows {}
 foreach site $sites {
   lassign $site bx by kind
-  set x [expr {[$core xMin] + $bx * $pitch + $pitch / 2}]
-  set y [expr {[$core yMin] + $by * $pitch + $pitch / 2}]
+  set size [expr {$kind eq "control" ? $control_step : 1}]
+  set x [expr {[$core xMin] + $bx * $pitch + $size * $pitch / 2}]
+  set y [expr {[$core yMin] + $by * $pitch + $size * $pitch / 2}]
   set with_icg 1
   foreach gate $icg_points {
     if {abs([lindex $gate 0] - $x) + abs([lindex $gate 1] - $y) <= $icg_spacing} {

@@ -34,7 +34,7 @@ check-skew:
 
 check-spares:
 	@mkdir -p $(CHECKS_DIR)
-	@$(call layout_check,spare_cells,spare_cells.txt spare_clusters.txt spare_pct.txt spare_reach_*.txt)
+	@$(call layout_check,spare_cells,spare_cells.txt spare_clusters.txt spare_pct.txt spare_reach_*.txt spare_crowding.txt spare_lonely_clusters.txt)
 
 # scan shift through every chain, with the lengths traced in the netlist
 check-scan:
@@ -69,6 +69,7 @@ check-reset:
 WORST_PATHS_SPEF ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics
 WORST_PATHS_FORWARD ?= $(if $(filter restart,$(REVISION)),1,0)
 WORST_PATHS_EXCERPTS ?= $(CHECK_FIGURES)
+WORST_PATHS_GENERATOR ?= make worst-paths REVISION=$(REVISION) CHECK_STAGE=$(CHECK_STAGE)
 
 .PHONY: worst-paths
 worst-paths:
@@ -79,7 +80,7 @@ worst-paths:
 		CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(WORST_PATHS_SPEF)/$$corner.spef CHECK_CORNER=$$corner \
 		CHECK_REPORT=$(CHECKS_DIR)/worst_paths_$$corner.txt CHECK_FORWARD=$(WORST_PATHS_FORWARD) \
 		CHECK_EXCERPT=$(WORST_PATHS_EXCERPTS)/worst_paths_$$corner.txt \
-		CHECK_GENERATOR="make worst-paths REVISION=$(REVISION) CHECK_STAGE=$(CHECK_STAGE)" \
+		CHECK_GENERATOR="$(WORST_PATHS_GENERATOR)" \
 		$(CHECK_OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/worst_paths.tcl \
 		> $$log 2>&1; result=$$?; \
 		grep -E " ps$$|^(FAIL|EXCERPT)" $$log || tail -n 3 $$log; \

@@ -104,14 +104,14 @@ eco-drill-equivalence-released:
 
 # sign-off on the drill's layout, and the same timing checks on the released one for the figures before
 eco-drill-signoff: $(ECO_DRILL_SYNTH)/$(TOP).v
-	signoff run $(ECO_DRILL_CONFIG) --only $(ECO_DRILL_CHECKS) --out $(BUILD)/eco-drill-signoff -j $(THREADS)
+	$(SIGNOFF) run $(ECO_DRILL_CONFIG) --only $(ECO_DRILL_CHECKS) --out $(BUILD)/eco-drill-signoff -j $(THREADS)
 
 eco-drill-before: $(ECO_DRILL_SYNTH)/$(TOP).v
-	signoff run $(ECO_DRILL_CONFIG) -D def=$(ECO_DRILL_START) --only $(ECO_DRILL_TIMING) --out $(BUILD)/eco-drill-before \
+	$(SIGNOFF) run $(ECO_DRILL_CONFIG) -D def=$(ECO_DRILL_START) --only $(ECO_DRILL_TIMING) --out $(BUILD)/eco-drill-before \
 		-j $(THREADS)
 
 eco-drill-bench: $(ECO_DRILL_RTL)/design.json
-	signoff run $(ECO_DRILL_CONFIG) --only bench --out $(BUILD)/eco-drill-bench -j $(THREADS)
+	$(SIGNOFF) run $(ECO_DRILL_CONFIG) --only bench --out $(BUILD)/eco-drill-bench -j $(THREADS)
 
 # worst path of each class, and the worst through each rewired cell, before and after, on sign-off's
 # extraction of each layout

@@ -34,6 +34,10 @@ set reach_icg 70
 set share_low 2.0
 set share_high 5.0
 
+# the 1 GHz layout's bounds on crowding and on clusters away from logic
+set crowding_max 40
+set lonely_max 5
+
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
@@ -46,9 +50,11 @@ if {![file readable $place_script]} {
 set handle [open $place_script]
 set text [read $handle]
 close $handle
-if {![regexp -line {^set control_pattern \{(.+)\}$} $text -> control_pattern] ||
-    ![regexp -line {^set data_pattern \{(.+)\}$} $text -> data_pattern]} {
-  puts "FAIL spare_cells: no control_pattern or data_pattern in the spare placement script"
+# (the 1 GHz grade's layout has patterns of its own)
+set suffix [expr {[info exists ::env(L1D_GRADE)] && $::env(L1D_GRADE) eq "1ghz" ? "_1ghz" : ""}]
+if {![regexp -line "^set control_pattern$suffix \\{(.+)\\}\$" $text -> control_pattern] ||
+    ![regexp -line "^set data_pattern$suffix \\{(.+)\\}\$" $text -> data_pattern]} {
+  puts "FAIL spare_cells: no control_pattern$suffix or data_pattern$suffix in the spare placement script"
   exit 2
 }
 
@@ -146,6 +152,7 @@ proc fault {rule text} {
 }
 set spares {}
 set logic_cells 0
+set logic_points {}
 set control {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -158,6 +165,7 @@ foreach inst [$block getInsts] {
     continue
   }
   incr logic_cells
+  lappend logic_points [centre $inst]
   if {![$master isSequential] || ![regexp $control_pattern $name] || [regexp $data_pattern $name]} {
     continue
   }
@@ -184,6 +192,7 @@ if {[dict size $control] == 0} {
 
 # names, masters, placement and ties of every spare
 set clusters {}
+set cluster_points {}
 set unused {}
 set by_region {}
 foreach inst $spares {
@@ -232,6 +241,9 @@ foreach inst $spares {
     fault placement "$name lies over a macro"
   }
   dict incr by_region "$region,$kind"
+  if {$kind ne "tie"} {
+    dict lappend cluster_points $cluster [list $x $y]
+  }
 
   set tied 1
   foreach iterm [$inst getITerms] {
@@ -419,6 +431,69 @@ report_figure spare_clusters [dict size $clusters]
 report_figure spare_pct $share
 if {$share < $share_low || $share > $share_high} {
   fault share "$cells spares are $share% of $logic_cells logic cells, outside $share_low% to $share_high%"
+}
+
+# Where the spares stand against the logic: the most spares in one 10 by 20
+# um bin, and the clusters with fewer than 20 logic cells within 20 um of
+# their middle. The 1 GHz layout places its spares to bound both; release
+# 1.1's layouts predate the bounds and get the figures only.
+set crowd_w [expr {10 * $dbu}]
+set crowd_h [expr {20 * $dbu}]
+set crowd {}
+dict for {cluster points} $cluster_points {
+  foreach point $points {
+    dict incr crowd [list [expr {([lindex $point 0] - [$core xMin]) / $crowd_w}] \
+      [expr {([lindex $point 1] - [$core yMin]) / $crowd_h}]]
+  }
+}
+set most 0
+dict for {bin count} $crowd {
+  set most [expr {max($most, $count)}]
+}
+set near [expr {20 * $dbu}]
+set logic_bins {}
+foreach point $logic_points {
+  dict lappend logic_bins [list [expr {[lindex $point 0] / $near}] [expr {[lindex $point 1] / $near}]] $point
+}
+set lonely {}
+dict for {cluster points} $cluster_points {
+  set cx 0
+  set cy 0
+  foreach point $points {
+    incr cx [lindex $point 0]
+    incr cy [lindex $point 1]
+  }
+  set cx [expr {$cx / [llength $points]}]
+  set cy [expr {$cy / [llength $points]}]
+  set count 0
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set bin [list [expr {$cx / $near + $dx}] [expr {$cy / $near + $dy}]]
+      if {![dict exists $logic_bins $bin]} {
+        continue
+      }
+      foreach point [dict get $logic_bins $bin] {
+        if {hypot([lindex $point 0] - $cx, [lindex $point 1] - $cy) <= $near} {
+          incr count
+        }
+      }
+    }
+  }
+  if {$count < 20} {
+    lappend lonely spare_$cluster
+  }
+}
+puts "at most $most spares in one 10 x 20 um bin; [llength $lonely] clusters with fewer than 20 logic cells within 20 um\
+  [lrange $lonely 0 9]"
+report_figure spare_crowding $most
+report_figure spare_lonely_clusters [llength $lonely]
+if {$suffix eq "_1ghz"} {
+  if {$most > $crowding_max} {
+    fault crowding "$most spares in one 10 x 20 um bin, above $crowding_max"
+  }
+  if {[llength $lonely] > $lonely_max} {
+    fault crowding "[llength $lonely] clusters with fewer than 20 logic cells within 20 um, above $lonely_max"
+  }
 }
 
 if {[dict size $faults] > 0} {

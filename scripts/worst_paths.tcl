@@ -32,6 +32,7 @@ set reverse_macros [get_cells -hierarchical -filter "ref_name == fakeram7_256x34
 set load_data_flops [get_cells -hierarchical -filter "full_name =~ load_align.load_data*"]
 set classes [list \
   "LSU request to macro pins" [list -from [get_ports -filter "direction == input" lsu_req_*] -to $macro_inputs] \
+  "every path into macro pins" [list -to $macro_inputs] \
   "data macros to read-data flops" [list -from $data_macros] \
   "load-data out" [list -to [get_ports lsu_resp_data*]] \
   "alias loop from reverse-index macros" [list -from $reverse_macros] \
@@ -40,6 +41,11 @@ set classes [list \
   "L2 out" [list -to [get_ports -filter "direction == output" l2_*]] \
   "AXI in" [list -from [get_ports -filter "direction == input" axi_*]] \
   "AXI out" [list -to [get_ports -filter "direction == output" axi_*]] \
+  "store merge into data macros" [list -from $data_macros \
+    -to [get_pins -of_objects $data_macros -filter "direction == input"]] \
+  "reset and clock phase in" [list -from [get_ports {rst_n clk_axi_en}]] \
+  "clk to clk_axi" [list -from [get_clocks clk] -to [get_clocks clk_axi]] \
+  "clk_axi to clk" [list -from [get_clocks clk_axi] -to [get_clocks clk]] \
 ]
 if {[info exists ::env(CHECK_FORWARD)] && $::env(CHECK_FORWARD)} {
   set pending [get_cells -hierarchical -filter "full_name =~ restart.pending_loads.*"]
