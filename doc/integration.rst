@@ -291,9 +291,9 @@ Clocks
 clock        source                                     frequency period    clocks
 ============ ========================================== ========= ========= ========================================
 ``clk``      pin ``clk``, south edge, x = 179.928 um    900 MHz   1.111 ns  every register outside the AXI4-Lite
-                                                                            slave, and the 24 macros
+                                                        (1 GHz)   (1.000)   slave, and the 24 macros
 ``clk_axi``  ``clk`` through a clock gate inside the    450 MHz   2.222 ns  the AXI4-Lite slave and its registers
-             block, opened by ``clk_axi_en``
+             block, opened by ``clk_axi_en``            (500 MHz) (2.000)
 ============ ========================================== ========= ========= ========================================
 
 The two clocks are synchronous and no synchronizer is used. The chip divides
@@ -302,7 +302,8 @@ in each ``clk`` cycle that ends on a rising edge of that divided clock, and
 low in the other cycles. Each rising edge of ``clk_axi`` then coincides with
 a rising edge of ``clk`` and with the divided clock's edge at the AXI4-Lite
 master, which samples and drives the ``axi_`` ports at those edges.
-``clk_axi_en`` is timed against ``clk`` with the 555 ps input budget below.
+``clk_axi_en`` is timed against ``clk`` with the 555 ps input budget below
+(500 ps in the 1 GHz grade, in brackets).
 Sign-off timed ``clk_axi`` as ``clk`` divided by two (a generated clock on
 edges 1, 2 and 5 of ``clk``), so the enable must be high in every second
 cycle and no other pattern is timed.

@@ -37,7 +37,8 @@ Clocks and resets
 =============== ====== ==== ==========================================================
 port            dir    bits function
 =============== ====== ==== ==========================================================
-``clk``         in     1    core clock, 900 MHz
+``clk``         in     1    core clock, 900 MHz, or 1 GHz in the production
+                            revision's faster grade
 ``rst_n``       in     1    synchronous reset of the ``clk`` domain, active low
 ``clk_axi_en``  in     1    high in each ``clk`` cycle that ends on a rising edge of
                             the divided AXI4-Lite clock
@@ -49,8 +50,9 @@ port            dir    bits function
 its rising edges coincides with a rising edge of ``clk``. The AXI4-Lite
 master is clocked by the same divided clock and samples and drives the
 ``axi_`` ports at those edges. The SoC drives ``clk_axi_en`` high in every
-second cycle, and the block works with any pattern that leaves it high at
-least once in every two cycles.
+second cycle, and never in two cycles running: every ``clk_axi`` path and
+AXI4-Lite port budget is timed over two ``clk`` cycles, and no other
+pattern is timed or tested.
 
 Load-store unit
 ---------------

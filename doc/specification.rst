@@ -73,9 +73,10 @@ Clocks and resets
 =========== =============== ========== ================================================ ======================================
 clock       kind            period     source                                           clocks
 =========== =============== ========== ================================================ ======================================
-``clk``     port clock      1.111 ns   core clock, 900 MHz                              every register and macro outside the
-                                                                                        AXI4-Lite slave
+``clk``     port clock      1.111 ns   core clock, 900 MHz (1.000 ns, 1 GHz, in the     every register and macro outside the
+                                       production revision's faster grade)              AXI4-Lite slave
 ``clk_axi`` generated       2.222 ns   clock gate on ``clk`` enabled by ``clk_axi_en``  AXI4-Lite slave and its registers
+                            (2.000 ns)
 =========== =============== ========== ================================================ ======================================
 
 The SoC drives ``clk_axi_en`` high in each core cycle that ends on a rising
@@ -116,7 +117,8 @@ Modes and corners
 mode      clocks                          case analysis       purpose
 ========= =============================== =================== ==========================================
 ``func``  ``clk`` 1.111 ns,               ``scan_en`` = 0     functional timing and sign-off
-          ``clk_axi`` 2.222 ns
+          ``clk_axi`` 2.222 ns (1.000
+          and 2.000 ns at 1 GHz)
 ``shift`` ``clk`` 10 ns                   ``scan_en`` = 1     scan shift, every clock gate open through
                                                               its test enable
 ========= =============================== =================== ==========================================
@@ -457,7 +459,8 @@ multiplexers in order:
 6. the load-data registers beside the ``lsu_resp_data`` pins, which drive
    the port as in the base revision.
 
-The port budgets do not change. The LSU output budget is 722 ps outside the
+The port budgets do not change (the 1 GHz grade scales all of them with the
+period, section The 1 GHz grade). The LSU output budget is 722 ps outside the
 block, 65% of the 1,111 ps period, which leaves 356 ps from the load-data
 registers to the pins, and load data still leaves straight from those
 registers. The L2 fill input budget is 445 ps outside the block, which leaves
@@ -531,11 +534,177 @@ AXI4-Lite out                                2,222 - 1,110 - 33 = 1,079 ps      
 in ``func``
 ============================================ ======================================== ========== ==================================
 
+At 1 GHz the same paths have, before and after the driver and clock terms:
+LSU request 262 and 202 ps, alias loop 672 and 642 ps, TLB page 467 and 407
+ps, data macro to word register 727 and 697 ps, load data out 317 and 287
+ps, L2 in 566 and 506 ps, L2 out 566 and 536 ps, AXI4-Lite in 967 and 907
+ps, AXI4-Lite out 967 and 937 ps, and the other ports 467 and 407 ps.
+
 The first three paths set the placement of the tag and reverse-index cluster.
 Every macro input needs 50 ps of hold at FF while every input port is held
 only 0 ps after the clock, so hold buffers are expected on the request path
 and on macro write data and addresses. The data macros are clocked on a branch
 of their own up to 30 ps before their channel registers to cut that padding.
+
+The 1 GHz grade
+---------------
+
+The production revision is also sold at a 1 GHz core clock. The grade is the
+same block, outline, pins and function: one layout of the restart revision,
+synthesized and laid out for 1 GHz, is signed off at 1 GHz by
+signoff/wulfenite_l1d_1ghz.toml and at 900 MHz by
+signoff/wulfenite_l1d_restart.toml. The grade's limits are the specification's
+(core clock 1.000 ns, ``clk_axi`` 2.000 ns, scan shift 10 ns, the same
+uncertainty, corners and derates, the macros' powers scaled to 1 GHz for the
+drop), and every port budget keeps the 900 MHz grade's share of the cycle,
+rounded up to the picosecond. The functional constraints hold the period and
+every budget of both grades in one table, chosen by the variable
+``L1D_GRADE``. The base revision keeps its 900 MHz layout of release 1.1.
+
+=========================== ============= ============= =====================================
+port group                  900 MHz       1 GHz         share of the cycle at 900 MHz
+=========================== ============= ============= =====================================
+LSU request in, load data   722 ps        650 ps        65.0%
+out
+data TLB page in            555 ps        500 ps        50.0%
+L2 in and out               445 ps        401 ps        40.1%
+AXI4-Lite in and out        1,110 ps      1,000 ps      50.0% of ``clk_axi``
+(``clk_axi``)
+other ports                 555 ps        500 ps        50.0%
+=========================== ============= ============= =====================================
+
+Load-to-use stays five cycles and the alias check one cycle; no RTL changes
+for the grade, so the base revision's function and netlist are untouched.
+
+Starting point
+~~~~~~~~~~~~~~
+
+Release 1.1's restart layout (run S12), unchanged and timed at 1 GHz on
+sign-off's extraction (run G1), misses setup in three path classes and meets
+hold in all:
+
+======================================= ============ ============ ============
+class (``make worst-paths``)            900 MHz, S12 1 GHz, G1    hold at FF
+======================================= ============ ============ ============
+LSU request to macro pins               +30.6 ps     -8.4 ps      +17.8 ps
+alias loop from reverse-index macros    +55.9 ps     -55.1 ps     +196.2 ps
+TLB in                                  +35.2 ps     -20.8 ps     +20.7 ps
+data macros to read-data flops          +226.7 ps    +115.7 ps    +209.7 ps
+load-data out                           +125.6 ps    +86.6 ps     +56.7 ps
+L2 in                                   +117.0 ps    +50.0 ps     +16.4 ps
+L2 out                                  +188.1 ps    +121.1 ps    +66.7 ps
+======================================= ============ ============ ============
+
+Causes, read from the paths (runs/figures/g1/):
+
+- LSU request to the tag macros' address: the request bit passes three hold
+  buffers (113 ps at SS) and the address multiplexer (79 ps) to the four tag
+  banks. The buffers pad the macros' 50 ps address hold at FF against the
+  port's 0 ps hold budget, in steps of 11 to 23 ps at FF, and were placed by
+  a repair that saw 900 MHz slack on the path.
+- TLB page to the registered hit: two hold buffers (68 ps at SS) stand between
+  the port and its input buffer, which fans out to eight loads. The short
+  branch into the page register needs the padding, but a repair that saw
+  900 MHz slack on the compare branch put it ahead of the fork, where the
+  32-bit compare carries it too.
+- Alias loop: the reverse-index macro's read (240 ps) and twenty stages of
+  compare, selection and enable logic to a victim-line register, mapped and
+  sized for 1.111 ns with few SLVT cells; nothing in the path is padding.
+
+Fixes, each where it is cheapest
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. Synthesis and every repair at the grade's clock. All three causes are
+   settings of a flow that targeted 1.111 ns: the mapping and sizing of the
+   alias loop, and hold padding that a setup-aware repair would not have put
+   on a path without slack. Synthesizing the restart RTL and laying it out
+   with the 1 GHz constraints, with no script changed, is the cheapest fix
+   and comes first (run G2). G2 decides whether RTL is needed; the production
+   layout, which differs from it by the spares, is judged again class by
+   class (run S14).
+2. RTL. Not needed if 1 closes the classes: the alias check stays in one
+   cycle and load-to-use at five, and the base's function does not change.
+3. Floorplan and placement. The macro placement, pins and outline are frozen
+   by the base. The spares are placed anew (below), which gives the critical
+   logic back the room that the 12 um control grid took in the core's middle.
+4. Clock arrival at the macros. Unchanged: the tag and reverse-index macros
+   keep their own buffers on the register tree, and the data macros their
+   branch 20 ps ahead of the registers' mean. Every path into a macro pin
+   keeps its hold at FF, shown for each class by ``make worst-paths``.
+5. Hold padding. The kit's delay cells (HB1xp67 to HB4xp67) are barred by the
+   platform's don't-use patterns. Whether hold repair may take them is decided
+   by run G3, which frees them for hold repair alone.
+6. Threshold and sizing. Repair swaps thresholds and sizes; SLVT may reach
+   35% of the cells, and the restart used 3.4% at 900 MHz.
+
+Results
+~~~~~~~
+
+Every class closed at the first fix. The runs (records in runs/):
+
+====== ============================================ ========== ========== =================================
+run    change                                       setup at   hold at    binding path
+                                                    SS, 1 GHz  FF
+====== ============================================ ========== ========== =================================
+G1     release 1.1's restart layout, unchanged      -55.1 ps   +9.3 ps    alias loop; LSU request -8.4,
+                                                                          TLB page -20.8, reset -5.4 ps
+G2     synthesis and layout at 1 GHz, release       +27.6 ps   +2.5 ps    LSU request into the tag macros
+       1.1's scripts
+G3     G2 with delay cells for hold repair          +10.9 ps   +3.1 ps    LSU request, through a delay cell
+G4     G3 with the new spare placement              +10.2 ps   +1.2 ps    LSU request
+G5     the new spare placement, no delay cells      +1.4 ps    +10.1 ps   LSU request
+G6     G5 with a 25 ps setup margin in the ECO      flow only  flow only  LSU request; the hold repair
+       stage                                                              took the gain back
+S14    production layout: new spares (20 um test),  +4.4 ps    +4.8 ps    LSU request into the tag macros
+       no delay cells, eight threads
+====== ============================================ ========== ========== =================================
+
+Hold repair does not take the delay cells (run G3): on the LSU request path,
+where hold at FF and setup at SS meet on the same wires, an HB1xp67 gave
+about 12 ps at FF for 48 ps at SS, four to one, against about 2.3 to one for
+the BUFx2 hold buffers, and the block lost 17 ps of setup. The LSU request
+into the tag macros binds in every run. The tag macros take their clock about
+25 ps after the registers' mean at FF and about 37 ps before it at SS (S14,
+the 5% derates included), so a request bit needs about 83 ps at FF and at
+most about 230 ps at SS, and its hold padding costs about 2.3 ps at SS for
+each picosecond at FF. Between runs the path's slack moves with the padding
+that the repair leaves on it after routing (2.5 ps of hold to spare in G2,
+14.0 ps in G5), by up to 27 ps, with no change in its cause.
+
+Spare cells of the 1 GHz layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 put a control cluster on every 12 um bin with four control
+registers, so the core's middle, where arbitration and the alias path sit,
+held 64 to 65 spares in single 10 by 20 um bins, and a logic cluster on every
+second bin whatever the first placement put there, so 22 to 28 clusters stood
+with fewer than 20 logic cells within 20 um, most in the empty south-east and
+south-west corners. The 1 GHz layout keeps the recipes, the reach bounds and
+the share, and places:
+
+- control clusters on a 24 um grid, each where its block of two by two bins
+  holds at least four control registers;
+- logic clusters on every other 12 um bin of a checkerboard outside those
+  blocks, twice the density of release 1.1's logic grid, so that the share
+  stays above 2%;
+- no logic cluster on a bin with fewer than 20 cells of the first placement
+  within 20 um of its centre;
+- the control patterns take in the register block's 32 read-data registers,
+  the 96 event-counter registers and the restart's 72 pending-load registers
+  outside the entries' data (design review R15), which the release 1.1
+  patterns left out.
+
+The own spare check reads the grade's patterns from the placement script and
+reports the most spares in one 10 by 20 um bin and the clusters with fewer
+than 20 logic cells within 20 um, which for the 1 GHz layout it bounds at 40
+and 5. Placement and check use the same test, 20 cells within 20 um of the
+cluster's middle, the one at the first placement and the other on the routed
+layout. Keeping
+clusters off the bins of the paths that the first placement times as critical
+was tried first and dropped: before any repair, that placement is 2.3 ns short
+at 1 GHz on unbuffered fanout, and the worst paths of 10,342 endpoints,
+through 24,235 cells or more than half the logic, come out within 100 ps of
+failing, so that timing marks no region.
 
 Floorplan
 ---------
@@ -644,7 +813,8 @@ M9     1.6 um            under each pad        two straps 4 um either side of th
 
 Static IR drop must stay within 3% on each rail, with 4 mW for each data macro
 and 1.5 mW for each tag or reverse-index macro added at full rate, 76 mW for
-the 24 macros. The block is one level, so the whole 3% applies from the pads
+the 24 macros (84.4 mW at 1 GHz, whose limits scale the macros' powers by
+1,000/900). The block is one level, so the whole 3% applies from the pads
 down. The plan wanted straps below metal 8 only where rails and macro pins
 need them. The first grid of that kind gave 6.6% drop on VDD in the flow's own
 analysis, and making each layer ideal in turn showed metals 6 and 5 as the
@@ -715,8 +885,13 @@ Clusters are placed from the first global placement, the one that the scan
 chains are stitched from, on a grid of 12 um bins over the core. Every bin
 that holds at least four registers of the control units gets a control
 cluster at its centre: the arbiter, the line buffers and miss queue, the
-reverse-index and alias path, the flush walk, the register block and the
-pending loads, without their data registers. Every second bin in each
+reverse-index and alias path, the flush walk and the register block, without
+their data registers. Release 1.1's patterns leave out the register block's
+read data (a name with ``data``) and the event counters, and their
+pending-load pattern matches none of the restart's ``restart.pending_loads``
+registers. The 1 GHz layout's patterns add the 32 read-data registers, the
+96 counter registers and the 72 pending-load registers outside the entries'
+data (section The 1 GHz grade). Every second bin in each
 direction elsewhere gets a logic cluster, whether the first placement put
 logic there or not, because the timing-driven placement that follows moves
 logic into bins that the first one left empty. A cluster goes on the nearest
@@ -775,7 +950,12 @@ net, it adds the detour to the net. A spare gate costs 24 to 66 ps on a short
 net at SS, so a fix on a path with less slack than that, such as the LSU
 request or the TLB page into the tag macros, goes ahead of the path's hold
 buffers and takes one of them out of the path in the same change, and is
-timed at SS and FF.
+timed at SS and FF. A metal-only change of the production layout is released
+for the 1 GHz grade only when its own sign-off passes at 1 GHz, and otherwise
+for 900 MHz alone: at 1 GHz the LSU request path into the tag macros has a few
+picoseconds (run S14), less than any spare gate, and its window is set by the
+macros' address hold at FF against the port's 0 ps hold budget, not by
+logic that a fix could remove.
 The flow's metal-only ECO stage starts from the released routed layout and a
 change script, refuses any change to the cells, reroutes only the touched nets
 and writes a new layout. The equivalence checker compares its netlist with the
