@@ -13,8 +13,9 @@ requirements, which worked its hazards through by reading. Each of them held
 for the plan. Each was then written as a directed test and run on the design,
 and only H4 needed a change of the design. *Covered by* names the testbench run, the directed case in
 tests/cases/, the model or the layout run that shows the fix holds. Rows R1
-to R11 come from the review of the restart revision, and rows R12 to R21
-from the review of the spare cells and metal-only changes.
+to R11 come from the review of the restart revision, rows R12 to R21
+from the review of the spare cells and metal-only changes, and rows F1 to F6
+from the review of the plan of the 1 GHz grade.
 
 ==== ============================================== ======== ========================================== ========================================
 id   failing case                                   severity fix, or reason for none                    covered by
@@ -432,4 +433,75 @@ R21  The plan lets a metal-only change route the    editorial The specification 
      nets it touches on any routing layer. Metals 8           the layers of the flow's router.               configuration, whose top layer is M7
      and 9 carry only power, and the flow routes
      signals on metals 2 to 7.
+==== ============================================== ========= ============================================== ========================================== ==================
+
+Review of the 1 GHz grade
+-------------------------
+
+The plan of the 1 GHz grade (specification, section The 1 GHz grade) was
+reviewed from the requirements, the specification, the interface and the
+limits of both grades alone, by a reviewer who had no part in it and read no
+script, run or figure. The reviewer worked a load hit, a miss with an alias
+move, a store to a clean line, register reads and writes and a flush through
+the pipeline at 1 GHz, the change between functional and shift mode, the
+divided clock and one silicon at both grades, and recomputed every port
+budget and the timing-budget table at 1.000 ns. The port budgets, the scaling
+of the macros' powers for the drop (84.4 mW), signing one layout off at both
+grades (hold does not depend on the period) and G1 as a re-timing of S12 held.
+The six findings below were then answered; the figures of S14 are the
+production layout's.
+
+==== ============================================== ========= ============================================== ========================================== ==================
+id   failing case                                   severity  fix, or reason for none                        covered by                                 status
+==== ============================================== ========= ============================================== ========================================== ==================
+F1   The interface lets ``clk_axi_en`` stay high in medium    The interface now says the enable is high in   Not covered by a test: the testbench,      fixed
+     two cycles running ("at least once in every              every second cycle and never in two cycles     which is locked for the grade, drives the
+     two cycles"). ``clk_axi`` then runs at the               running, and that no other pattern is timed    enable every second cycle and checks no
+     core clock, and an AXI4-Lite input has                   or tested, as the integration notes already    other pattern. Sign-off times ``clk_axi``
+     1,000 - 1,000 - 33 = -33 ps at 1 GHz (-32 ps             said.                                          as two ``clk`` cycles in every run.
+     at 900 MHz), while every ``clk_axi`` path was
+     built for two cycles.
+F2   No reserve for a metal-only fix at 1 GHz. A    medium    The specification now says that a metal-only   Run D2, the drill on the production        open: the LSU
+     spare gate costs 24 to 66 ps, the plan closes            change of the production layout is released    layout, judged at 1 GHz.                   request path has
+     the failing classes to zero, and on the LSU              for the 1 GHz grade only when its own                                                     no reserve
+     request path the rule of taking a hold buffer            sign-off passes at 1 GHz, and for 900 MHz
+     out with each spare gate works to a few                  otherwise. In S14 the alias loop keeps
+     picoseconds. A fix that passes at 900 MHz                +59.0 ps, enough for a ``nand2`` or an
+     would fail at 1 GHz and the die would ship               ``ao22`` beside its net, the TLB page +36.5
+     only at 900 MHz.                                         ps and the reset +41.1 ps, but the LSU
+                                                              request into the tag macros +4.4 ps. That
+                                                              path's window is set by the macros' 50 ps
+                                                              hold at FF against the port's 0 ps hold
+                                                              budget, and a reserve there would need the
+                                                              request registered, a sixth load-to-use
+                                                              cycle that the requirements bar.
+F3   The starting point leaves out classes whose    low       ``make worst-paths`` adds every path into the  Runs G1, G2 and S14 (worst paths); hold    fixed
+     budgets shrink as much: the AXI4-Lite ports,             macros, the store merge into the data macros,  at SS is in sign-off's slack check
+     ``rst_n`` and ``clk_axi_en``, the two clock              ``rst_n`` and ``clk_axi_en``, and both clock   (hold/func/SS).
+     crossings, the store merge and the restart's             crossings; the AXI4-Lite and forward-leg
+     legs, and gives no hold at SS.                           classes were there. G1 read again with them
+                                                              shows a fourth failing class, ``rst_n`` to
+                                                              the load-data registers at -5.4 ps, closed
+                                                              in G2 (+62.2 ps) and S14 (+41.1 ps).
+F4   The spare figures that the new placement is    low       For the 1 GHz layout the check now bounds the  ``check-spares`` on S14 (35 spares, 3      fixed
+     meant to fix are reported without a bound, and           spares in one 10 by 20 um bin to 40 and the    clusters, 2.87%); it fails on release
+     the placement rule (cells in three by three              clusters away from logic to 5, and placement   1.1's restart layout checked at the grade
+     bins) and the check (cells within 20 um) test            and check use one test, 20 cells within 20 um  (65 spares, 22 clusters).
+     sparseness differently: 20 cells in one corner           of the cluster's middle. S14 has 111
+     bin pass the rule and fail the report.                   clusters, 44 of them in the data channels
+                                                              and 67 below the data row, 2.87% of the
+                                                              logic.
+F5   G2 is defined with no script changed, while    low       The plan now says that G2 decided the grade    Runs G2, G4 to G6 and S14, whose records   fixed
+     the production layout differs by its spares              needs no RTL change and that the production    name their spare rules and counts.
+     and possibly delay cells, so the RTL decision            layout, with the new spares and no delay
+     could rest on a layout that is never released.           cells, was judged again class by class (S14).
+F6   Grade figures are missing where verification   low       The interface's clock row, the modes table,    Read against the 1 GHz limits.             fixed
+     reads them (interface clock row, modes table,            the budgets, the restart's plan, the drop's
+     timing budgets, the restart's plan, the drop's           macro power and the integration notes' clock
+     76 mW), and the specification says release               table now give both grades. The spare section
+     1.1's control units included the register                now says that release 1.1's patterns left out
+     block and pending loads, while the plan says             the register block's read data and the
+     they were left out.                                      counters and matched none of the restart's
+                                                              pending-load registers, and names what the 1
+                                                              GHz patterns add.
 ==== ============================================== ========= ============================================== ========================================== ==================
