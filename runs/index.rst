@@ -35,6 +35,12 @@ S11 2026-12-20 39,520        sign-off   +33.5 ps       0              +12.4 ps 3
 S12 2026-12-20 41,674        sign-off   +30.6 ps       0              +9.3 ps  1 track        0          7,302         2026-12-20-s12-restart-spares
 D1  2026-12-20 39,520        metal ECO  +33.5 ps       0              +12.4 ps n.m.           0          6,944         2026-12-20-d1-eco-drill
 S13 2026-12-20 both          release    as S11, S12    0              as both  n.m.           0          as S11, S12   2026-12-20-s13-release-1.1
+G1  2026-12-21 41,674        sign-off   -55.1 ps       -3,023 ps      +9.3 ps  n.m.           n.m.       7,302         2026-12-21-g1-release-layout-at-1ghz
+G2  2026-12-21 41,977        sign-off   +27.6 ps       0              +2.5 ps  n.m.           n.m.       n.m.          2026-12-21-g2-synthesis-at-1ghz
+G3  2026-12-21 41,977        sign-off   +10.9 ps       0              +3.1 ps  n.m.           n.m.       n.m.          2026-12-21-g3-hold-delay-cells
+G4  2026-12-21 41,977        sign-off   +10.2 ps       0              +1.2 ps  n.m.           n.m.       n.m.          2026-12-21-g4-spare-placement
+G5  2026-12-21 41,977        sign-off   +1.4 ps        0              +10.1 ps n.m.           n.m.       n.m.          2026-12-21-g4-spare-placement
+G6  2026-12-21 41,977        ECO        +1.25 ps       0              +10.5 ps n.m.           n.m.       n.m.          2026-12-21-g4-spare-placement
 === ========== ============= ========== ============== ============== ======== ============== ========== ============= ==================================
 
 The cell areas of C2 to E4 are the layout's cells, taps and macros less the
@@ -48,3 +54,8 @@ checkout, of releases 1.0 and 1.1.
 S11 and the runs after it carry spare cells. D1 is the ECO drill, a
 metal-only change of S11's layout that is never released, judged with
 sign-off's frozen, routing, electrical and timing checks only.
+G1 to G6 are of the restart revision at the 1 GHz grade (core clock
+1.000 ns), judged with sign-off's timing checks only (G1 and G2 the whole
+timing group, G3 to G5 the slack check) on signoff/wulfenite_l1d_1ghz.toml;
+G6 was stopped on the flow's own figures. G1 is release 1.1's restart layout
+unchanged, its TNS the sum of the 200 missing endpoints.
