@@ -37,6 +37,8 @@ export CHECK_PLANNED
 # Sign-off takes it from its configuration alone, so it runs without this make's.
 export L1D_GRADE := $(GRADE)
 SIGNOFF := env -u L1D_GRADE signoff
+# parallel checks of a whole sign-off run; the flow's thread count stays THREADS, so that layouts repeat
+SIGNOFF_JOBS ?= $(THREADS)
 
 include tools/tools.mk
 
@@ -237,17 +239,17 @@ SIGNOFF_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
 SIGNOFF_STATUS := $(BUILD)/signoff/$(SIGNOFF_NAME)
 
 signoff:
-	$(MAKE) signoff-revision REVISION=base THREADS=$(THREADS); echo $$? > $(BUILD)/signoff.base.status
-	$(MAKE) signoff-revision REVISION=restart THREADS=$(THREADS); echo $$? > $(BUILD)/signoff.restart.status
+	$(MAKE) signoff-revision REVISION=base THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS); echo $$? > $(BUILD)/signoff.base.status
+	$(MAKE) signoff-revision REVISION=restart THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS); echo $$? > $(BUILD)/signoff.restart.status
 	exit $$(( $$(cat $(BUILD)/signoff.base.status) | $$(cat $(BUILD)/signoff.restart.status) ))
 
 signoff-revision:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR)
 	$(MAKE) eco REVISION=$(REVISION) THREADS=$(THREADS)
 	mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SIGNOFF_NAME) -j $(THREADS); echo $$? > $(SIGNOFF_STATUS).status
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SIGNOFF_NAME) -j $(SIGNOFF_JOBS); echo $$? > $(SIGNOFF_STATUS).status
 	$(foreach config,$(SIGNOFF_GRADES),$(SIGNOFF) run $(config) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(basename $(notdir $(config))) \
-		-j $(THREADS); echo $$? > $(BUILD)/signoff/$(basename $(notdir $(config))).status;)
+		-j $(SIGNOFF_JOBS); echo $$? > $(BUILD)/signoff/$(basename $(notdir $(config))).status;)
 	$(MAKE) -k checks check-layout REVISION=$(REVISION) CHECK_STAGE=eco; echo $$? > $(SIGNOFF_STATUS).checks.status
 	$(MAKE) -k worst-paths REVISION=$(REVISION) CHECK_STAGE=eco; echo $$? > $(SIGNOFF_STATUS).paths.status
 	$(MAKE) -j 4 views REVISION=$(REVISION); echo $$? > $(SIGNOFF_STATUS).views.status
