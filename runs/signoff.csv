@@ -18,6 +18,26 @@ wulfenite_l1d,setup_slack_ns,0.033473
 wulfenite_l1d,synth_cells,39520
 wulfenite_l1d,timed_endpoints,37978
 wulfenite_l1d,wire_length_um,659884
+wulfenite_l1d_1ghz,bench_clean_store_throughput_pct,50
+wulfenite_l1d_1ghz,bench_cycles,6939
+wulfenite_l1d_1ghz,bench_forward_load_to_use_cycles,10
+wulfenite_l1d_1ghz,bench_load_to_use_cycles,5
+wulfenite_l1d_1ghz,bench_throughput_pct,100
+wulfenite_l1d_1ghz,bench_workload_end_ns,4955
+wulfenite_l1d_1ghz,bench_workload_start_ns,950
+wulfenite_l1d_1ghz,cell_area_um2,7266.19
+wulfenite_l1d_1ghz,core_area_um2,63548.5
+wulfenite_l1d_1ghz,die_area_um2,65875.2
+wulfenite_l1d_1ghz,die_aspect_ratio,1.96578
+wulfenite_l1d_1ghz,excepted_endpoints,0
+wulfenite_l1d_1ghz,exceptions,2
+wulfenite_l1d_1ghz,hold_slack_ns,0.004768
+wulfenite_l1d_1ghz,period_ns,1
+wulfenite_l1d_1ghz,power_mw,178.302
+wulfenite_l1d_1ghz,setup_slack_ns,0.004434
+wulfenite_l1d_1ghz,synth_cells,41953
+wulfenite_l1d_1ghz,timed_endpoints,39300
+wulfenite_l1d_1ghz,wire_length_um,696680
 wulfenite_l1d_restart,bench_clean_store_throughput_pct,50
 wulfenite_l1d_restart,bench_cycles,6939
 wulfenite_l1d_restart,bench_forward_load_to_use_cycles,10
