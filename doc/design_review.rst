@@ -315,7 +315,8 @@ the 5% derate, and the difference is given as what the change costs. These
 figures are estimates. Figures of the whole block come from run S11, the
 base's sign-off with spares. Rows R12, R16, R18 and R20 held. R13, R14,
 R17, R19 and R21 were rules missing from the specification, which now gives
-them. R15 needs the spares placed again and stays open.
+them. R15 needed the spares placed again; the production layout of release
+1.2 does so, and the base keeps it.
 
 ==== ============================================== ========= ============================================== ========================================== ==================
 id   failing case                                   severity  fix, or reason for none                        covered by                                 status
@@ -365,14 +366,14 @@ R14  A fix in the register block needs a register   minor     The specification 
      given the D of ``regs.axi_awready``, has
      +697.7 ps of setup slack on a ``clk_axi`` leaf
      and -412.5 ps on the nearest ``clk`` leaf.
-R15  The register block's read data and the event   minor     Open, since it moves every spare of both       Not covered. ``check-spares`` inherits the open
-     counters get no control cluster. The placement           layouts. Count ``regs.axi_rdata`` and the      patterns.
-     script counts only the units it lists and                counters as control registers and keep the
-     leaves out names that contain ``data``, so the           data exclusion for the datapath units, which
-     28 ``regs.axi_rdata`` and 81 ``counters``                gives those two bins control clusters.
+R15  The register block's read data and the event   minor     Fixed in the production layout of release      Run S14: ``check-spares`` with the 1 GHz   fixed in the
+     counters get no control cluster. The placement           1.2: its patterns count ``regs.axi_rdata``,    patterns, every kind within 26.6 um of     production
+     script counts only the units it lists and                the counters and the restart's pending-load    every control-unit cell. The base keeps    layout; the base
+     leaves out names that contain ``data``, so the           registers as control, and keep the data        release 1.1's placement.                   keeps it
+     28 ``regs.axi_rdata`` and 81 ``counters``                exclusion for the datapath units.
      registers that the first placement put in two            ``check-spares`` takes its control registers
-     12 um bins at the west edge count as none, and           from the same patterns and passes as it is
-     those bins get only the 24 um grid. In the               (bound 45 um).
+     12 um bins at the west edge count as none, and           from the same patterns. The base taped out
+     those bins get only the 24 um grid. In the               at 1.1 and is not laid out again.
      routed base 4 spare registers lie within 12 um
      of the block's 47 registers and 1 within 12 um
      of the 96 counter registers, the nearest at up

@@ -376,21 +376,29 @@ the rest, of which 33 ps is setup uncertainty. The split of that part inside
 the block is derived in *Wulfenite-L1D specification*, section Timing
 budgets.
 
-================================================ =========== ============= =========== ============================
-ports                                            clock       outside the   inside the  outside party
-                                                             block         block
-================================================ =========== ============= =========== ============================
-``lsu_`` inputs (request)                        ``clk``     722 ps        389 ps      LSU address generation
-``lsu_`` outputs (response, load data, wake-up)  ``clk``     722 ps        389 ps      LSU bypass network
-``tlb_`` inputs                                  ``clk``     555 ps        556 ps      data TLB
-``l2_`` inputs (fill, miss and eviction ready)   ``clk``     445 ps        666 ps      L2
-``l2_`` outputs (miss, eviction, fill ready)     ``clk``     445 ps        666 ps      L2
-``axi_`` inputs and ``axi_aresetn``              ``clk_axi`` 1,110 ps      1,112 ps    AXI4-Lite interconnect
-``axi_`` outputs                                 ``clk_axi`` 1,110 ps      1,112 ps    AXI4-Lite interconnect
-``rst_n``, ``clk_axi_en`` and the scan ports     ``clk``     555 ps        556 ps      reset and clock control, test
-every port in scan shift                         ``clk``     5,000 ps      5,000 ps    test
+================================================ =========== ============= =========== ============= ============================
+ports                                            clock       outside the   inside the  at 1 GHz,     outside party
+                                                             block         block       outside and
+                                                                                       inside
+================================================ =========== ============= =========== ============= ============================
+``lsu_`` inputs (request)                        ``clk``     722 ps        389 ps      650, 350 ps   LSU address generation
+``lsu_`` outputs (response, load data, wake-up)  ``clk``     722 ps        389 ps      650, 350 ps   LSU bypass network
+``tlb_`` inputs                                  ``clk``     555 ps        556 ps      500, 500 ps   data TLB
+``l2_`` inputs (fill, miss and eviction ready)   ``clk``     445 ps        666 ps      401, 599 ps   L2
+``l2_`` outputs (miss, eviction, fill ready)     ``clk``     445 ps        666 ps      401, 599 ps   L2
+``axi_`` inputs and ``axi_aresetn``              ``clk_axi`` 1,110 ps      1,112 ps    1,000, 1,000  AXI4-Lite interconnect
+                                                                                       ps
+``axi_`` outputs                                 ``clk_axi`` 1,110 ps      1,112 ps    1,000, 1,000  AXI4-Lite interconnect
+                                                                                       ps
+``rst_n``, ``clk_axi_en`` and the scan ports     ``clk``     555 ps        556 ps      500, 500 ps   reset and clock control, test
+every port in scan shift                         ``clk``     5,000 ps      5,000 ps    as at 900 MHz test
                                                  (10 ns)
-================================================ =========== ============= =========== ============================
+================================================ =========== ============= =========== ============= ============================
+
+The columns before the last but one are the 900 MHz grade's, which the base
+and the production layout meet; the production layout meets the 1 GHz
+grade's as well. Each 1 GHz budget keeps the 900 MHz grade's share of the
+cycle, rounded up to the picosecond.
 
 The minimum delay is 0 ps on all ports. An input may change from the mean
 clock arrival at the block's registers on, and an output does not change
@@ -405,17 +413,20 @@ arrives, so its setup time ends at macro pins and is an estimate. At the chip
 level the block is timed with its Liberty views, whose arcs start and end at
 the ``clk`` pin and so include the insertion delay.
 
-========= ============ ============ ============ ============ ============= ======
-revision  setup slack, setup slack, setup slack, hold slack,  hold slack,   run
-          ``func``, SS ``func``, TT ``func``, FF ``func``, FF ``shift``, FF
-========= ============ ============ ============ ============ ============= ======
-base      +33.5 ps     +115.1 ps    +160.3 ps    +12.4 ps     +12.4 ps      S11
-restart   +30.6 ps     +116.8 ps    +164.2 ps    +12.0 ps     +9.3 ps       S12
-========= ============ ============ ============ ============ ============= ======
+============ ============ ============ ============ ============ ============= ======
+layout       setup slack, setup slack, setup slack, hold slack,  hold slack,   run
+             ``func``, SS ``func``, TT ``func``, FF ``func``, FF ``shift``, FF
+============ ============ ============ ============ ============ ============= ======
+base         +33.5 ps     +115.1 ps    +160.3 ps    +12.4 ps     +12.4 ps      S11
+production,  S15_SS       S15_TT       S15_FF       +4.8 ps      +4.9 ps       S15
+900 MHz
+production,  +4.4 ps      +83.8 ps     +127.8 ps    +4.8 ps      +4.9 ps       S14
+1 GHz
+============ ============ ============ ============ ============ ============= ======
 
-In both revisions the LSU request into the tag macros is the worst setup
-path at SS. The worst path of each class is listed in runs S11 and S12, with
-excerpts of each path in runs/figures/ and runs/figures/restart/.
+In both layouts the LSU request into the tag macros is the worst setup path
+at SS. The worst path of each class is listed in runs S11 and S14, with
+excerpts of each path in runs/figures/ and, at 1 GHz, runs/figures/restart/.
 
 Scan
 ----
@@ -457,7 +468,13 @@ Views
 
 ``make views REVISION=base`` and ``make views REVISION=restart`` write the
 hand-off views of a revision from its finished layout, after the ECO stage,
-into build/views/base/ and build/views/restart/. They never start the layout
+into build/views/base/ and build/views/restart/. The base's views are
+written with the 900 MHz constraints and the production layout's with the
+1 GHz constraints, the grade it was laid out for. The clock period and port
+budgets are in the SDC views only; a chip that runs the production layout at
+900 MHz takes the 900 MHz grade's period and budgets (Port budgets) in its
+own constraints. Whether the Liberty arcs change with the grade was not
+checked. They never start the layout
 themselves, and ``make signoff`` builds them for both revisions after the
 sign-off. None of them is committed. Each view is read back when it is built,
 and the build fails when a view cannot be read or does not match the
@@ -560,7 +577,7 @@ Spare cells
 -----------
 
 Both revisions carry spare cells for metal-only changes after tape-out, 1,704
-in the base and 1,696 in the restart, in clusters of gates, registers and
+in the base and 1,425 in the production layout, in clusters of gates, registers and
 clock gates spread over the core and weighted to the control logic (section
 Spare cells and metal-only changes of the specification). Every spare and its
 tie cells are named ``spare_*``. They are in the views' netlist, with every
