@@ -418,7 +418,7 @@ layout       setup slack, setup slack, setup slack, hold slack,  hold slack,   r
              ``func``, SS ``func``, TT ``func``, FF ``func``, FF ``shift``, FF
 ============ ============ ============ ============ ============ ============= ======
 base         +33.5 ps     +115.1 ps    +160.3 ps    +12.4 ps     +12.4 ps      S11
-production,  S15_SS       S15_TT       S15_FF       +4.8 ps      +4.9 ps       S15
+production,  +43.4 ps     +122.8 ps    +166.8 ps    +4.8 ps      +4.9 ps       S15
 900 MHz
 production,  +4.4 ps      +83.8 ps     +127.8 ps    +4.8 ps      +4.9 ps       S14
 1 GHz

@@ -1,8 +1,9 @@
 Runs
 ====
 
-Every run below is of the full-size base revision, but S7, S9, S12 and the
-restart halves of S10 and S13, which are of the restart revision. Timing is at SS (0.63 V,
+Every run below is of the full-size base revision, but S7, S9, S12, G1 to
+G6, S14, S15 and the restart halves of S10 and S13, which are of the restart
+revision. Timing is at SS (0.63 V,
 100 C) for setup and FF for hold, with the 5% derates and 33/8 ps of
 uncertainty of the constraints. Figures before routing use placement
 parasitics, routed figures the flow's OpenRCX extraction, and sign-off
@@ -41,6 +42,8 @@ G3  2026-12-21 41,977        sign-off   +10.9 ps       0              +3.1 ps  n
 G4  2026-12-21 41,977        sign-off   +10.2 ps       0              +1.2 ps  n.m.           n.m.       n.m.          2026-12-21-g4-spare-placement
 G5  2026-12-21 41,977        sign-off   +1.4 ps        0              +10.1 ps n.m.           n.m.       n.m.          2026-12-21-g4-spare-placement
 G6  2026-12-21 41,977        ECO        +1.25 ps       0              +10.5 ps n.m.           n.m.       n.m.          2026-12-21-g4-spare-placement
+S14 2026-12-21 41,953        sign-off   +4.4 ps        0              +4.8 ps  n.m.           0          7,266         2026-12-21-s14-production-1ghz
+S15 2026-12-21 41,953        sign-off   +43.4 ps       0              +4.8 ps  n.m.           0          7,266         2026-12-21-s15-production-900mhz
 === ========== ============= ========== ============== ============== ======== ============== ========== ============= ==================================
 
 The cell areas of C2 to E4 are the layout's cells, taps and macros less the
@@ -54,7 +57,9 @@ checkout, of releases 1.0 and 1.1.
 S11 and the runs after it carry spare cells. D1 is the ECO drill, a
 metal-only change of S11's layout that is never released, judged with
 sign-off's frozen, routing, electrical and timing checks only.
-G1 to G6 are of the restart revision at the 1 GHz grade (core clock
+S14 and S15 sign off the production layout, the restart revision laid out
+for 1 GHz, at 1 GHz and at 900 MHz. G1 to G6 are of the restart revision at
+the 1 GHz grade (core clock
 1.000 ns), judged with sign-off's timing checks only (G1 and G2 the whole
 timing group, G3 to G5 the slack check) on signoff/wulfenite_l1d_1ghz.toml;
 G6 was stopped on the flow's own figures. G1 is release 1.1's restart layout

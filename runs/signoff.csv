@@ -45,16 +45,16 @@ wulfenite_l1d_restart,bench_load_to_use_cycles,5
 wulfenite_l1d_restart,bench_throughput_pct,100
 wulfenite_l1d_restart,bench_workload_end_ns,5505
 wulfenite_l1d_restart,bench_workload_start_ns,1055
-wulfenite_l1d_restart,cell_area_um2,7301.81
+wulfenite_l1d_restart,cell_area_um2,7266.19
 wulfenite_l1d_restart,core_area_um2,63548.5
 wulfenite_l1d_restart,die_area_um2,65875.2
 wulfenite_l1d_restart,die_aspect_ratio,1.96578
 wulfenite_l1d_restart,excepted_endpoints,0
 wulfenite_l1d_restart,exceptions,2
-wulfenite_l1d_restart,hold_slack_ns,0.009297
+wulfenite_l1d_restart,hold_slack_ns,0.004768
 wulfenite_l1d_restart,period_ns,1.111
-wulfenite_l1d_restart,power_mw,161.168
-wulfenite_l1d_restart,setup_slack_ns,0.030619
-wulfenite_l1d_restart,synth_cells,41674
+wulfenite_l1d_restart,power_mw,160.797
+wulfenite_l1d_restart,setup_slack_ns,0.043434
+wulfenite_l1d_restart,synth_cells,41953
 wulfenite_l1d_restart,timed_endpoints,39300
-wulfenite_l1d_restart,wire_length_um,701125
+wulfenite_l1d_restart,wire_length_um,696680

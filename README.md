@@ -5,11 +5,11 @@ ways of 256 sets with 64-byte lines, virtually indexed and physically tagged.
 A reverse index, kept by physical address, finds an alias of a missing line in
 another page color and moves it, so that one physical line is never cached
 twice. The block holds 24 SRAM macros (4 tag, 16 data, 4 reverse index) and is
-implemented flat in ASAP7 at 900 MHz as the level `wulfenite_l1d`. The ports
-and registers are specified in doc/interface.rst, and the design in
+implemented flat in ASAP7 as the level `wulfenite_l1d`. The ports and
+registers are specified in doc/interface.rst, and the design in
 doc/specification.rst.
 
-![routed base revision with spare cells, run S11](runs/images/s11_base_routed.png)
+![routed production layout for 1 GHz, run S14](runs/images/s14_production_1ghz_routed.png)
 
 The block is taped out in two revisions that share one outline and one pin
 placement: the base revision for the first stepping and the restart revision
@@ -20,85 +20,107 @@ fill to a waiting load through four pending-load entries. It changes no port
 protocol, so it ships only once the core team has approved the replay change
 (doc/integration.rst).
 
-Both revisions carry spare cells for metal-only changes after tape-out: 130
-clusters in the base and 129 in the restart, about 1,700 spare gates,
-registers and clock gates each, weighted to the control logic (section Spare
-cells and metal-only changes of the specification). `make metal-eco` applies
-a hand-written change to a released, routed layout using only wires and vias,
-and refuses any change that would add, move, resize or remove a cell.
+| layout | revision, stepping | grades signed off | built by | recorded in |
+|---|---|---|---|---|
+| base | base, first stepping | 900 MHz | `make eco` (release 1.1's layout, unchanged since) | S11 |
+| production | restart, production stepping | 1 GHz and 900 MHz, one layout | `make eco REVISION=restart` | S14 (1 GHz), S15 (900 MHz) |
 
-**Both revisions are signed off with their spare cells.** The base gave
-SIGNOFF PASS in run S11 (29 checks passed) and the restart in run S12 (30
-passed, its outline, pins and pin order equal to the base's by its
-`[frozen]` check), both built from commit 6fea4f3's layout scripts with the
-RTL of release 1.0, and the project's own checks passed on both layouts.
-**Release 1.1 is commit 6647528 (tag `v1.1`)**: `make signoff
-SIGNOFF_FLAGS=--release THREADS=8` from a clean checkout of it (run S13) gave
-SIGNOFF PASS for the base (30 passed) and the restart (31 passed, frozen
-outline and pins included), built both layouts byte for byte as in S11 and
-S12, and every own check, worst-path report and view passed on both. The
-metal-only ECO stage, its drill (run D1, on the same base layout), the review
-of the spares and the documents came after 1.1 on main and change no file
-that the flow stages read. Release 1.0 (tag `v1.0`, run S10) had no spare
-cells. Nothing stands in signoff/pending. The figures below come from S11 and
-S12.
+The production stepping is sold at 1 GHz and, being the same silicon, at
+900 MHz: its one layout is synthesized and laid out for 1 GHz and signed off
+by signoff/wulfenite_l1d_1ghz.toml and by signoff/wulfenite_l1d_restart.toml.
+The constraints hold the period and every port budget of both grades in one
+table (`L1D_GRADE`). The base revision taped out at 1.1 and keeps that layout
+and its 900 MHz grade.
+
+Both layouts carry spare cells for metal-only changes after tape-out (section
+Spare cells and metal-only changes of the specification): 130 clusters with
+1,704 spares in the base, and in the production layout 111 clusters with
+1,425 spares, placed by the 1 GHz layout's rules so that they crowd the
+critical logic less and stand only where there is logic. `make metal-eco`
+applies a hand-written change to a released, routed layout using only wires
+and vias, and refuses any change that would add, move, resize or remove a
+cell.
+
+**Signed off.** The production layout gave SIGNOFF PASS at 1 GHz in run S14
+(30 passed, its outline, pins and pin order equal to the base's by its
+`[frozen]` check) and at 900 MHz in run S15 (30 passed), and the
+project's own checks passed on it. The base gave SIGNOFF PASS in run S11 at
+900 MHz and is rebuilt byte for byte by the current scripts. Nothing stands
+in signoff/pending.
+
+| release | commit | contents | release run |
+|---|---|---|---|
+| 1.0 | db5c948 | base and restart at 900 MHz, without spare cells | S10 |
+| 1.1 | 6647528 | base and restart at 900 MHz, with spare cells | S13 |
+| 1.2 | named here once its release run has passed | base at 900 MHz (1.1's layout); production layout at 1 GHz and 900 MHz | S16 |
+
+Each release is `make signoff SIGNOFF_FLAGS=--release THREADS=8` on a clean
+checkout of its commit; the tags `v1.0` and `v1.1` mark the same commits in
+the repository that made them, but a clone carries no tags, so the commits
+above name the releases. The figures below come from S11 (base), S14 and S15
+(production).
 
 ## Targets and results
 
-"sign-off" is the sign-off command's whole run (S11 for the base, S12 for
-the restart), "own script" the project's checks on the same layouts, and
-"bench" the testbench on the RTL. The records are in runs/. Power, IR drop and
-the paths through the SRAM macros are estimates, since the macros have a
-typical-only model.
+"sign-off" is the sign-off command's whole run, "own script" the project's
+checks on the same layouts, and "bench" the testbench on the RTL. The records
+are in runs/. Power, IR drop and the paths through the SRAM macros are
+estimates, since the macros have a typical-only model.
 
-| target | limit | base (S11) | restart (S12) | from |
-|---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C with 5% OCV | 1.111 ns | +33.5 ps in `func`, +4,422 ps in `shift` | +30.6 ps in `func`, +4,450 ps in `shift` | sign-off |
-| hold at FF, every mode | 0 ps slack | +12.4 ps in `func`, +12.4 ps in `shift` | +12.0 ps in `func`, +9.3 ps in `shift` | sign-off |
-| AXI4-Lite clock, divided and synchronous | 2.222 ns | timed in `func` | timed in `func` | sign-off |
-| scan shift | 10 ns | timed in `shift` | timed in `shift` | sign-off |
-| SLVT share of cells | at most 35% | 1.1% | 3.4% | own script |
-| instances (placed cells and macros, no taps or fill) | about 48,000 and 52,000 | 48,779, of which 1,964 spare and tie cells | 52,324, of which 1,954 | own script |
-| utilization (cells, taps and macros over the core) | 51%, about 52% | 51.44% | 52.00% | own script |
-| spare cells, share of the logic cells | 2% to 5% | 1,704 in 130 clusters, 3.64% | 1,696 in 129 clusters, 3.37% | own script |
-| nearest spare of each kind from any control-unit cell | at most 45 um, 70 um for the clock gate | 15.1 um, 43.2 um | 21.1 um, 44.5 um | own script |
-| throughput on hits without bank conflict | 100% | 100% | 100% | bench |
-| load-to-use, counting the request cycle | at most 5 cycles | 5 cycles | 5 cycles, 10 for a forwarded load | bench |
-| throughput of stores to clean lines | no limit | 50% | 50% | bench |
-| static IR drop per rail | at most 3% | 1.70% | 1.70% | sign-off |
-| power at TT on the workload | no limit | 160.3 mW (139.2 mW macros) | 161.2 mW (139.1 mW macros) | sign-off |
-| outline | about 2:1, fixed | 359.856 x 183.060 um die (1.97:1), core 355.536 x 178.740 um | equal to the base | own script, `[frozen]` |
-| pins | LSU and TLB south, L2 north, AXI4-Lite west | every pin from one table | equal to the base | own script, `[frozen]` |
-| signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 | signals on M2 to M7 | own script |
-| clock skew, insertion delay of `clk` | bounded | 29.3 ps, 257.8 ps | 29.4 ps, 260.9 ps | own script |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 28, 17 | 29, 17 | sign-off |
-| coverage, lines and branches | 90% each | 99.6%, 99.0% | 99.7%, 99.0% | sign-off |
+| target | limit | base (S11) | production at 900 MHz (S15) | production at 1 GHz (S14) | from |
+|---|---|---|---|---|---|
+| core clock, setup at SS 0.63 V 100 C with 5% OCV | 1.111 ns, 1.000 ns at 1 GHz | +33.5 ps in `func`, +4,422 ps in `shift` | +43.4 ps in `func`, +4,478 ps in `shift` | +4.4 ps in `func`, +4,478 ps in `shift` | sign-off |
+| hold at FF, every mode | 0 ps slack | +12.4 ps in `func`, +12.4 ps in `shift` | +4.8 ps in `func`, +4.9 ps in `shift` | +4.8 ps in `func`, +4.9 ps in `shift` | sign-off |
+| AXI4-Lite clock, divided and synchronous | 2.222 ns, 2.000 ns at 1 GHz | timed in `func` | timed in `func` | timed in `func` | sign-off |
+| scan shift | 10 ns | timed in `shift` | timed in `shift` | timed in `shift` | sign-off |
+| SLVT share of cells | at most 35% | 1.1% | 4.4% | 4.4% | own script |
+| instances (placed cells and macros, no taps or fill) | about 48,000 and 52,000 | 48,779, of which 1,964 spare and tie cells | 51,341, of which 1,647 | as at 900 MHz | own script |
+| utilization (cells, taps and macros over the core) | 51%, about 52% | 51.44% | 51.95% | as at 900 MHz | own script |
+| spare cells, share of the logic cells | 2% to 5% | 1,704 in 130 clusters, 3.64% | 1,425 in 111 clusters, 2.87% | as at 900 MHz | own script |
+| nearest spare of each kind from any control-unit cell | at most 45 um, 70 um for the clock gate | 15.1 um, 43.2 um | 26.6 um, 48.0 um | as at 900 MHz | own script |
+| spares in one 10 x 20 um bin, clusters away from logic | at most 40 and 5 in the 1 GHz layout | 64, 28 (figures only) | 35, 3 | as at 900 MHz | own script |
+| throughput on hits without bank conflict | 100% | 100% | 100% | 100% | bench |
+| load-to-use, counting the request cycle | at most 5 cycles | 5 cycles | 5 cycles, 10 for a forwarded load | 5 cycles, 10 for a forwarded load | bench |
+| throughput of stores to clean lines | no limit | 50% | 50% | 50% | bench |
+| static IR drop per rail | at most 3% | 1.70% | 1.69% | 1.88% | sign-off |
+| power at TT on the workload | no limit | 160.3 mW (139.2 mW macros) | 160.8 mW (139.3 mW macros) | 178.3 mW (154.4 mW macros) | sign-off |
+| outline | about 2:1, fixed | 359.856 x 183.060 um die (1.97:1), core 355.536 x 178.740 um | equal to the base | equal to the base | own script, `[frozen]` |
+| pins | LSU and TLB south, L2 north, AXI4-Lite west | every pin from one table | equal to the base | equal to the base | own script, `[frozen]` |
+| signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7 | signals on M2 to M7 | signals on M2 to M7 | own script |
+| clock skew, insertion delay of `clk` | bounded | 29.3 ps, 257.8 ps | 40.1 ps, 265.3 ps | as at 900 MHz | own script |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 28, 17 | 29, 17 | 29, 17 | sign-off |
+| coverage, lines and branches | 90% each | 99.6%, 99.0% | 99.7%, 99.0% | 99.7%, 99.0% | sign-off |
 
-The worst slack of each port group and path class, from `make worst-paths`
-on sign-off's extraction (runs S11 and S12; an excerpt of each path is in
-runs/figures/worst_paths_SS.txt and worst_paths_FF.txt, and in
+The worst slack of each path class, from `make worst-paths` on sign-off's
+extraction (runs S11 and S14; an excerpt of each path is in
+runs/figures/worst_paths_SS.txt and worst_paths_FF.txt, and at 1 GHz in
 runs/figures/restart/):
 
-| class | budget outside | base setup at SS | base hold at FF | restart setup at SS | restart hold at FF |
+| class | budget outside, 900 MHz and 1 GHz | base setup at SS | base hold at FF | production setup at SS, 1 GHz | production hold at FF |
 |---|---|---|---|---|---|
-| LSU request in, to the macro pins | 722 ps | +33.5 ps | +12.7 ps | +30.6 ps | +17.8 ps |
-| load data out | 722 ps | +154.3 ps | +51.7 ps | +125.6 ps | +56.7 ps |
-| data TLB page in | 555 ps | +40.1 ps | +15.9 ps | +35.2 ps | +20.7 ps |
-| L2 fill in | 445 ps | +88.8 ps | +18.6 ps | +117.0 ps | +16.4 ps |
-| L2 miss and eviction out | 445 ps | +160.5 ps | +68.5 ps | +188.1 ps | +66.7 ps |
-| AXI4-Lite in | 1,110 ps | +650.1 ps | +30.2 ps | +585.8 ps | +26.3 ps |
-| AXI4-Lite out | 1,110 ps | +870.3 ps | +56.7 ps | +876.0 ps | +54.1 ps |
-| data macros to read-data flops | inside | +199.9 ps | +207.1 ps | +226.7 ps | +209.7 ps |
-| alias loop from the reverse-index macros | inside | +85.1 ps | +206.9 ps | +55.9 ps | +196.2 ps |
-| forward leg, entries to load-data flops | inside | none | none | +472.8 ps | +26.0 ps |
+| LSU request in, to the macro pins | 722, 650 ps | +33.5 ps | +12.7 ps | +4.4 ps | +4.8 ps |
+| load data out | 722, 650 ps | +154.3 ps | +51.7 ps | +90.0 ps | +55.4 ps |
+| data TLB page in | 555, 500 ps | +40.1 ps | +15.9 ps | +36.5 ps | +21.1 ps |
+| L2 fill in | 445, 401 ps | +88.8 ps | +18.6 ps | +76.7 ps | +14.2 ps |
+| L2 miss and eviction out | 445, 401 ps | +160.5 ps | +68.5 ps | +140.3 ps | +68.8 ps |
+| AXI4-Lite in | 1,110, 1,000 ps | +650.1 ps | +30.2 ps | +547.5 ps | +30.4 ps |
+| AXI4-Lite out | 1,110, 1,000 ps | +870.3 ps | +56.7 ps | +782.7 ps | +54.5 ps |
+| `rst_n` and `clk_axi_en` in | 555, 500 ps | n.m. | n.m. | +41.1 ps | +25.6 ps |
+| data macros to read-data flops | inside | +199.9 ps | +207.1 ps | +169.9 ps | +209.3 ps |
+| alias loop from the reverse-index macros | inside | +85.1 ps | +206.9 ps | +59.0 ps | +198.2 ps |
+| store merge into the data macros | inside | n.m. | n.m. | +224.5 ps | +212.2 ps |
+| forward leg, entries to load-data flops | inside | none | none | +399.9 ps | +16.4 ps |
 
-In both revisions the binding path is the LSU request
-(`lsu_req_vaddr[13]`) into a tag macro's address pin, which has 722 ps of the
-period outside the block and the macros' 10% derate inside. Two hold buffers
-in the base and three in the restart sit on it, for the macros' 50 ps of
-address hold at FF, and repair pads hold only in steps of 11 to 23 ps at FF
-because the kit's small delay cells are barred. Finer hold padding is what
-would be tried next (runs S11 and S12).
+(n.m.: the class was added to the report after S11; the release run S16
+reports it for the base too.)
+
+In both layouts the binding path is the LSU request into a tag macro's
+address pin. It carries the hold padding for the macros' 50 ps address hold
+at FF against the port's 0 ps hold budget, and at 1 GHz the tag macros'
+clock arrives 25 ps after the registers' mean at FF and 37 ps before it at
+SS, so the padding that hold needs leaves a few picoseconds of setup (run
+S14). The kit's delay cells were tried for that padding and spend more setup
+for each picosecond of hold than the buffers do (run G3).
 
 The ECO drill (run D1) took a late fix of the register block, a new register
 on `clk_axi` and three gates, through `make metal-eco` on the base layout of
@@ -108,6 +130,8 @@ layers, pins, pin order and outline, its timing, routing and electrical
 checks passed with the block's worst setup and hold unchanged, the new
 netlist was proved equal to the changed RTL, and the testbench passed on it.
 A change that moves and adds a cell was refused with no layout written.
+A drill on the production layout, with its own change and a whole sign-off
+run, follows release 1.2 (run D2).
 
 The die is 65,875 um2 and the core 63,549 um2. The design has one level, so
 flat timing across a hierarchy does not apply.
@@ -122,14 +146,14 @@ platform, OpenROAD, OpenSTA and KLayout. `make model` also needs the Debian
 package rumur, `make proofs` SymbiYosys with Yosys, and the layout pictures
 ImageMagick. Every command runs from the repository's root and writes below
 `build/`. `REVISION=base` (the default) or `REVISION=restart` selects the
-revision: the base builds in `build/`, the restart in `build/restart/`, from
-the same scripts.
+revision: the base builds in `build/` at 900 MHz, the restart (the
+production layout) in `build/restart/` at 1 GHz, from the same scripts.
 
 The test command, which CI runs through `.ci/run`, is `make test`.
 
 | command | result |
 |---|---|
-| `make test` | the design checks, testbench, coverage and mutants of the base, and the restart's design checks and testbench |
+| `make test` | the design checks, testbench, coverage and mutants of the base, and the restart's design checks and testbench at 900 MHz and at 1 GHz |
 | `make synth` | gate netlist in `build/synth/`, with its cell count |
 | `make early-synth` | the constraints checked on the netlist in every mode |
 | `make equivalence-check` | equivalence of the netlist with the RTL |
@@ -143,15 +167,18 @@ The test command, which CI runs through `.ci/run`, is `make test`.
 | `make docs`, `make check-docs` | the pin tables of the integration notes, written from and checked against the pin table |
 | `make model` | the protocol models, outside CI |
 | `make proofs` | the unit proofs of the mutant survivors, outside CI |
-| `make signoff` | both revisions rebuilt from scratch to GDS through the ECO, the whole sign-off run, the own checks, the worst paths and the views of each; `SIGNOFF_FLAGS=--release` for a release |
+| `make signoff` | both revisions rebuilt from scratch to GDS through the ECO, the whole sign-off run of the base and of the production layout at both grades, the own checks, the worst paths and the views of each; `SIGNOFF_FLAGS=--release` for a release, `SIGNOFF_JOBS` for the sign-off's parallel checks |
 
 A stage is redone only when the content of its inputs changes, not their
-dates. `THREADS` (default 4) sets the threads of every tool. CI runs
+dates. `THREADS` (default 4) sets the threads of every tool; the recorded
+layouts were built at `THREADS=8`, and another count gives another layout. CI runs
 `.ci/run`, which installs what it needs and then runs `make test`,
 `make check-docs` and `make ci-flow`.
 
 Constraints are in `constraints/`, one file for each mode (`func` and
-`shift`). The layout's scripts and settings are in `flow/`, and everything
+`shift`); `func` holds both grades in one table and reads the grade from
+`L1D_GRADE`, which the Makefile sets for each revision and each sign-off
+configuration for itself. The layout's scripts and settings are in `flow/`, and everything
 that names a tool or holds its options is in `tools/`. The runs that decided
 the design are recorded in runs/, the reviews of the plan and of the restart
 in doc/design_review.rst, and what chip integration needs in
@@ -159,17 +186,20 @@ doc/integration.rst.
 
 ## Open items and known limits
 
-- The register block's read data and the event counters count as data in the
-  placement of the spares, so their bins have logic clusters only; their
-  nearest spare register is 21.6 and 23.1 um away, within the check's 45 um
-  (design review R15, open, since fixing it moves every spare of both
-  layouts).
-- A spare gate costs 24 to 66 ps on the LSU request path, which has +33.5 ps
-  (base) and +30.6 ps (restart), so a fix there must take out a hold buffer in
-  the same change (design review R13). The drill does not exercise that case.
-- The worst setup slack fell with the spares from +40.5 to +33.5 ps (base)
-  and from +52.2 to +30.6 ps (restart); finer hold padding on the LSU request
-  and TLB page paths is the next step to gain it back (runs S11 and S12).
+- The production layout closes 1 GHz with +4.4 ps of setup and +4.8 ps of
+  hold, both on the LSU request into the tag macros, so a metal-only change
+  on that path cannot be released for the 1 GHz grade; the specification
+  releases such a change for 900 MHz alone unless its own sign-off passes at
+  1 GHz (design review F2, open). The alias loop keeps +59.0 ps, enough for
+  one spare gate beside its net.
+- A spare gate costs 24 to 66 ps on the LSU request path, so a fix there must
+  take out a hold buffer in the same change (design review R13). No drill
+  exercises that case.
+- `clk_axi_en` must be high in every second cycle and never in two cycles
+  running; no other pattern is timed or tested (design review F1).
+- The base keeps release 1.1's spare placement, in which the register
+  block's read data and the event counters count as data (design review R15);
+  the production layout's placement counts them as control.
 - Stores to clean lines run at 50% throughput, and misses are answered RETRY
   rather than stalled, as the interface states.
 - Power, IR drop and the timing through the SRAM macros rest on the macros'
