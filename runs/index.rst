@@ -44,6 +44,8 @@ G5  2026-12-21 41,977        sign-off   +1.4 ps        0              +10.1 ps n
 G6  2026-12-21 41,977        ECO        +1.25 ps       0              +10.5 ps n.m.           n.m.       n.m.          2026-12-21-g4-spare-placement
 S14 2026-12-21 41,953        sign-off   +4.4 ps        0              +4.8 ps  n.m.           0          7,266         2026-12-21-s14-production-1ghz
 S15 2026-12-21 41,953        sign-off   +43.4 ps       0              +4.8 ps  n.m.           0          7,266         2026-12-21-s15-production-900mhz
+S16 2026-12-21 both          release    as S11, S14,   0              as S11,  n.m.           0          as S11, S14   2026-12-21-s16-release-1.2
+                             S15                           S14
 === ========== ============= ========== ============== ============== ======== ============== ========== ============= ==================================
 
 The cell areas of C2 to E4 are the layout's cells, taps and macros less the
@@ -52,8 +54,8 @@ area without taps. S3 and the runs after it have four line buffers and the
 taller outline, the runs before it three.
 
 S7 gives the last of its three restart layouts, judged with sign-off's timing
-checks only. S10 and S13 are the release runs of both revisions from a clean
-checkout, of releases 1.0 and 1.1.
+checks only. S10, S13 and S16 are the release runs of both revisions from a
+clean checkout, of releases 1.0, 1.1 and 1.2.
 S11 and the runs after it carry spare cells. D1 is the ECO drill, a
 metal-only change of S11's layout that is never released, judged with
 sign-off's frozen, routing, electrical and timing checks only.

@@ -45,14 +45,20 @@ cell.
 (30 passed, its outline, pins and pin order equal to the base's by its
 `[frozen]` check) and at 900 MHz in run S15 (30 passed), and the
 project's own checks passed on it. The base gave SIGNOFF PASS in run S11 at
-900 MHz and is rebuilt byte for byte by the current scripts. Nothing stands
-in signoff/pending.
+900 MHz and is rebuilt byte for byte by the current scripts. **Release 1.2 is
+commit 67320ca**: `make signoff SIGNOFF_FLAGS=--release THREADS=8
+SIGNOFF_JOBS=14` from a clean checkout of it (run S16, 6,353 s) gave SIGNOFF
+PASS for the base (30 passed), the production layout at 900 MHz (31 passed)
+and the same layout at 1 GHz (31 passed, frozen outline and pins included),
+built both layouts byte for byte as in S11 and S14, and every own check,
+worst-path report and view passed. The drill on the production layout (run
+D2) came after 1.2 and is not released. Nothing stands in signoff/pending.
 
 | release | commit | contents | release run |
 |---|---|---|---|
 | 1.0 | db5c948 | base and restart at 900 MHz, without spare cells | S10 |
 | 1.1 | 6647528 | base and restart at 900 MHz, with spare cells | S13 |
-| 1.2 | named here once its release run has passed | base at 900 MHz (1.1's layout); production layout at 1 GHz and 900 MHz | S16 |
+| 1.2 | 67320ca | base at 900 MHz (1.1's layout); production layout at 1 GHz and 900 MHz | S16 |
 
 Each release is `make signoff SIGNOFF_FLAGS=--release THREADS=8` on a clean
 checkout of its commit; the tags `v1.0` and `v1.1` mark the same commits in
@@ -105,14 +111,14 @@ runs/figures/restart/):
 | L2 miss and eviction out | 445, 401 ps | +160.5 ps | +68.5 ps | +140.3 ps | +68.8 ps |
 | AXI4-Lite in | 1,110, 1,000 ps | +650.1 ps | +30.2 ps | +547.5 ps | +30.4 ps |
 | AXI4-Lite out | 1,110, 1,000 ps | +870.3 ps | +56.7 ps | +782.7 ps | +54.5 ps |
-| `rst_n` and `clk_axi_en` in | 555, 500 ps | n.m. | n.m. | +41.1 ps | +25.6 ps |
+| `rst_n` and `clk_axi_en` in | 555, 500 ps | +53.7 ps | +20.4 ps | +41.1 ps | +25.6 ps |
 | data macros to read-data flops | inside | +199.9 ps | +207.1 ps | +169.9 ps | +209.3 ps |
 | alias loop from the reverse-index macros | inside | +85.1 ps | +206.9 ps | +59.0 ps | +198.2 ps |
-| store merge into the data macros | inside | n.m. | n.m. | +224.5 ps | +212.2 ps |
+| store merge into the data macros | inside | +331.7 ps | +211.0 ps | +224.5 ps | +212.2 ps |
 | forward leg, entries to load-data flops | inside | none | none | +399.9 ps | +16.4 ps |
 
-(n.m.: the class was added to the report after S11; the release run S16
-reports it for the base too.)
+(The base's figures of these two classes come from the release run S16,
+which built the base byte for byte as S11.)
 
 In both layouts the binding path is the LSU request into a tag macro's
 address pin. It carries the hold padding for the macros' 50 ps address hold
@@ -163,7 +169,7 @@ The test command, which CI runs through `.ci/run`, is `make test`.
 | `make worst-paths CHECK_STAGE=eco` | the worst path of each class at SS and FF, on sign-off's extraction, with an excerpt of each path in `runs/figures/` |
 | `make views` | hand-off views of the finished layout in `build/views/REVISION/` (doc/integration.rst) |
 | `make metal-eco ECO_CHANGE=DIR` | a metal-only change (`DIR/change.tcl`) applied to the revision's released layout, or to `ECO_START`, in `build/metal-eco/` |
-| `make eco-drill`, `make eco-drill-bad` | the ECO drill on the base's layout, judged by equivalence, sign-off's frozen and timing checks and the testbench, and the drill that the stage must refuse (runs D1) |
+| `make eco-drill`, `make eco-drill REVISION=restart`, `make eco-drill-bad` | the ECO drill on the base's layout and on the production layout at 1 GHz, judged by equivalence, sign-off's frozen and timing checks and the testbench, and the drill that the stage must refuse (runs D1 and D2) |
 | `make docs`, `make check-docs` | the pin tables of the integration notes, written from and checked against the pin table |
 | `make model` | the protocol models, outside CI |
 | `make proofs` | the unit proofs of the mutant survivors, outside CI |
