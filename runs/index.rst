@@ -46,6 +46,7 @@ S14 2026-12-21 41,953        sign-off   +4.4 ps        0              +4.8 ps  n
 S15 2026-12-21 41,953        sign-off   +43.4 ps       0              +4.8 ps  n.m.           0          7,266         2026-12-21-s15-production-900mhz
 S16 2026-12-21 both          release    as S11, S14,   0              as S11,  n.m.           0          as S11, S14   2026-12-21-s16-release-1.2
                              S15                           S14
+D2  2026-12-21 41,680        metal ECO  +4.5 ps        0              +4.8 ps  n.m.           0          7,266         2026-12-21-d2-eco-drill-production
 === ========== ============= ========== ============== ============== ======== ============== ========== ============= ==================================
 
 The cell areas of C2 to E4 are the layout's cells, taps and macros less the
@@ -58,7 +59,8 @@ checks only. S10, S13 and S16 are the release runs of both revisions from a
 clean checkout, of releases 1.0, 1.1 and 1.2.
 S11 and the runs after it carry spare cells. D1 is the ECO drill, a
 metal-only change of S11's layout that is never released, judged with
-sign-off's frozen, routing, electrical and timing checks only.
+sign-off's frozen, routing, electrical and timing checks only. D2 is the
+drill on the production layout at 1 GHz, given the whole sign-off run.
 S14 and S15 sign off the production layout, the restart revision laid out
 for 1 GHz, at 1 GHz and at 900 MHz. G1 to G6 are of the restart revision at
 the 1 GHz grade (core clock

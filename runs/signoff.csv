@@ -58,3 +58,23 @@ wulfenite_l1d_restart,setup_slack_ns,0.043434
 wulfenite_l1d_restart,synth_cells,41953
 wulfenite_l1d_restart,timed_endpoints,39300
 wulfenite_l1d_restart,wire_length_um,696680
+wulfenite_l1d_restart_eco_drill,bench_clean_store_throughput_pct,50
+wulfenite_l1d_restart_eco_drill,bench_cycles,6939
+wulfenite_l1d_restart_eco_drill,bench_forward_load_to_use_cycles,10
+wulfenite_l1d_restart_eco_drill,bench_load_to_use_cycles,5
+wulfenite_l1d_restart_eco_drill,bench_throughput_pct,100
+wulfenite_l1d_restart_eco_drill,bench_workload_end_ns,4955
+wulfenite_l1d_restart_eco_drill,bench_workload_start_ns,950
+wulfenite_l1d_restart_eco_drill,cell_area_um2,7266.19
+wulfenite_l1d_restart_eco_drill,core_area_um2,63548.5
+wulfenite_l1d_restart_eco_drill,die_area_um2,65875.2
+wulfenite_l1d_restart_eco_drill,die_aspect_ratio,1.96578
+wulfenite_l1d_restart_eco_drill,excepted_endpoints,0
+wulfenite_l1d_restart_eco_drill,exceptions,2
+wulfenite_l1d_restart_eco_drill,hold_slack_ns,0.004829
+wulfenite_l1d_restart_eco_drill,period_ns,1
+wulfenite_l1d_restart_eco_drill,power_mw,178.302
+wulfenite_l1d_restart_eco_drill,setup_slack_ns,0.004466
+wulfenite_l1d_restart_eco_drill,synth_cells,41680
+wulfenite_l1d_restart_eco_drill,timed_endpoints,39300
+wulfenite_l1d_restart_eco_drill,wire_length_um,696845

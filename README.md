@@ -52,7 +52,7 @@ PASS for the base (30 passed), the production layout at 900 MHz (31 passed)
 and the same layout at 1 GHz (31 passed, frozen outline and pins included),
 built both layouts byte for byte as in S11 and S14, and every own check,
 worst-path report and view passed. The drill on the production layout (run
-D2) came after 1.2 and is not released. Nothing stands in signoff/pending.
+D2) came after 1.2, is not released, and gave SIGNOFF PASS. Nothing stands in signoff/pending.
 
 | release | commit | contents | release run |
 |---|---|---|---|
@@ -136,8 +136,13 @@ layers, pins, pin order and outline, its timing, routing and electrical
 checks passed with the block's worst setup and hold unchanged, the new
 netlist was proved equal to the changed RTL, and the testbench passed on it.
 A change that moves and adds a cell was refused with no layout written.
-A drill on the production layout, with its own change and a whole sign-off
-run, follows release 1.2 (run D2).
+The drill on the production layout (run D2, after release 1.2) took a
+`FLUSH` status fix, two gates and a buffer of the nearest clusters and one
+pin rewired, through the same stage at 1 GHz and got the whole sign-off run
+on its own configuration: SIGNOFF PASS (29 passed, DRC and LVS included),
+with the block's setup and hold unchanged (+4.5 and +4.8 ps). The testbench
+passes on the changed RTL but never reads `FLUSH` in the case the fix
+changes, so only equivalence against the released netlist shows the change.
 
 The die is 65,875 um2 and the core 63,549 um2. The design has one level, so
 flat timing across a hierarchy does not apply.
