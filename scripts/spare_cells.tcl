@@ -34,9 +34,13 @@ set reach_icg 70
 set share_low 2.0
 set share_high 5.0
 
-# the 1 GHz layout's bounds on crowding and on clusters away from logic
+# the 1 GHz layout's bounds on crowding and on clusters away from logic, a
+# cluster being away when fewer than lonely_cells logic cells lie within
+# lonely_um of its middle
 set crowding_max 40
 set lonely_max 5
+set lonely_cells 20
+set lonely_um 20
 
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -450,7 +454,7 @@ set most 0
 dict for {bin count} $crowd {
   set most [expr {max($most, $count)}]
 }
-set near [expr {20 * $dbu}]
+set near [expr {$lonely_um * $dbu}]
 set logic_bins {}
 foreach point $logic_points {
   dict lappend logic_bins [list [expr {[lindex $point 0] / $near}] [expr {[lindex $point 1] / $near}]] $point
@@ -479,11 +483,12 @@ dict for {cluster points} $cluster_points {
       }
     }
   }
-  if {$count < 20} {
+  if {$count < $lonely_cells} {
     lappend lonely spare_$cluster
   }
 }
-puts "at most $most spares in one 10 x 20 um bin; [llength $lonely] clusters with fewer than 20 logic cells within 20 um\
+puts "at most $most spares in one 10 x 20 um bin; [llength $lonely] clusters with fewer than $lonely_cells logic cells\
+  within $lonely_um um\
   [lrange $lonely 0 9]"
 report_figure spare_crowding $most
 report_figure spare_lonely_clusters [llength $lonely]
@@ -492,7 +497,8 @@ if {$suffix eq "_1ghz"} {
     fault crowding "$most spares in one 10 x 20 um bin, above $crowding_max"
   }
   if {[llength $lonely] > $lonely_max} {
-    fault crowding "[llength $lonely] clusters with fewer than 20 logic cells within 20 um, above $lonely_max"
+    fault crowding "[llength $lonely] clusters with fewer than $lonely_cells logic cells within $lonely_um um,\
+      above $lonely_max"
   }
 }
 
