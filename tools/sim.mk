@@ -12,3 +12,6 @@ netlist_file_list = { $(foreach model,$(CELL_MODELS),echo "-v $(model)";) \
 
 # four-state netlist simulation without delays: list file, top, plusargs, threads
 simulate_netlist = $(SIM_EXE) sim -f $(1) --top $(2) -nospecify --seed 1 --threads $(4) $(3)
+
+# errors reported in a simulation log, failed assertions among them, one a line as time and scope: log file
+simulation_errors = awk '/^ERROR: / { error = 1; next } error && $$1 == "Time:" { print $$2, $$4 } { error = 0 }' $(1)
