@@ -218,6 +218,9 @@ ci-flow: early-place equivalence-place check-floorplan check-power-sources
 # the project's own checks of a finished layout: threshold mix, instances, skew, scan shift, reset
 include scripts/checks.mk
 
+# the RTL's check of the clk_axi_en rule, seen to fire on a broken pattern
+include tests/cases/axi_enable/axi_enable.mk
+
 # behavioural models of the protocol
 -include model/model.mk
 

@@ -455,13 +455,13 @@ production layout's.
 ==== ============================================== ========= ============================================== ========================================== ==================
 id   failing case                                   severity  fix, or reason for none                        covered by                                 status
 ==== ============================================== ========= ============================================== ========================================== ==================
-F1   The interface lets ``clk_axi_en`` stay high in medium    The interface now says the enable is high in   Not covered by a test: the testbench,      fixed
-     two cycles running ("at least once in every              every second cycle and never in two cycles     which is locked for the grade, drives the
-     two cycles"). ``clk_axi`` then runs at the               running, and that no other pattern is timed    enable every second cycle and checks no
-     core clock, and an AXI4-Lite input has                   or tested, as the integration notes already    other pattern. Sign-off times ``clk_axi``
-     1,000 - 1,000 - 33 = -33 ps at 1 GHz (-32 ps             said.                                          as two ``clk`` cycles in every run.
-     at 900 MHz), while every ``clk_axi`` path was
-     built for two cycles.
+F1   The interface lets ``clk_axi_en`` stay high in medium    The interface now says the enable is high in   An assertion of the RTL,                   fixed
+     two cycles running ("at least once in every              every second cycle and never in two cycles     ``axi_enable_alternates``, fails when the
+     two cycles"). ``clk_axi`` then runs at the               running, and that no other pattern is timed    enable is high two cycles running; ``make
+     core clock, and an AXI4-Lite input has                   or tested, as the integration notes already    check-axi-enable`` sees it fire once, at
+     1,000 - 1,000 - 33 = -33 ps at 1 GHz (-32 ps             said.                                          the expected edge, on a held enable, and
+     at 900 MHz), while every ``clk_axi`` path was                                                           stay silent on the legal pattern and in
+     built for two cycles.                                                                                   reset. The locked testbench runs with it.
 F2   No reserve for a metal-only fix at 1 GHz. A    medium    The specification now says that a metal-only   Run D2, the drill on the production        open: the LSU
      spare gate costs 24 to 66 ps, the plan closes            change of the production layout is released    layout, judged at 1 GHz.                   request path has
      the failing classes to zero, and on the LSU              for the 1 GHz grade only when its own                                                     no reserve

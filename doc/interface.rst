@@ -52,7 +52,11 @@ master is clocked by the same divided clock and samples and drives the
 ``axi_`` ports at those edges. The SoC drives ``clk_axi_en`` high in every
 second cycle, and never in two cycles running: every ``clk_axi`` path and
 AXI4-Lite port budget is timed over two ``clk`` cycles, and no other
-pattern is timed or tested.
+pattern is timed. In simulation the block checks the rule: an assertion of
+the top level (``axi_enable_alternates``) fails at each rising edge of
+``clk`` that ends a second cycle running with ``clk_axi_en`` high while
+``rst_n`` is high. Synthesis does not read it, so the netlists are the same
+with it and without it.
 
 Load-store unit
 ---------------

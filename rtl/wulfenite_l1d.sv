@@ -97,6 +97,12 @@ module wulfenite_l1d #(
     .gated_clk(clk_axi)
   );
 
+`ifndef SYNTHESIS
+  // enable never high in two cycles running
+  axi_enable_alternates: assert property (@(posedge clk) disable iff (!rst_n) clk_axi_en |-> !$past(clk_axi_en))
+    else $error("clk_axi_en high in two clk cycles running");
+`endif
+
   assign scan_out = 8'd0;
 
   // control registers
