@@ -17,7 +17,7 @@ The ports, the register map and the outcome of every request are specified in
 the document *Wulfenite-L1D interface*, which this specification does not
 repeat. The block is implemented flat in ASAP7 as the level
 ``wulfenite_l1d`` and is taped out in two revisions that share one outline
-and one pin placement.
+and one pin placement, and a derivative of the second in a smaller outline.
 
 ========= =============================== ================= ================= ==================================
 revision  contents                        planned instances utilization       sign-off configuration
@@ -25,6 +25,8 @@ revision  contents                        planned instances utilization       si
 base      first stepping                  48,000            51%, fixes the    signoff/wulfenite_l1d.toml
                                                             outline
 restart   base with early restart         52,000            about 52%         signoff/wulfenite_l1d_restart.toml
+compact   the restart revision's 1 GHz    52,000            60%, in a smaller signoff/wulfenite_l1d_compact.toml
+          netlist in a smaller outline                      outline
 ========= =============================== ================= ================= ==================================
 
 The restart revision is the same RTL with the parameter ``EARLY_RESTART`` set
@@ -705,6 +707,175 @@ was tried first and dropped: before any repair, that placement is 2.3 ns short
 at 1 GHz on unbuffered fanout, and the worst paths of 10,342 endpoints,
 through 24,235 cells or more than half the logic, come out within 100 ps of
 failing, so that timing marks no region.
+
+The compact derivative
+----------------------
+
+An eight-core derivative takes the production revision's cache in a smaller
+outline: the restart RTL and its 1 GHz netlist, the same two speed grades from
+one layout, the same pin edges and the same order of the pins along each edge,
+in a die of at most 57,200 um2 with an aspect ratio of 1.9 to 2.1. The limits
+are the specification's, one file for each grade (signoff/wulfenite_l1d_compact_1ghz.limits.toml
+and signoff/wulfenite_l1d_compact.limits.toml); everything but the outline is
+as for the production layout. The Makefile builds it as the revision
+``compact``, whose layout rules are named ``compact`` (``L1D_LAYOUT``). The
+base and production layouts are not laid out again.
+
+Outline
+~~~~~~~
+
+============================ ====================================== ========================================
+quantity                     derivation                             value
+============================ ====================================== ========================================
+production netlist           cells, taps and macros of the routed   33,013 um2 (51.95% of 63,548 um2, run
+                             production layout                      S14)
+core at 60%                  33,013 / 0.60                          55,022 um2 at least
+core height                  614 rows of 0.270 um                   165.780 um
+core width                   55,022 / 165.780, up to a whole site   331.938 um (6,147 sites of 0.054 um)
+                             of 0.054 um
+core                                                                331.938 x 165.780 um, 55,029 um2,
+                                                                    59.99% for 33,013 um2
+die                          core and 2.160 um on each side         336.258 x 170.100 um, 57,198 um2,
+                                                                    aspect 1.977
+saving                       65,875 - 57,198                        8,677 um2 (13.2%) in each instance
+macro area                   as in the production layout            25,472 um2, 46.3% of the core
+cells beside the macros      7,541 um2 of the 29,557 um2 left       25.5% of what the macros leave
+============================ ====================================== ========================================
+
+The die is at its goal's bound (57,198 against 57,200 um2), so the outline
+has no room to grow: utilization moves with the layout's own buffering and
+spares, and the own check accepts 59% to 61%.
+
+Macros
+~~~~~~
+
+The arrangement is the production layout's, computed by the same floorplan
+script from the smaller core: the data row of 16 macros along the north core
+edge in four bank groups of two facing pairs, one channel per pair, and the
+tag and reverse-index cluster of four facing pairs centred in x a quarter of
+the core height above its south edge.
+
+============================ ====================================== ========================================
+quantity                     derivation                             value
+============================ ====================================== ========================================
+data channel                 (331.938 - 16 x 16.72) / 8, in sites   8.046 um (149 sites), 10.962 um before
+data row                     16 x 16.72 + 8 x 8.046                 331.888 um from x 2.185, y 83.70 to
+                                                                    167.70 um
+logic area below the row     83.70 - 2.16                           81.54 um high, 94.51 um before
+tag cluster                  8 x 8.93 + 4 x 8.046                   103.624 um wide from x 116.317, y 22.41
+                                                                    to 64.41 um
+space around the cluster     22.41 - 2.16, 83.70 - 64.41            20.25 um below, 19.29 um to the data row
+longest read-data wire       outer channel (x 22.8, y 83.7) to the  about 227 um, 250 um before
+                             south centre (x 168.1, y 2.2)
+============================ ====================================== ========================================
+
+The LSU request pins stand at the south edge under the cluster's middle, as
+before, and the two tag pairs keep the middle slots, so the request spans the
+two tag channels, 25.9 um apart. The alias loop (reverse-index read, compare,
+way select) stays inside the cluster and the logic beside it. Another
+arrangement (the data row split over north and south edges, or a second row
+of tag macros) would shorten no path that binds and would put read data on
+both edges of the logic.
+
+Routing budget
+~~~~~~~~~~~~~~
+
+Every data macro has 128 read-data bits, 128 write-data bits, 8 address bits,
+write and chip enable and a clock pin on its channel edge (metal 4). Read
+data and the enables are the macro's own; write data and address are shared
+by the four ways of a bank, whose macros face two adjacent channels. Each
+channel therefore leads 256 read-data, 4 enable, 128 write-data and 8 address
+nets south across the row's edge, 396 nets, and the 512 data and 130 control
+nets of the L2 pins on the north edge cross the whole row. Tracks across the
+row's south edge, per pitch of one pair and its channel (41.49 um), after the
+router's 10% margin and its reduction of each layer for straps (16.3% on
+metal 5 and 12.1% on metal 7, as the global router reports them for this
+grid):
+
+========================== ============== ============== ==================================================
+layer, where               tracks, raw    usable         note
+========================== ============== ============== ==================================================
+M3 in the channel          223            201            the macros block metals 1 to 4 over their area
+M5 in the channel          167            126            core straps 0.216 um every 4.32 um
+M7 in the channel          125            99             straps 0.288 um every 10.8 um
+M5 over the two macros     697            525            macro straps 0.12 um every 3.6 um
+M7 over the two macros     522            413
+all                        1,734          1,364
+========================== ============== ============== ==================================================
+
+Against that stand 396 nets of the pair's channel and about 80 of the L2
+nets (642 over eight pitches), about 35% of the pitch's tracks. The channel's
+own 426 tracks hold the 396 nets if each goes straight down, with little
+to spare (93%); the rest reaches the macros' tops on metal 6, which is
+free over the macros. The tag cluster's channels carry 158 nets each (79 per
+macro) against the same 426 tracks, 37%. The budget is met without a change:
+the channels stay at 8.046 um, the L2 pins keep their places along the north
+edge, the macro straps keep their pitch, and the soft blockage in the lowest
+8 um of each data channel stays, so that global placement leaves the mouths
+to the wires. Where global routing overflows at the mouths, the first remedy
+is a taller mouth blockage, then the macro straps' pitch.
+
+Pins
+~~~~
+
+The pin table is the base's. Along the south and north edges each position
+and step is scaled by 336.258 / 359.856 = 0.934424, along the west and east
+edges by 170.100 / 183.060 = 0.929204, and each pin is put on the nearest
+track of its layer. The narrowest step, 0.576 um on metal 5, becomes 0.538 um,
+11.2 tracks; the pin script fails if two pins fall on one track, so the order
+along each edge is the base's. The sign-off configurations of the compact
+layout hold the pin order against the base layout with ``[frozen]`` keep
+``pin_order``, which the sign-off command compares across the two outlines
+(the first compact floorplan: 0 changes). The pins' shapes and positions
+differ from the base's by design and are not frozen.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The grid script is the production layout's. The bump array, one pad per rail
+every 50 um and the rails 25 um apart, centred on the smaller die, has 13
+columns in place of 14: 7 VDD columns at x = 18.129 + 50 *i* (*i* = 0 to 6)
+and 6 VSS columns at x = 43.129 + 50 *i* (*i* = 0 to 5), at y = 10.05 + 50 *j*
+(*j* = 0 to 3), 28 VDD and 24 VSS pads. The supply points, three along each
+M9 strap under a pad, are in signoff/wulfenite_l1d_compact.power.toml, which
+the sign-off compares with the flow's output. Estimate at 1 GHz: the same
+power (178.3 mW at 1 GHz in the production layout, run S14) through 28 VDD
+pads, as before, and 24 VSS pads in place of 28 over a shorter span; the
+production layout's 1.74% and 1.88% (S14) scale to about 1.8% on VDD and
+about 2.2% on VSS, under the 3% limit.
+
+Clock arrival at the tag and reverse-index macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the production layout each tag and reverse-index macro takes its clock
+through one BUFx12f from the net above the nearest register leaf, one strong
+stage driving one 25 fF pin. It arrives about 37 ps before the registers'
+mean at SS and about 25 ps after it at FF (S14), so the LSU request into the
+tag macros needs about 83 ps at FF, and the hold buffers that give it cost
+setup at SS: +4.4 ps of setup and +4.8 ps of hold at 1 GHz, and no reserve for
+a metal-only fix (design review F2). The compact layout keeps the branch's
+shape, one buffer on the net above the nearest leaf, the stage count of a
+register leaf, and sizes each macro's buffer among the BUFx2 to BUFx12f
+sizes that the register leaves use so that the macro's clock arrives with the
+registers' mean at both corners at once: the sum of the two distances, the
+slow corner's late arrival and the fast corner's early one, is the least.
+The report of ``make worst-paths`` gives each macro's clock arrival against
+the registers' mean at the corner it times. The target is the project's, not
+a limit: every path class at 1 GHz with at least +20 ps of setup at SS and
++5 ps of hold at FF, so that a metal-only fix on any of them can be released
+at 1 GHz. The data macros keep their branch, with its channel buffers in the
+middle of the narrower channels.
+
+Spare cells
+~~~~~~~~~~~
+
+The compact layout keeps the production layout's rules (control clusters on
+a 24 um grid, logic clusters on a checkerboard outside them, none with fewer
+than 20 first-placement cells within 20 um, the production control patterns)
+and the own check's bounds (at most 40 spares in one 10 by 20 um bin, at most
+5 clusters with fewer than 20 logic cells within 20 um). The rules are named
+by layout: the production and compact layouts take them, the base layout
+keeps release 1.1's.
 
 Floorplan
 ---------
