@@ -2,14 +2,16 @@ TOP := wulfenite_l1d
 THREADS ?= 4
 BUILD := build
 
-# revision: base (first stepping) or restart (early restart, production stepping), each with its own design
-# description, sign-off configuration and build folder; the base keeps the folders it was signed off in.
-# GRADE is the speed grade that the revision is synthesized and laid out for; the production revision's one
-# layout is signed off at each of its grades, 1 GHz and 900 MHz.
+# revision: base (first stepping), restart (early restart, production stepping) or compact (the production
+# stepping's derivative in a smaller outline), each with its own design description, sign-off configuration
+# and build folder; the base keeps the folders it was signed off in. GRADE is the speed grade that the
+# revision is synthesized and laid out for; the restart's and the compact's layouts are each signed off at
+# both grades, 1 GHz and 900 MHz. LAYOUT names the floorplan and placement rules.
 REVISION ?= base
 ifeq ($(REVISION),base)
 DESIGN_JSON := design.json
 GRADE := 900mhz
+LAYOUT := base
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_GRADES :=
 SIGNOFF_LAYOUT := $(SIGNOFF_CONFIG)
@@ -17,9 +19,11 @@ REVISION_DIR := $(BUILD)
 CHECK_FIGURES ?= runs/figures
 CHECK_PLANNED := 48000
 CHECK_LAYOUT_UTILIZATION := 50 52
+POWER_SOURCES := signoff/$(TOP).power.toml
 else ifeq ($(REVISION),restart)
 DESIGN_JSON := design_restart.json
 GRADE := 1ghz
+LAYOUT := production
 SIGNOFF_CONFIG := signoff/$(TOP)_restart.toml
 SIGNOFF_GRADES := signoff/$(TOP)_1ghz.toml
 SIGNOFF_LAYOUT := signoff/$(TOP)_1ghz.toml
@@ -27,8 +31,21 @@ REVISION_DIR := $(BUILD)/restart
 CHECK_FIGURES ?= runs/figures/restart
 CHECK_PLANNED := 52000
 CHECK_LAYOUT_UTILIZATION := 51 53
+POWER_SOURCES := signoff/$(TOP).power.toml
+else ifeq ($(REVISION),compact)
+DESIGN_JSON := design_restart.json
+GRADE := 1ghz
+LAYOUT := compact
+SIGNOFF_CONFIG := signoff/$(TOP)_compact.toml
+SIGNOFF_GRADES := signoff/$(TOP)_compact_1ghz.toml
+SIGNOFF_LAYOUT := signoff/$(TOP)_compact_1ghz.toml
+REVISION_DIR := $(BUILD)/compact
+CHECK_FIGURES ?= runs/figures/compact
+CHECK_PLANNED := 52000
+CHECK_LAYOUT_UTILIZATION := 59 61
+POWER_SOURCES := signoff/$(TOP)_compact.power.toml
 else
-$(error REVISION is base or restart)
+$(error REVISION is base, restart or compact)
 endif
 CHECKS_DIR := $(REVISION_DIR)/checks
 export CHECK_PLANNED
@@ -36,6 +53,7 @@ export CHECK_PLANNED
 # The constraints read the grade from L1D_GRADE: synthesis, the flow and the own checks take the revision's.
 # Sign-off takes it from its configuration alone, so it runs without this make's.
 export L1D_GRADE := $(GRADE)
+export L1D_LAYOUT := $(LAYOUT)
 SIGNOFF := env -u L1D_GRADE signoff
 # parallel checks of a whole sign-off run; the flow's thread count stays THREADS, so that layouts repeat
 SIGNOFF_JOBS ?= $(THREADS)
@@ -152,7 +170,7 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FUNC_SDC)
 # stage, steps of the flow, its database, the database before it, its own scripts
 define flow_stage
 $(FLOW_STAMPS)/$(1).sha: $(4) $(5) $(FLOW_COMMON) FORCE
-	$$(call content_stamp,$(GRADE))
+	$$(call content_stamp,$(GRADE) $(LAYOUT))
 
 $(FLOW_RESULTS)/$(3): $(FLOW_STAMPS)/$(1).sha
 	@mkdir -p $(LAYOUT_DIR)/stage-logs
@@ -210,7 +228,7 @@ check-layout:
 
 # the supply points in the sign-off configuration are those that the grid script writes
 check-power-sources: floorplan
-	cmp signoff/$(TOP).power.toml $(FLOW_RESULTS)/power_sources.toml
+	cmp $(POWER_SOURCES) $(FLOW_RESULTS)/power_sources.toml
 
 ci-flow: early-place equivalence-place check-floorplan check-power-sources
 	$(MAKE) check-reset CHECK_NETLIST=$(NETLIST) BUILD=$(BUILD)
@@ -234,8 +252,9 @@ include scripts/docs.mk
 include scripts/views.mk
 
 # every level from a clean checkout to GDS, then sign-off and the project's own checks, which run whatever
-# the verdict; the status is kept in a file so that no line that runs the sign-off also starts a make. Both
-# revisions are built, the base first, since the restart's frozen outline and pins are compared with it.
+# the verdict; the status is kept in a file so that no line that runs the sign-off also starts a make. All three
+# revisions are built, the base first, since the restart's frozen outline and pins and the compact's pin order
+# are compared with it.
 # SIGNOFF_FLAGS=--release gives the release run.
 SIGNOFF_FLAGS ?=
 SIGNOFF_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
@@ -244,7 +263,9 @@ SIGNOFF_STATUS := $(BUILD)/signoff/$(SIGNOFF_NAME)
 signoff:
 	$(MAKE) signoff-revision REVISION=base THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS); echo $$? > $(BUILD)/signoff.base.status
 	$(MAKE) signoff-revision REVISION=restart THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS); echo $$? > $(BUILD)/signoff.restart.status
-	exit $$(( $$(cat $(BUILD)/signoff.base.status) | $$(cat $(BUILD)/signoff.restart.status) ))
+	$(MAKE) signoff-revision REVISION=compact THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS); echo $$? > $(BUILD)/signoff.compact.status
+	exit $$(( $$(cat $(BUILD)/signoff.base.status) | $$(cat $(BUILD)/signoff.restart.status) \
+		| $$(cat $(BUILD)/signoff.compact.status) ))
 
 signoff-revision:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR)

@@ -696,10 +696,12 @@ the share, and places:
   outside the entries' data (design review R15), which the release 1.1
   patterns left out.
 
-The own spare check reads the grade's patterns from the placement script and
+The own spare check reads the layout's patterns from the placement script and
 reports the most spares in one 10 by 20 um bin and the clusters with fewer
 than 20 logic cells within 20 um, which for the 1 GHz layout it bounds at 40
-and 5. Placement and check use the same test, 20 cells within 20 um of the
+and 5. These rules belong to the layout, not the grade: the placement script
+and the check take them for the production and compact layouts
+(``L1D_LAYOUT``), and the base layout keeps release 1.1's. Placement and check use the same test, 20 cells within 20 um of the
 cluster's middle, the one at the first placement and the other on the routed
 layout. Keeping
 clusters off the bins of the paths that the first placement times as critical

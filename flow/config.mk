@@ -71,11 +71,31 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 
-# The 1 GHz grade's settings.
-ifeq ($(L1D_GRADE),1ghz)
-# Spare clusters: control clusters every second bin, as other clusters, and
-# none over the core's empty parts (the control patterns of this grade are in
-# the placement script).
+# The production layout's spare rules, which the compact layout keeps:
+# control clusters every second bin, as other clusters, and none over the
+# core's empty parts (the control patterns are in the placement script).
+ifneq ($(filter production compact,$(L1D_LAYOUT)),)
 export SPARE_CONTROL_STEP = 2
 export SPARE_LOGIC_MIN = 20
+endif
+
+# The compact derivative: 6,147 sites by 614 rows, 60.0% for the production
+# netlist's 33,013 um2 of cells, taps and macros, with the same 2.16 um margin.
+# The pin table's positions are scaled from the base die to this one.
+ifeq ($(L1D_LAYOUT),compact)
+export DIE_AREA  = 0 0 336.258 170.100
+export CORE_AREA = 2.160 2.160 334.098 167.940
+export PIN_TABLE_DIE = 359.856 183.060
+# The tag cluster stands 12 um above the core's edge, which leaves 27.5 um
+# between it and the data row for the read data and store data that pass it
+# east and west.
+export TAG_CLUSTER_GAP = 12
+# the data macros' channel buffers stand in the middle of 8.046 um channels
+export DATA_CHANNEL_HALF = 4.0
+# tag and reverse-index macros take their clock with the registers at both
+# corners
+export MACRO_CLOCK_MATCH = 1
+# the ECO stage repairs to the project's margins for a metal-only fix at 1 GHz
+export ECO_SETUP_MARGIN = 20
+export ECO_HOLD_MARGIN = 5
 endif

@@ -128,12 +128,13 @@ set register_net [add_clock_buffer clock_register_delay BUFx4_ASAP7_75t_L [expr 
 [$root_buffer findITerm A] connect $register_net
 set trunk_net [add_clock_buffer macro_clock_trunk BUFx16f_ASAP7_75t_L [expr {$root_x + 2.0}] $root_y $root_net]
 
+set channel_offset [expr {[env_var_exists_and_non_empty DATA_CHANNEL_HALF] ? $::env(DATA_CHANNEL_HALF) : 5.5}]
 set channels {}
 foreach inst $data_macros {
   set clock_pin [$inst findITerm clk]
   lassign [$clock_pin getAvgXY] found pin_x pin_y
   set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
-  set channel_x [format %.1f [expr {round(2.0 * ($pin_x / double($dbu) + $side * 5.5)) / 2.0}]]
+  set channel_x [format %.1f [expr {round(2.0 * ($pin_x / double($dbu) + $side * $channel_offset)) / 2.0}]]
   dict lappend channels $channel_x [list $inst [expr {$pin_y / double($dbu)}] [expr {[[$inst getBBox] yMin] / double($dbu)}]]
 }
 
@@ -204,6 +205,44 @@ dict for {group_name pins} $groups {
   estimate_parasitics -placement
   utl::info FLW 963 [format "%s %s: data macros at %.1f ps, registers' mean %.1f ps" \
     $group_name $best_size [mean_arrival $pins] $register_mean]
+}
+# Where MACRO_CLOCK_MATCH is set, each tag and reverse-index macro's buffer
+# is sized so that the macro takes its clock with the registers' mean at both
+# corners: the slow corner's latest and the fast corner's earliest arrival,
+# which the two corners' views give as the max and min arrivals.
+if {[env_var_exists_and_non_empty MACRO_CLOCK_MATCH]} {
+  set register_early 0.0
+  foreach pin $register_pins {
+    set register_early [expr {$register_early + [get_property $pin arrival_min_rise]}]
+  }
+  set register_early [expr {$register_early / [llength $register_pins]}]
+  set leaf_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+    BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  foreach inst [get_cells macro_clock_*] {
+    set name [get_full_name $inst]
+    if {[regexp {^macro_clock_(trunk|group_|channel_)} $name]} {
+      continue
+    }
+    set pins [get_pins -of_objects [get_nets ${name}_clk] -filter "direction == input"]
+    set best_size ""
+    set best_error 0
+    foreach size $leaf_sizes {
+      replace_cell $inst $size
+      estimate_parasitics -placement
+      set late [expr {[get_property [lindex $pins 0] arrival_max_rise] - $register_mean}]
+      set early [expr {[get_property [lindex $pins 0] arrival_min_rise] - $register_early}]
+      set error [expr {abs($late) + abs($early)}]
+      if {$best_size eq "" || $error < $best_error} {
+        set best_size $size
+        set best_error $error
+      }
+    }
+    replace_cell $inst $best_size
+    estimate_parasitics -placement
+    utl::info FLW 965 [format "%s %s: %+.1f ps against the registers' mean at the slow corner, %+.1f ps at the fast" \
+      $name $best_size [expr {[get_property [lindex $pins 0] arrival_max_rise] - $register_mean}] \
+      [expr {[get_property [lindex $pins 0] arrival_min_rise] - $register_early}]]
+  }
 }
 set_dont_touch [get_cells {clock_register_delay macro_clock_*}]
 set_dont_touch [get_nets {clock_register_delay_clk macro_clock_*}]

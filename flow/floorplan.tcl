@@ -73,7 +73,13 @@ lassign [master_size $tag_master] tag_width tag_height
 set tag_channel $data_channel
 set cluster_width [expr {8 * $tag_width + 4 * $tag_channel}]
 set cluster_x0 [snap [expr {($core_x0 + $core_x1 - $cluster_width) / 2.0}] 0 0.001]
-set cluster_y [snap [expr {$core_y0 + ($core_y1 - $core_y0) / 4.0 - $tag_height / 2.0}] $core_y0 $row_height]
+# centred on a quarter of the core height, or TAG_CLUSTER_GAP above the core's
+# south edge where that is set
+if {[info exists ::env(TAG_CLUSTER_GAP)] && $::env(TAG_CLUSTER_GAP) ne ""} {
+  set cluster_y [snap [expr {$core_y0 + $::env(TAG_CLUSTER_GAP)}] $core_y0 $row_height]
+} else {
+  set cluster_y [snap [expr {$core_y0 + ($core_y1 - $core_y0) / 4.0 - $tag_height / 2.0}] $core_y0 $row_height]
+}
 
 set cluster_slots {}
 foreach inst [macros_of $tag_master] {

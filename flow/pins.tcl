@@ -25,7 +25,19 @@ proc on_track {layer_name position edge} {
 
 # pin table: a port or bus slice on each line, with its edge, layer, the
 # position of its lowest bit from the die's south-west corner and the step to
-# the next bit
+# the next bit. Where PIN_TABLE_DIE gives the die that the table was written
+# for, positions and steps along each edge are scaled to this die, which keeps
+# every edge's order.
+set scale_x 1.0
+set scale_y 1.0
+if {[info exists ::env(PIN_TABLE_DIE)] && $::env(PIN_TABLE_DIE) ne ""} {
+  lassign $::env(PIN_TABLE_DIE) table_width table_height
+  set scale_x [expr {$die_width / $table_width}]
+  set scale_y [expr {$die_height / $table_height}]
+  utl::info FLW 916 [format "pin table scaled by %.6f along the south and north edges, %.6f along the west and east" \
+    $scale_x $scale_y]
+}
+set tracks_taken {}
 set table [open $::env(PIN_TABLE)]
 set placed {}
 while {[gets $table line] >= 0} {
@@ -45,6 +57,11 @@ while {[gets $table line] >= 0} {
   if {$step eq ""} {
     set step 0
   }
+  set scale [expr {$edge eq "south" || $edge eq "north" ? $scale_x : $scale_y}]
+  if {$scale != 1.0} {
+    set first [expr {$first * $scale}]
+    set step [expr {$step * $scale}]
+  }
   set position $first
   foreach bit $bits {
     if {[$block findBTerm $bit] eq "NULL"} {
@@ -54,6 +71,10 @@ while {[gets $table line] >= 0} {
       utl::error FLW 912 "pin table places $bit twice"
     }
     set along [on_track $layer $position $edge]
+    if {[dict exists $tracks_taken "$edge $layer $along"]} {
+      utl::error FLW 917 "$bit falls on the track of [dict get $tracks_taken "$edge $layer $along"]"
+    }
+    dict set tracks_taken "$edge $layer $along" $bit
     switch $edge {
       south { set location [list $along 0] ; set size [list 0.024 $pin_length] }
       north { set location [list $along $die_height] ; set size [list 0.024 $pin_length] }

@@ -30,12 +30,13 @@ set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
 # counters and the restart's pending loads.
 set control_pattern {^(arbiter|flush|regs|pipeline|miss_unit|pending_loads)\.}
 set data_pattern {data|evict_upper|_stage}
-# The 1 GHz layout's patterns take those in (design review R15).
-set control_pattern_1ghz {^(arbiter|flush|regs|pipeline|miss_unit|counters|restart\.pending_loads)\.}
-set data_pattern_1ghz {[._]data|evict_upper|_stage}
-if {[info exists ::env(L1D_GRADE)] && $::env(L1D_GRADE) eq "1ghz"} {
-  set control_pattern $control_pattern_1ghz
-  set data_pattern $data_pattern_1ghz
+# The production layout's patterns take those in (design review R15), and the
+# compact layout keeps them.
+set control_pattern_production {^(arbiter|flush|regs|pipeline|miss_unit|counters|restart\.pending_loads)\.}
+set data_pattern_production {[._]data|evict_upper|_stage}
+if {[info exists ::env(L1D_LAYOUT)] && $::env(L1D_LAYOUT) in {production compact}} {
+  set control_pattern $control_pattern_production
+  set data_pattern $data_pattern_production
 }
 
 set pitch [expr {round($::env(SPARE_PITCH) * $dbu)}]

@@ -67,7 +67,7 @@ check-reset:
 # worst path of each class, setup at SS and hold at FF, on sign-off's extraction of the same layout; each
 # corner in a session of its own. The excerpt of each corner goes beside the figures, for the run record.
 WORST_PATHS_SPEF ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics
-WORST_PATHS_FORWARD ?= $(if $(filter restart,$(REVISION)),1,0)
+WORST_PATHS_FORWARD ?= $(if $(filter restart compact,$(REVISION)),1,0)
 WORST_PATHS_EXCERPTS ?= $(CHECK_FIGURES)
 WORST_PATHS_GENERATOR ?= make worst-paths REVISION=$(REVISION) CHECK_STAGE=$(CHECK_STAGE)
 
@@ -83,6 +83,6 @@ worst-paths:
 		CHECK_GENERATOR="$(WORST_PATHS_GENERATOR)" \
 		$(CHECK_OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/worst_paths.tcl \
 		> $$log 2>&1; result=$$?; \
-		grep -E " ps$$|^(FAIL|EXCERPT)" $$log || tail -n 3 $$log; \
+		grep -E " ps$$|^(FAIL|EXCERPT|target|==)" $$log || tail -n 3 $$log; \
 		[ $$result -eq 0 ] || { status=1; echo "FAIL worst-paths: $$corner exited with $$result, log in $$log"; }; \
 	done; exit $$status

@@ -34,9 +34,9 @@ set reach_icg 70
 set share_low 2.0
 set share_high 5.0
 
-# the 1 GHz layout's bounds on crowding and on clusters away from logic, a
-# cluster being away when fewer than lonely_cells logic cells lie within
-# lonely_um of its middle
+# the production and compact layouts' bounds on crowding and on clusters
+# away from logic, a cluster being away when fewer than lonely_cells logic
+# cells lie within lonely_um of its middle
 set crowding_max 40
 set lonely_max 5
 set lonely_cells 20
@@ -54,8 +54,8 @@ if {![file readable $place_script]} {
 set handle [open $place_script]
 set text [read $handle]
 close $handle
-# (the 1 GHz grade's layout has patterns of its own)
-set suffix [expr {[info exists ::env(L1D_GRADE)] && $::env(L1D_GRADE) eq "1ghz" ? "_1ghz" : ""}]
+# (the production and compact layouts have patterns of their own)
+set suffix [expr {[info exists ::env(L1D_LAYOUT)] && $::env(L1D_LAYOUT) in {production compact} ? "_production" : ""}]
 if {![regexp -line "^set control_pattern$suffix \\{(.+)\\}\$" $text -> control_pattern] ||
     ![regexp -line "^set data_pattern$suffix \\{(.+)\\}\$" $text -> data_pattern]} {
   puts "FAIL spare_cells: no control_pattern$suffix or data_pattern$suffix in the spare placement script"
@@ -439,8 +439,9 @@ if {$share < $share_low || $share > $share_high} {
 
 # Where the spares stand against the logic: the most spares in one 10 by 20
 # um bin, and the clusters with fewer than 20 logic cells within 20 um of
-# their middle. The 1 GHz layout places its spares to bound both; release
-# 1.1's layouts predate the bounds and get the figures only.
+# their middle. The production and compact layouts place their spares to
+# bound both; release 1.1's layouts predate the bounds and get the figures
+# only.
 set crowd_w [expr {10 * $dbu}]
 set crowd_h [expr {20 * $dbu}]
 set crowd {}
@@ -492,7 +493,7 @@ puts "at most $most spares in one 10 x 20 um bin; [llength $lonely] clusters wit
   [lrange $lonely 0 9]"
 report_figure spare_crowding $most
 report_figure spare_lonely_clusters [llength $lonely]
-if {$suffix eq "_1ghz"} {
+if {$suffix eq "_production"} {
   if {$most > $crowding_max} {
     fault crowding "$most spares in one 10 x 20 um bin, above $crowding_max"
   }

@@ -193,6 +193,66 @@ foreach {name options} $classes {
   lappend excerpt "" "== $name, $kind at $corner, slack [format %+.1f $slack] ps" {*}$lines
 }
 
+# The project's target for a metal-only fix at 1 GHz: every class with +20 ps of setup at SS and +5 ps of
+# hold at FF. A figure, not a failure: the report says which classes miss it.
+set target [expr {$corner eq "SS" ? 20.0 : 5.0}]
+set short_classes {}
+foreach {name options} $classes {
+  set paths [find_timing_paths -path_delay $check {*}$options -group_path_count 1]
+  if {[llength $paths] > 0 && [get_property [lindex $paths 0] slack] < $target} {
+    lappend short_classes $name
+  }
+}
+set line [format "target %+.0f ps of %s: %d of %d classes below it%s" $target $kind [llength $short_classes] \
+  [expr {[llength $classes] / 2}] [expr {[llength $short_classes] ? " ([join $short_classes {, }])" : ""}]]
+puts $line
+lappend excerpt "" "== $line"
+
+# Each macro's clock arrival against the registers' mean, late and early. A port's path counts from the
+# registers' late mean at SS and early mean at FF, and a macro captures it with its early arrival at SS and
+# its late one at FF: the last column is the macro's arrival as that check takes it.
+set macro_cells [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
+set register_sums {max 0.0 min 0.0}
+set register_count 0
+set macro_arrivals {}
+foreach pin [concat [all_registers -clock clk -clock_pins -edge_triggered] [get_pins -of_objects $macro_cells -filter "name == clk"]] {
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6 || abs($early) > 1e6} {
+    puts "FAIL worst_paths: no clock arrival at [get_full_name $pin]"
+    set status 1
+    continue
+  }
+  set cell [get_cells -of_objects $pin]
+  if {[string match fakeram* [get_property $cell ref_name]]} {
+    lappend macro_arrivals [list [get_full_name $cell] $late $early]
+  } else {
+    dict set register_sums max [expr {[dict get $register_sums max] + $late}]
+    dict set register_sums min [expr {[dict get $register_sums min] + $early}]
+    incr register_count
+  }
+}
+set macro_arrivals [lsort -unique $macro_arrivals]
+if {$register_count == 0 || [llength $macro_arrivals] != 24} {
+  puts "FAIL worst_paths: $register_count register and [llength $macro_arrivals] macro clock pins, where 24 macros are"
+  set status 1
+} else {
+  set mean_late [expr {[dict get $register_sums max] / $register_count}]
+  set mean_early [expr {[dict get $register_sums min] / $register_count}]
+  set line [format "== macros' clock at %s against the registers' mean, late %.1f ps and early %.1f ps (%d registers)" \
+    $corner $mean_late $mean_early $register_count]
+  puts $line
+  lappend excerpt "" $line [format "%-44s %9s %9s %9s" macro late early "port check"]
+  foreach entry [lsort -index 0 $macro_arrivals] {
+    lassign $entry name late early
+    set check [expr {$corner eq "SS" ? $early - $mean_late : $late - $mean_early}]
+    set line [format "%-44s %+6.1f ps %+6.1f ps %+6.1f ps" $name [expr {$late - $mean_late}] \
+      [expr {$early - $mean_early}] $check]
+    puts "macro clock $line"
+    lappend excerpt $line
+  }
+}
+
 # the excerpt is written only when every class was found and read
 if {[info exists ::env(CHECK_EXCERPT)] && $::env(CHECK_EXCERPT) ne ""} {
   file delete $::env(CHECK_EXCERPT)
