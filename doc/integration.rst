@@ -208,6 +208,131 @@ they differ from it. They are not edited by hand.
 
 .. end generated pin table
 
+Pins of the compact layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact revision has the same pins as the base, on the same edges and
+layers and in the same order along each edge. The tables below give their
+positions as placed in the compact layout's floorplan. Each position and
+step of the base's pin table is scaled by 0.934424 along the south and north
+edges and by 0.929204 along the west and east edges, and the pin is then put
+on the nearest track of its layer. The steps within a bus therefore vary by
+up to one track, and only the positions of the lowest and the highest bit are
+given. Positions are measured from the die's south-west corner, as above.
+
+.. begin generated compact pin table
+
+The tables below are generated from the floorplan
+build/compact/flow/floorplan.def and the pin table flow/pins.txt by
+scripts/pin_table_def.tcl (``make docs-compact``), and
+``make check-docs-compact`` fails when they differ from that floorplan.
+They are not edited by hand. The die of this layout is
+336.258 x 170.100 um.
+
+.. table:: Clocks and core reset
+
+   ============== ===== ===== ==== ============ =============
+   port           edge  layer pins low bit (um) high bit (um)
+   ============== ===== ===== ==== ============ =============
+   ``clk``        south M5    1    168.108
+   ``rst_n``      south M5    1    169.212
+   ``clk_axi_en`` west  M4    1    7.500
+   ============== ===== ===== ==== ============ =============
+
+.. table:: Load-store unit
+
+   ======================== ===== ===== ==== ============ =============
+   port                     edge  layer pins low bit (um) high bit (um)
+   ======================== ===== ===== ==== ============ =============
+   ``lsu_req_valid``        south M5    1    167.052
+   ``lsu_req_store``        south M5    1    166.524
+   ``lsu_req_signed``       south M5    1    165.996
+   ``lsu_req_size[1:0]``    south M5    2    165.420      164.892
+   ``lsu_req_id[3:0]``      south M5    4    164.364      162.732
+   ``lsu_req_vaddr[13:0]``  south M5    14   162.204      155.196
+   ``lsu_req_wdata[63:0]``  south M5    64   136.380      102.444
+   ``lsu_req_ready``        south M5    1    170.268
+   ``lsu_resp_valid``       south M5    1    170.844
+   ``lsu_resp_status[1:0]`` south M5    2    171.372      171.900
+   ``lsu_resp_id[3:0]``     south M5    4    172.428      174.060
+   ``lsu_resp_buffer[3:0]`` south M5    4    174.588      176.220
+   ``lsu_resp_forward``     south M5    1    176.748
+   ``lsu_wake_valid``       south M5    1    177.276
+   ``lsu_wake_buffer[3:0]`` south M5    4    177.804      179.436
+   ``lsu_resp_data[63:0]``  south M5    64   179.964      213.900
+   ======================== ===== ===== ==== ============ =============
+
+.. table:: Data TLB
+
+   ================= ===== ===== ==== ============ =============
+   port              edge  layer pins low bit (um) high bit (um)
+   ================= ===== ===== ==== ============ =============
+   ``tlb_hit``       south M5    1    154.668
+   ``tlb_fault``     south M5    1    154.140
+   ``tlb_ppn[31:0]`` south M5    32   153.612      136.908
+   ================= ===== ===== ==== ============ =============
+
+.. table:: L2 channels
+
+   ========================== ===== ===== ==== ============ =============
+   port                       edge  layer pins low bit (um) high bit (um)
+   ========================== ===== ===== ==== ============ =============
+   ``l2_fill_data[127:0]``    north M5    128  5.868        142.572
+   ``l2_evict_data[127:0]``   north M5    128  6.396        143.100
+   ``l2_miss_valid``          north M5    1    143.628
+   ``l2_miss_ready``          north M5    1    144.156
+   ``l2_miss_half``           north M5    1    144.732
+   ``l2_miss_buffer[2:0]``    north M5    3    145.260      146.316
+   ``l2_miss_addr[37:0]``     north M5    38   146.892      166.764
+   ``l2_fill_valid``          north M5    1    167.340
+   ``l2_fill_ready``          north M5    1    167.868
+   ``l2_fill_half``           north M5    1    168.396
+   ``l2_fill_buffer[2:0]``    north M5    3    168.924      170.028
+   ``l2_evict_valid``         north M5    1    170.556
+   ``l2_evict_ready``         north M5    1    171.084
+   ``l2_evict_half``          north M5    1    171.612
+   ``l2_evict_addr[37:0]``    north M5    38   172.188      192.060
+   ``l2_fill_data[255:128]``  north M5    128  192.636      329.340
+   ``l2_evict_data[255:128]`` north M5    128  193.164      329.868
+   ========================== ===== ===== ==== ============ =============
+
+.. table:: AXI4-Lite slave and its reset
+
+   =================== ==== ===== ==== ============ =============
+   port                edge layer pins low bit (um) high bit (um)
+   =================== ==== ===== ==== ============ =============
+   ``axi_aresetn``     west M4    1    8.220
+   ``axi_awvalid``     west M4    1    8.940
+   ``axi_awready``     west M4    1    9.612
+   ``axi_awaddr[7:0]`` west M4    8    10.332       15.324
+   ``axi_wvalid``      west M4    1    16.044
+   ``axi_wready``      west M4    1    16.764
+   ``axi_wstrb[3:0]``  west M4    4    17.484       19.644
+   ``axi_wdata[31:0]`` west M4    32   20.316       42.444
+   ``axi_bvalid``      west M4    1    43.164
+   ``axi_bready``      west M4    1    43.884
+   ``axi_bresp[1:0]``  west M4    2    44.604       45.324
+   ``axi_arvalid``     west M4    1    46.044
+   ``axi_arready``     west M4    1    46.764
+   ``axi_araddr[7:0]`` west M4    8    47.436       52.476
+   ``axi_rvalid``      west M4    1    53.148
+   ``axi_rready``      west M4    1    53.868
+   ``axi_rresp[1:0]``  west M4    2    54.588       55.308
+   ``axi_rdata[31:0]`` west M4    32   56.028       78.156
+   =================== ==== ===== ==== ============ =============
+
+.. table:: Scan
+
+   ================= ==== ===== ==== ============ =============
+   port              edge layer pins low bit (um) high bit (um)
+   ================= ==== ===== ==== ============ =============
+   ``scan_en``       east M4    1    4.668
+   ``scan_in[7:0]``  east M4    8    9.276        74.316
+   ``scan_out[7:0]`` east M4    8    13.932       78.972
+   ================= ==== ===== ==== ============ =============
+
+.. end generated compact pin table
+
 Power
 -----
 
