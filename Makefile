@@ -44,6 +44,8 @@ CHECK_FIGURES ?= runs/figures/compact
 CHECK_PLANNED := 52000
 CHECK_LAYOUT_UTILIZATION := 59 61
 POWER_SOURCES := signoff/$(TOP)_compact.power.toml
+# the die that the pin table was written for, the base's, which flow/config.mk names for the pin script
+CHECK_PIN_TABLE_DIE := 359.856 183.060
 else
 $(error REVISION is base, restart or compact)
 endif
@@ -220,11 +222,12 @@ equivalence-place: globalplace
 	$(call equivalence,$(LAYOUT_DIR)/equivalence,$(LAYOUT_DIR)/globalplace.v,$(LAYOUT_DIR)/stages)
 
 check-floorplan: globalplace
-	CHECK_DEF=$(LAYOUT_DIR)/globalplace.def openroad -exit scripts/check_floorplan.tcl
+	CHECK_DEF=$(LAYOUT_DIR)/globalplace.def CHECK_PIN_TABLE_DIE="$(CHECK_PIN_TABLE_DIE)" openroad -exit scripts/check_floorplan.tcl
 
 # the same targets on the finished layout, with the utilization band of the revision
 check-layout:
-	CHECK_DEF=$(LAYOUT_DIR)/eco.def CHECK_UTILIZATION="$(CHECK_LAYOUT_UTILIZATION)" CHECK_FIGURES=$(CHECK_FIGURES) openroad -exit scripts/check_floorplan.tcl
+	CHECK_DEF=$(LAYOUT_DIR)/eco.def CHECK_UTILIZATION="$(CHECK_LAYOUT_UTILIZATION)" CHECK_FIGURES=$(CHECK_FIGURES) \
+		CHECK_PIN_TABLE_DIE="$(CHECK_PIN_TABLE_DIE)" openroad -exit scripts/check_floorplan.tcl
 
 # the supply points in the sign-off configuration are those that the grid script writes
 check-power-sources: floorplan

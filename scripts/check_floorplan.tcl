@@ -243,7 +243,17 @@ if {$blocked == [llength $macros] && ($off_site > 0 || $intruders == 0)} {
     [expr {$off_site > 0 ? "" : ", and no cell in it"}]]
 }
 
-# pins
+# pins, with the table's positions scaled as the pin script scales them where
+# CHECK_PIN_TABLE_DIE gives the die that the table was written for
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set scale_x 1.0
+set scale_y 1.0
+if {[info exists ::env(CHECK_PIN_TABLE_DIE)] && $::env(CHECK_PIN_TABLE_DIE) ne ""} {
+  lassign $::env(CHECK_PIN_TABLE_DIE) table_width table_height
+  set scale_x [expr {$die_width / $table_width}]
+  set scale_y [expr {$die_height / $table_height}]
+}
 set expected {}
 set table [open [setting PIN_TABLE]]
 while {[gets $table line] >= 0} {
@@ -261,6 +271,11 @@ while {[gets $table line] >= 0} {
     for {set bit $low} {$bit <= $high} {incr bit} {
       lappend bits "$name\[$bit\]"
     }
+  }
+  set scale [expr {$edge in {south north} ? $scale_x : $scale_y}]
+  if {$scale != 1.0} {
+    set first [expr {$first * $scale}]
+    set step [expr {$step * $scale}]
   }
   set position $first
   foreach bit $bits {
@@ -326,7 +341,7 @@ foreach bterm [$block getBTerms] {
   set grid [$block findTrackGrid [$tech findLayer $table_layer]]
   set pattern [expr {$table_edge in {south north} ? [$grid getGridPatternX 0] : [$grid getGridPatternY 0]}]
   lassign $pattern origin count track_step
-  set target [expr {$origin + round(($table_position * $dbu - $origin) / $track_step) * $track_step}]
+  set target [expr {$origin + round(double(round($table_position * $dbu) - $origin) / $track_step) * $track_step}]
   if {$table_edge ne $edge || $table_layer ne $layer || $target != $along} {
     fail pins [format "%s is on %s %s at %.3f um, the table puts it on %s %s at %.3f um" \
       $name $edge $layer [um $along] $table_edge $table_layer [um $target]]
