@@ -112,6 +112,32 @@ def main():
     busiest = max(max(max(r) for r in share[layer]) for layer in PITCH_UM)
     print(f"{image_path}: {columns} x {rows} bins of {bin_um} um, busiest bin {busiest:.2f} of its tracks")
 
+    # busiest bin of each layer in the data row's channels, over the data macros and over the tag and
+    # reverse-index macros; a bin counts where its centre lies inside
+    data = [m for m in macros if abs(m[3] - MACRO_SIZE_UM["fakeram_256x128"][1]) < 1e-3]
+    tags = [m for m in macros if abs(m[3] - MACRO_SIZE_UM["fakeram7_256x34"][1]) < 1e-3]
+    channels = []
+    if data:
+        row_y0, row_y1 = min(m[1] for m in data), max(m[1] + m[3] for m in data)
+        edges = sorted((m[0], m[0] + m[2]) for m in data)
+        for (_, west_end), (east_start, _) in zip(edges, edges[1:]):
+            if east_start - west_end > 1.0:
+                channels.append((west_end, row_y0, east_start - west_end, row_y1 - row_y0))
+    regions = {"data channels": channels, "over the data macros": data, "over the tag macros": tags}
+    for name, boxes in regions.items():
+        if not boxes:
+            print(f"no {name} in {def_path}")
+            sys.exit(1)
+        worst = {}
+        for layer in PITCH_UM:
+            worst[layer] = 0.0
+            for row in range(rows):
+                for column in range(columns):
+                    cx, cy = (column + 0.5) * bin_um, (row + 0.5) * bin_um
+                    if any(x <= cx <= x + w and y <= cy <= y + h for x, y, w, h in boxes):
+                        worst[layer] = max(worst[layer], share[layer][row][column])
+        print(f"busiest bin {name}: " + ", ".join(f"{layer} {worst[layer]:.2f}" for layer in PITCH_UM))
+
 
 if __name__ == "__main__":
     main()
