@@ -95,7 +95,9 @@ export DATA_CHANNEL_HALF = 4.0
 # tag and reverse-index macros take their clock with the registers at both
 # corners
 export MACRO_CLOCK_MATCH = 1
-# the ECO stage repairs to the project's margins for a metal-only fix at 1 GHz
+# The ECO stage repairs setup to the project's +20 ps for a metal-only fix at
+# 1 GHz. Hold keeps the stage's own margin of 3 ps, the most by which the
+# flow's extraction reads hold worse than sign-off's: with 5 ps it padded a
+# 0.4 ps miss and took 10 ps of setup from the LSU request (run K2).
 export ECO_SETUP_MARGIN = 20
-export ECO_HOLD_MARGIN = 5
 endif
