@@ -14,8 +14,9 @@ for the plan. Each was then written as a directed test and run on the design,
 and only H4 needed a change of the design. *Covered by* names the testbench run, the directed case in
 tests/cases/, the model or the layout run that shows the fix holds. Rows R1
 to R11 come from the review of the restart revision, rows R12 to R21
-from the review of the spare cells and metal-only changes, and rows F1 to F6
-from the review of the plan of the 1 GHz grade.
+from the review of the spare cells and metal-only changes, rows F1 to F6
+from the review of the plan of the 1 GHz grade, and rows K1 to K5 from the
+review of the plan of the compact derivative.
 
 ==== ============================================== ======== ========================================== ========================================
 id   failing case                                   severity fix, or reason for none                    covered by
@@ -506,3 +507,60 @@ F6   Grade figures are missing where verification   low       The interface's cl
                                                               pending-load registers, and names what the 1
                                                               GHz patterns add.
 ==== ============================================== ========= ============================================== ========================================== ==================
+
+-------------------------
+
+The plan of the compact derivative (specification, section The compact
+derivative) was reviewed from the requirements, the specification, the
+interface, the derivative's limits of both grades and the macros' LEF and the
+kit's track file alone, by a reviewer who had no part in it and read no
+script, run or figure. The reviewer worked a load hit, a miss with fill and
+eviction, a store, an alias move, register access and a flush through the
+smaller outline, the change between functional and shift mode, both grades
+from one layout, reset and the divided clock, and recomputed the outline,
+the macro arrangement, the routing budget, the pin spacing after scaling and
+the bump array. The outline (57,198 um2, aspect 1.977, 59.99%), the channel
+and cluster geometry, the track counts and the pin order held; the reviewer
+noted that the L2 control nets are 91 rather than 130 and that metal 6 over
+the macros carries straps, neither of which changes the budget. The five
+findings below were then answered; K1 to K3 are the runs of the compact
+layout.
+
+==== ============================================== ========= ============================================== ========================================== ==================
+id   failing case                                   severity  fix, or reason for none                        covered by                                 status
+==== ============================================== ========= ============================================== ========================================== ==================
+K1   Clocking the reverse-index macros with the     serious   None needed: the loop keeps its margin. The    ``make worst-paths`` on K1 and K2: the     holds
+     registers' mean at SS delays the alias loop's            reverse-index macros' check-side arrival at    alias loop at +54.4 ps (K1) and +47.2 ps
+     launch by up to the 37 ps by which they came             SS is -24 to -35 ps in K1 and K2, about as     (K2) at SS, hold +201 ps and more at FF.
+     early in the production layout; the loop needs           early as before once the 5% derates are
+     57 ps in hand to keep +20 ps.                            counted, and the loop is the third class.
+K2   Sizing one buffer cannot move the LSU          serious   The report now gives each macro's arrival      K1, K2 and K3 (worst paths, each macro's   fixed; the
+     request's window: hold padding costs about 2.3           late and early and as a port's check takes     arrival at SS and FF).                     target met in K3
+     ps at SS for each ps at FF, and a buffer of              it. Measured: the tag macros track the                                                    by +4.2 and
+     the same family moves both arrivals alike; the           registers within +4 to +13 ps at SS and -1 to                                             +0.6 ps only
+     metric also takes the arrivals that the checks           +4 ps at FF, so their remaining offset as the
+     do not use, and the real offset lies in the              checks take it (about -28 ps at SS and +20 ps
+     branch's make-up.                                        at FF) is the 5% derates on each side, which
+                                                              no branch of the same cells removes. The
+                                                              window was gained in hold padding instead:
+                                                              the ECO stage's hold margin of 5 ps padded a
+                                                              0.4 ps miss and took 10 ps of setup (K2); at
+                                                              the stage's own 3 ps the layout keeps the
+                                                              finished layout's +24.2 ps and +5.6 ps (K3).
+K3   +20 ps of setup and +5 ps of hold do not make  medium    Agreed for a spare gate on an unpadded path:   Run D2 (the rule's drill on the production open: the rule
+     every metal-only fix releasable at 1 GHz: a              the target covers rewiring and a change that   layout).                                   stays
+     spare gate costs 24 to 66 ps at SS, and on a             takes out a hold buffer. The specification's
+     padded path the hold buffer taken out may be             rule stands for the compact layout as for the
+     larger than the gate put in.                             production layout: a metal-only change is
+                                                              released at 1 GHz only when its own sign-off
+                                                              passes at 1 GHz.
+K4   West and east pins scaled by 0.929204 could    low       None needed: the highest west pin,             The compact floorplan (pin table in the    holds
+     land beside the end data macros, which block             ``axi_rdata[31]``, lands at y = 78.14 um and   integration notes, from its DEF).
+     metals 1 to 4, if a base pin stood between y =           the highest east pin, ``scan_out[7]``, at
+     88.9 and 95.6 um.                                        78.98 um, below the row's halo at 82.62 um.
+K5   The bump array is centred on the smaller die,  low       The integration notes now say that each        Read against the supply table.             fixed
+     so instances abutted at 336.258 um would put             instance's origin must lie on the chip's 50
+     the bumps off the next instance's straps; the            um bump grid in x and y, which the compact
+     placement grid is not stated.                            outline meets at a 350 um by 200 um pitch.
+==== ============================================== ========= ============================================== ========================================== ==================
+

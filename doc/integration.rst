@@ -11,7 +11,9 @@ specification*.
 
 The block is handed over in two revisions that share one outline and one pin
 placement. The restart revision adds early restart, which changes the LSU
-protocol but no port.
+protocol but no port. A compact derivative of the restart revision has the
+same ports on the same edges in the same order in a smaller outline (section
+The compact derivative).
 
 ========= =========== ================= =========== ========================= ======
 revision  stepping    ``EARLY_RESTART`` INFO bit 8  state                     run
@@ -720,6 +722,63 @@ the base layers of the released layout stay as they are. Its result is judged
 by the equivalence checker against the changed RTL and by the sign-off with a
 ``[frozen]`` table that keeps the base layers, pins, pin order and outline of
 the released layout.
+
+The compact derivative
+----------------------
+
+The compact layout is the production revision's netlist, synthesized for
+1 GHz, in a smaller outline for an eight-core derivative: the same function,
+the same ports on the same edges in the same order, and the same two grades
+from one layout (signoff/wulfenite_l1d_compact_1ghz.toml at 1 GHz, run S17,
+and signoff/wulfenite_l1d_compact.toml at 900 MHz, run S18). It is built
+with ``make eco REVISION=compact`` in build/compact/, and its views with
+``make views REVISION=compact`` in build/views/compact/, written with the
+1 GHz constraints as the production layout's are. Its pin positions are in
+the section Pins of the compact layout above.
+
+============================ ================================================== ==========
+quantity                     value                                              from
+============================ ================================================== ==========
+die                          336.258 x 170.100 um (1.977:1), 57,197.5 um2,      S17
+                             8,677 um2 (13.2%) less than the base outline
+core                         inset 2.160 um on each side, 331.938 x 165.780 um, S17
+                             55,029 um2
+standard-cell rows           614 rows of 0.270 um                               layout
+data row                     the 16 data macros along the north core edge, from layout
+                             y 83.70 um, channels of 8.046 um
+tag and reverse-index        8 macros from x 116.317 um, y 14.04 to 56.04 um    layout
+macros
+utilization                  59.99% (cells and taps 7,539 um2, macros 25,472    own script
+                             um2)
+instances                    51,950, of which 1,668 spare and tie cells         own script
+signal and power layers      signals on M2 to M7, power on M8 and M9            S17
+============================ ================================================== ==========
+
+The bump array follows the same rule as the full outline (a 16 um pad of
+each rail every 50 um, the rails 25 um apart, centred on the die), which
+gives 13 columns and 4 rows here:
+
+====== ====== =================================== =================== =====
+rail   pad    x of the pad centres (um)           y (um)              count
+====== ====== =================================== =================== =====
+VDD    16 um  18.129 + 50 *i*, *i* = 0 to 6       10.05 + 50 *j*,     28
+                                                  *j* = 0 to 3
+VSS    16 um  43.129 + 50 *i*, *i* = 0 to 5       10.05 + 50 *j*,     24
+                                                  *j* = 0 to 3
+====== ====== =================================== =================== =====
+
+Sign-off feeds each rail at six points centred on each of its pads, three
+5 um apart along each of the two M9 straps under it
+(signoff/wulfenite_l1d_compact.power.toml). The array is centred on the
+die, so each instance's origin must lie on the chip's 50 um bump grid in x
+and in y: instances of the compact layout stand at a pitch of 350 um in x
+and 200 um in y, or on any other multiple of 50 um that clears the outline.
+A mirrored instance keeps the array, since it is symmetric about the die's
+centre lines.
+
+The drop at 1 GHz on the workload is 1.84% on VDD and 2.47% on VSS (S17),
+against 1.74% and 1.88% in the full outline (S14): the same power, 178.4 mW,
+comes through 24 VSS pads in place of 28.
 
 Known limits
 ------------

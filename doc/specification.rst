@@ -754,8 +754,14 @@ Macros
 The arrangement is the production layout's, computed by the same floorplan
 script from the smaller core: the data row of 16 macros along the north core
 edge in four bank groups of two facing pairs, one channel per pair, and the
-tag and reverse-index cluster of four facing pairs centred in x a quarter of
-the core height above its south edge.
+tag and reverse-index cluster of four facing pairs centred in x. The plan
+kept the cluster centred a quarter of the core height above its south edge.
+The first layout (run K1) overflowed global routing on five gcell edges, all
+horizontal, between the cluster and the data row, where read data, store
+data and the line buffers' wires pass the cluster east and west in a band
+of 19.3 um; the cluster now stands 12 um above the core's south edge
+(``TAG_CLUSTER_GAP``), which widens the band to 27.7 um and left one edge
+one track over, at the cluster's north-east corner (run K2).
 
 ============================ ====================================== ========================================
 quantity                     derivation                             value
@@ -764,9 +770,11 @@ data channel                 (331.938 - 16 x 16.72) / 8, in sites   8.046 um (14
 data row                     16 x 16.72 + 8 x 8.046                 331.888 um from x 2.185, y 83.70 to
                                                                     167.70 um
 logic area below the row     83.70 - 2.16                           81.54 um high, 94.51 um before
-tag cluster                  8 x 8.93 + 4 x 8.046                   103.624 um wide from x 116.317, y 22.41
-                                                                    to 64.41 um
-space around the cluster     22.41 - 2.16, 83.70 - 64.41            20.25 um below, 19.29 um to the data row
+tag cluster                  8 x 8.93 + 4 x 8.046                   103.624 um wide from x 116.317, y 14.04
+                                                                    to 56.04 um (y 22.41 to 64.41 um in the
+                                                                    plan)
+space around the cluster     14.04 - 2.16, 83.70 - 56.04            11.88 um below, 27.66 um to the data row
+                                                                    (20.25 and 19.29 um in the plan)
 longest read-data wire       outer channel (x 22.8, y 83.7) to the  about 227 um, 250 um before
                              south centre (x 168.1, y 2.2)
 ============================ ====================================== ========================================
@@ -878,6 +886,48 @@ and the own check's bounds (at most 40 spares in one 10 by 20 um bin, at most
 5 clusters with fewer than 20 logic cells within 20 um). The rules are named
 by layout: the production and compact layouts take them, the base layout
 keeps release 1.1's.
+
+Results
+~~~~~~~
+
+The runs K1 to K3 (records in runs/) built the layout; S17 and S18 sign it
+off at 1 GHz and 900 MHz.
+
+====== ============================================ ========== ========== ============= =================================
+run    change                                       setup at   hold at    global route  binding path
+                                                    SS, 1 GHz  FF         overflow
+====== ============================================ ========== ========== ============= =================================
+K1     the plan: cluster a quarter up, ECO stage at +7.0 ps    +12.4 ps   5 edges       LSU request into the tag macros
+       its own margins
+K2     cluster 12 um above the core edge, ECO stage +14.5 ps   +7.8 ps    1 edge        LSU request; the ECO's hold
+       to +20 and +5 ps                                                                 repair took 11 ps of setup
+K3     ECO stage to +20 ps of setup, hold at its    +24.2 ps   +5.6 ps    1 edge        LSU request (setup), L2 fill in
+       own 3 ps                                                                         (hold)
+====== ============================================ ========== ========== ============= =================================
+
+K3 is the compact layout: every path class at 1 GHz has at least +24.2 ps
+of setup at SS and +5.6 ps of hold at FF (``make worst-paths``, run S17), so
+the project's target for a metal-only fix at 1 GHz (+20 ps and +5 ps) is met,
+by 4.2 ps and 0.6 ps. The tag and reverse-index macros' buffers came out
+between BUFx6f and BUFx12 at the clock tree, and the macros take their clock
+within -2.4 to +6.0 ps of the registers' late mean at SS and within -3.1 to
++3.9 ps of their early mean at FF, where the production layout had them 37 ps
+early and 25 ps late as a port's check takes them. As the checks take them,
+with the 5% derates on each side, the tag macros stand 27.9 to 29.2 ps early
+at SS and 18.8 to 20.5 ps late at FF; that part is the derates' and no
+buffer of the register leaves' family removes it. What gave the LSU request
+its window was the hold padding: an ECO stage that repaired hold to 5 ps on
+the flow's extraction, which reads hold up to 3 ps worse than sign-off's,
+padded a 0.4 ps miss and took 10 ps of setup (K2); at the stage's own 3 ps
+margin the finished layout stays as routed.
+
+The remaining global-route overflow is one gcell edge one track over its
+adjusted capacity at the tag cluster's north-east corner, with free tracks
+(K2, K3); detailed routing ended with no violation. The busiest 2 um bins of
+the global route's guides in the data channels use 91% of the metal-3
+tracks, 86% of metal 5 and 85% of metal 7 (production layout: 90%, 84%,
+88%), and over the data macros 70% of metal 5, 79% of metal 6 and 83% of
+metal 7 (68%, 86%, 72%); those are raw tracks, before straps.
 
 Floorplan
 ---------

@@ -2,8 +2,8 @@ Runs
 ====
 
 Every run below is of the full-size base revision, but S7, S9, S12, G1 to
-G6, S14, S15 and the restart halves of S10 and S13, which are of the restart
-revision. Timing is at SS (0.63 V,
+G6, S14, S15, K1 to K3, S17, S18 and the restart halves of S10 and S13, which
+are of the restart revision. Timing is at SS (0.63 V,
 100 C) for setup and FF for hold, with the 5% derates and 33/8 ps of
 uncertainty of the constraints. Figures before routing use placement
 parasitics, routed figures the flow's OpenRCX extraction, and sign-off
@@ -47,6 +47,11 @@ S15 2026-12-21 41,953        sign-off   +43.4 ps       0              +4.8 ps  n
 S16 2026-12-21 both          release    as S11, S14,   0              as S11,  n.m.           0          as S11, S14   2026-12-21-s16-release-1.2
                              S15                           S14
 D2  2026-12-21 41,680        metal ECO  +4.5 ps        0              +4.8 ps  n.m.           0          7,266         2026-12-21-d2-eco-drill-production
+K1  2026-12-21 41,953        sign-off   +7.0 ps        0              +12.4 ps 5 tracks       0          n.m.          2026-12-21-k1-compact-layouts
+K2  2026-12-21 41,953        sign-off   +14.5 ps       0              +7.8 ps  1 track        0          n.m.          2026-12-21-k1-compact-layouts
+K3  2026-12-21 41,953        sign-off   +24.2 ps       0              +5.6 ps  1 track        0          7,281         2026-12-21-k1-compact-layouts
+S17 2026-12-21 41,953        sign-off   +24.2 ps       0              +5.6 ps  1 track        0          7,281         2026-12-21-s17-compact-signoff
+S18 2026-12-21 41,953        sign-off   +63.2 ps       0              +5.6 ps  1 track        0          7,281         2026-12-21-s17-compact-signoff
 === ========== ============= ========== ============== ============== ======== ============== ========== ============= ==================================
 
 The cell areas of C2 to E4 are the layout's cells, taps and macros less the
@@ -67,4 +72,8 @@ the 1 GHz grade (core clock
 1.000 ns), judged with sign-off's timing checks only (G1 and G2 the whole
 timing group, G3 to G5 the slack check) on signoff/wulfenite_l1d_1ghz.toml;
 G6 was stopped on the flow's own figures. G1 is release 1.1's restart layout
-unchanged, its TNS the sum of the 200 missing endpoints.
+unchanged, its TNS the sum of the 200 missing endpoints. K1 to K3 are the
+compact layout, the restart revision's 1 GHz netlist in the smaller outline,
+judged at 1 GHz with sign-off's slack check (K3's figures from S17, the
+whole sign-off run of the same layout); S17 and S18 sign it off at 1 GHz and
+900 MHz.

@@ -38,6 +38,46 @@ wulfenite_l1d_1ghz,setup_slack_ns,0.004434
 wulfenite_l1d_1ghz,synth_cells,41953
 wulfenite_l1d_1ghz,timed_endpoints,39300
 wulfenite_l1d_1ghz,wire_length_um,696680
+wulfenite_l1d_compact,bench_clean_store_throughput_pct,50
+wulfenite_l1d_compact,bench_cycles,6939
+wulfenite_l1d_compact,bench_forward_load_to_use_cycles,10
+wulfenite_l1d_compact,bench_load_to_use_cycles,5
+wulfenite_l1d_compact,bench_throughput_pct,100
+wulfenite_l1d_compact,bench_workload_end_ns,5505
+wulfenite_l1d_compact,bench_workload_start_ns,1055
+wulfenite_l1d_compact,cell_area_um2,7280.58
+wulfenite_l1d_compact,core_area_um2,55028.7
+wulfenite_l1d_compact,die_area_um2,57197.5
+wulfenite_l1d_compact,die_aspect_ratio,1.97683
+wulfenite_l1d_compact,excepted_endpoints,0
+wulfenite_l1d_compact,exceptions,2
+wulfenite_l1d_compact,hold_slack_ns,0.005572
+wulfenite_l1d_compact,period_ns,1.111
+wulfenite_l1d_compact,power_mw,160.844
+wulfenite_l1d_compact,setup_slack_ns,0.0632
+wulfenite_l1d_compact,synth_cells,41953
+wulfenite_l1d_compact,timed_endpoints,39300
+wulfenite_l1d_compact,wire_length_um,699829
+wulfenite_l1d_compact_1ghz,bench_clean_store_throughput_pct,50
+wulfenite_l1d_compact_1ghz,bench_cycles,6939
+wulfenite_l1d_compact_1ghz,bench_forward_load_to_use_cycles,10
+wulfenite_l1d_compact_1ghz,bench_load_to_use_cycles,5
+wulfenite_l1d_compact_1ghz,bench_throughput_pct,100
+wulfenite_l1d_compact_1ghz,bench_workload_end_ns,4955
+wulfenite_l1d_compact_1ghz,bench_workload_start_ns,950
+wulfenite_l1d_compact_1ghz,cell_area_um2,7280.58
+wulfenite_l1d_compact_1ghz,core_area_um2,55028.7
+wulfenite_l1d_compact_1ghz,die_area_um2,57197.5
+wulfenite_l1d_compact_1ghz,die_aspect_ratio,1.97683
+wulfenite_l1d_compact_1ghz,excepted_endpoints,0
+wulfenite_l1d_compact_1ghz,exceptions,2
+wulfenite_l1d_compact_1ghz,hold_slack_ns,0.005572
+wulfenite_l1d_compact_1ghz,period_ns,1
+wulfenite_l1d_compact_1ghz,power_mw,178.354
+wulfenite_l1d_compact_1ghz,setup_slack_ns,0.0242
+wulfenite_l1d_compact_1ghz,synth_cells,41953
+wulfenite_l1d_compact_1ghz,timed_endpoints,39300
+wulfenite_l1d_compact_1ghz,wire_length_um,699829
 wulfenite_l1d_restart,bench_clean_store_throughput_pct,50
 wulfenite_l1d_restart,bench_cycles,6939
 wulfenite_l1d_restart,bench_forward_load_to_use_cycles,10

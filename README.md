@@ -24,6 +24,13 @@ protocol, so it ships only once the core team has approved the replay change
 |---|---|---|---|---|
 | base | base, first stepping | 900 MHz | `make eco` (release 1.1's layout, unchanged since) | S11 |
 | production | restart, production stepping | 1 GHz and 900 MHz, one layout | `make eco REVISION=restart` | S14 (1 GHz), S15 (900 MHz) |
+| compact | compact, the production stepping's derivative in a 13% smaller die | 1 GHz and 900 MHz, one layout | `make eco REVISION=compact` | S17 (1 GHz), S18 (900 MHz) |
+
+The compact layout is the production revision's netlist in a 336.258 x
+170.100 um die (57,198 um2 against 65,875 um2, 60.0% utilization) for an
+eight-core derivative, with the same pins on the same edges in the same
+order and the same two grades (section The compact derivative of the
+specification).
 
 The production stepping is sold at 1 GHz and, being the same silicon, at
 900 MHz: its one layout is synthesized and laid out for 1 GHz and signed off
@@ -52,7 +59,11 @@ PASS for the base (30 passed), the production layout at 900 MHz (31 passed)
 and the same layout at 1 GHz (31 passed, frozen outline and pins included),
 built both layouts byte for byte as in S11 and S14, and every own check,
 worst-path report and view passed. The drill on the production layout (run
-D2) came after 1.2, is not released, and gave SIGNOFF PASS. Nothing stands in signoff/pending.
+D2) came after 1.2, is not released, and gave SIGNOFF PASS. The compact
+layout gave SIGNOFF PASS at 1 GHz in run S17 and at 900 MHz in run S18 (30
+passed each, recorded, its pin order equal to the base's by its `[frozen]`
+check, die 57,197 um2 and aspect 1.977 within the derivative's goals), and
+the project's own checks passed on it. Nothing stands in signoff/pending.
 
 | release | commit | contents | release run |
 |---|---|---|---|
@@ -147,6 +158,57 @@ changes, so only equivalence against the released netlist shows the change.
 The die is 65,875 um2 and the core 63,549 um2. The design has one level, so
 flat timing across a hierarchy does not apply.
 
+### The compact layout beside the production layout
+
+From runs S14 and S15 (production) and S17 and S18 (compact), the global
+route of each layout's own build and the own scripts; the busiest bins are
+of the global route's guides over raw tracks, before straps
+(`scripts/congestion_image.py`).
+
+| figure | production | compact |
+|---|---|---|
+| die | 359.856 x 183.060 um, 65,875 um2 | 336.258 x 170.100 um, 57,197 um2, 8,677 um2 (13.2%) less |
+| utilization | 51.95% | 59.99% |
+| data channels | 10.962 um | 8.046 um |
+| global route overflow | 0 | 1 gcell edge by 1 track, at the tag cluster's corner |
+| busiest bin in the data channels, M3, M5, M7 | 90%, 84%, 88% | 91%, 86%, 85% |
+| busiest bin over the data macros, M5, M6, M7 | 68%, 86%, 72% | 70%, 79%, 83% |
+| signal wire | 696,680 um | 699,829 um |
+| power at 1 GHz, 900 MHz | 178.30 mW, 160.8 mW | 178.35 mW, 160.84 mW |
+| IR drop VDD, VSS at 1 GHz | 1.74%, 1.88% | 1.84%, 2.47% |
+| IR drop VDD, VSS at 900 MHz | 1.57%, 1.69% | 1.66%, 2.23% |
+| `clk` skew, insertion delay | 40.1 ps, 265.3 ps | 28.9 ps, 258.6 ps |
+| tag macros' clock against the registers' mean, same side, SS and FF | not reported | +4.0 to +5.5 ps, -0.8 to +0.9 ps |
+| tag macros' clock as a port's check takes it, SS and FF | -37.3 ps, +25.5 ps | -27.9 to -29.2 ps, +18.8 to +20.5 ps |
+| spares | 1,425 in 111 clusters, 2.87%; 35 in a bin, 3 away from logic | 1,442 in 113 clusters, 2.87%; 37 in a bin, 0 away from logic |
+| instances | 51,341 | 51,950 |
+| setup at SS, 1 GHz and 900 MHz | +4.4 ps, +43.4 ps | +24.2 ps, +63.2 ps |
+| hold at FF | +4.8 ps | +5.6 ps |
+
+The worst slack of each class on the compact layout, at SS for setup at
+1 GHz and 900 MHz and at FF for hold (`make worst-paths REVISION=compact`,
+excerpts in runs/figures/compact/):
+
+| class | setup, 1 GHz | setup, 900 MHz | hold |
+|---|---|---|---|
+| LSU request in, to the macro pins | +24.2 ps | +63.2 ps | +6.8 ps |
+| load data out | +96.1 ps | +135.1 ps | +56.6 ps |
+| data TLB page in | +35.6 ps | +91.6 ps | +15.6 ps |
+| L2 fill in | +74.4 ps | +141.4 ps | +5.6 ps |
+| L2 miss and eviction out | +161.4 ps | +228.4 ps | +66.5 ps |
+| AXI4-Lite in | +550.7 ps | +662.7 ps | +28.2 ps |
+| AXI4-Lite out | +762.9 ps | +874.9 ps | +56.2 ps |
+| `rst_n` and `clk_axi_en` in | +47.0 ps | +103.0 ps | +18.9 ps |
+| data macros to read-data flops | +131.1 ps | +242.1 ps | +207.6 ps |
+| alias loop from the reverse-index macros | +47.2 ps | +158.2 ps | +201.3 ps |
+| store merge into the data macros | +201.2 ps | +312.2 ps | +207.6 ps |
+| forward leg, entries to load-data flops | +388.9 ps | +499.9 ps | +23.8 ps |
+| `clk` to `clk_axi`, `clk_axi` to `clk` | +447.9, +195.8 ps | +558.9, +306.8 ps | +13.0, +34.4 ps |
+
+Every class meets the project's target for a metal-only fix at 1 GHz (+20
+ps of setup, +5 ps of hold), which the production layout misses on the LSU
+request.
+
 ## Building and testing
 
 The project needs the sign-off command `signoff` (1.6d), which is the
@@ -156,9 +218,10 @@ tools/README.rst; OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7
 platform, OpenROAD, OpenSTA and KLayout. `make model` also needs the Debian
 package rumur, `make proofs` SymbiYosys with Yosys, and the layout pictures
 ImageMagick. Every command runs from the repository's root and writes below
-`build/`. `REVISION=base` (the default) or `REVISION=restart` selects the
-revision: the base builds in `build/` at 900 MHz, the restart (the
-production layout) in `build/restart/` at 1 GHz, from the same scripts.
+`build/`. `REVISION=base` (the default), `REVISION=restart` or
+`REVISION=compact` selects the revision: the base builds in `build/` at
+900 MHz, the restart (the production layout) in `build/restart/` and the
+compact layout in `build/compact/`, both at 1 GHz, from the same scripts.
 
 The test command, which CI runs through `.ci/run`, is `make test`.
 
@@ -176,15 +239,19 @@ The test command, which CI runs through `.ci/run`, is `make test`.
 | `make metal-eco ECO_CHANGE=DIR` | a metal-only change (`DIR/change.tcl`) applied to the revision's released layout, or to `ECO_START`, in `build/metal-eco/` |
 | `make eco-drill`, `make eco-drill REVISION=restart`, `make eco-drill-bad` | the ECO drill on the base's layout and on the production layout at 1 GHz, judged by equivalence, sign-off's frozen and timing checks and the testbench, and the drill that the stage must refuse (runs D1 and D2) |
 | `make docs`, `make check-docs` | the pin tables of the integration notes, written from and checked against the pin table |
+| `make docs-compact`, `make check-docs-compact` | the compact layout's pin tables of the integration notes, written from and checked against its floorplan |
+| `make check-axi-enable` | the RTL's check of the `clk_axi_en` rule, silent on the legal pattern and seen to fire on a held enable |
 | `make model` | the protocol models, outside CI |
 | `make proofs` | the unit proofs of the mutant survivors, outside CI |
-| `make signoff` | both revisions rebuilt from scratch to GDS through the ECO, the whole sign-off run of the base and of the production layout at both grades, the own checks, the worst paths and the views of each; `SIGNOFF_FLAGS=--release` for a release, `SIGNOFF_JOBS` for the sign-off's parallel checks |
+| `make signoff` | the three layouts rebuilt from scratch to GDS through the ECO, the whole sign-off run of the base and of the production and compact layouts at both grades, the own checks, the worst paths and the views of each; `SIGNOFF_FLAGS=--release` for a release, `SIGNOFF_JOBS` for the sign-off's parallel checks |
 
 A stage is redone only when the content of its inputs changes, not their
 dates. `THREADS` (default 4) sets the threads of every tool; the recorded
 layouts were built at `THREADS=8`, and another count gives another layout. CI runs
 `.ci/run`, which installs what it needs and then runs `make test`,
-`make check-docs` and `make ci-flow`.
+`make check-docs`, `make check-axi-enable`, `make ci-flow` and, for the
+compact layout, its floorplan's supply points and pin tables
+(`make check-power-sources REVISION=compact`, `make check-docs-compact`).
 
 Constraints are in `constraints/`, one file for each mode (`func` and
 `shift`); `func` holds both grades in one table and reads the grade from
@@ -201,13 +268,28 @@ doc/integration.rst.
   hold, both on the LSU request into the tag macros, so a metal-only change
   on that path cannot be released for the 1 GHz grade; the specification
   releases such a change for 900 MHz alone unless its own sign-off passes at
-  1 GHz (design review F2, open). The alias loop keeps +59.0 ps, enough for
-  one spare gate beside its net.
+  1 GHz (design review F2, open for the production layout). The alias loop
+  keeps +59.0 ps, enough for one spare gate beside its net. The compact
+  layout meets the project's target for such a change at 1 GHz, every class
+  with +20 ps of setup and +5 ps of hold, but only by 4.2 ps and 0.6 ps
+  (S17); a spare gate on an unpadded path still needs its own sign-off at
+  1 GHz (design review K3).
+- The tag macros' clock tracks the registers' within a few picoseconds at
+  both corners in the compact layout, but as a port's check takes it, with
+  the 5% derates on each side, it stays about 28 ps early at SS and 20 ps
+  late at FF; no buffer of the register leaves' family removes that.
+- The compact layout's global route leaves one gcell edge one track over its
+  adjusted capacity at the tag cluster's north-east corner, with free tracks
+  there; detailed routing ends with no violation (runs K2, K3).
+- The compact outline's VSS drop at 1 GHz is 2.47% of the 3% limit, with 24
+  VSS pads against 28 in the full outline (S17).
 - A spare gate costs 24 to 66 ps on the LSU request path, so a fix there must
   take out a hold buffer in the same change (design review R13). No drill
   exercises that case.
 - `clk_axi_en` must be high in every second cycle and never in two cycles
-  running; no other pattern is timed or tested (design review F1).
+  running; no other pattern is timed. An assertion of the RTL fails in
+  simulation when the enable is high two cycles running (`make
+  check-axi-enable`, design review F1); it is not in the netlist.
 - The base keeps release 1.1's spare placement, in which the register
   block's read data and the event counters count as data (design review R15);
   the production layout's placement counts them as control.
