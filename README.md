@@ -171,8 +171,9 @@ of the global route's guides over raw tracks, before straps
 | utilization | 51.95% | 59.99% |
 | data channels | 10.962 um | 8.046 um |
 | global route overflow | 0 | 1 gcell edge by 1 track, at the tag cluster's corner |
-| busiest bin in the data channels, M3, M5, M7 | 90%, 84%, 88% | 91%, 86%, 85% |
-| busiest bin over the data macros, M5, M6, M7 | 68%, 86%, 72% | 70%, 79%, 83% |
+| busiest bin in the data channels, M2 to M7 | 54%, 90%, 61%, 84%, 71%, 88% | 49%, 91%, 48%, 86%, 54%, 85% |
+| busiest bin over the data macros, M5 to M7 (M1 to M4 blocked) | 68%, 86%, 72% | 70%, 79%, 83% |
+| busiest bin over the tag macros, M5 to M7 | 32%, 69%, 42% | 40%, 82%, 36% |
 | signal wire | 696,680 um | 699,829 um |
 | power at 1 GHz, 900 MHz | 178.30 mW, 160.8 mW | 178.35 mW, 160.84 mW |
 | IR drop VDD, VSS at 1 GHz | 1.74%, 1.88% | 1.84%, 2.47% |
