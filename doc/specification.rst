@@ -932,8 +932,8 @@ metal 7 (68%, 86%, 72%); those are raw tracks, before straps.
 The static drop on the workload is 1.84% on VDD and 2.47% on VSS at 1 GHz
 (S17) and 1.66% and 2.23% at 900 MHz (S18), within the 3% limit; VSS came
 out above the plan's estimate of about 2.2% at 1 GHz, its worst point at the
-data macros' clock trunk by the clock root, where the 24 VSS pads stand
-farthest apart. Power on the workload is 178.35 mW at 1 GHz and 160.84 mW at
+data macros' clock trunk beside the clock root (157.4, 47.5 um), amid the
+densest logic. Power on the workload is 178.35 mW at 1 GHz and 160.84 mW at
 900 MHz, as in the production layout.
 
 Floorplan

@@ -60,8 +60,8 @@ Power and drop are estimates, since the SRAMs have a typical-only model. The
 bench ran at each grade's period: throughput 100% on hits, load-to-use 5
 cycles, 10 for a forwarded load. DRC found 0 violations beyond the stock
 markers, and LVS traced every wire to the cells' pins. Both drops peak at the
-same places, VDD at tag bank 0 and VSS at the data macros' clock trunk by
-the root, where the 24 VSS pads of the smaller array stand farther apart.
+same places at both grades, VDD at tag bank 0 and VSS at the data macros'
+clock trunk beside the clock root (157.4, 47.5 um).
 
 The worst path of each class (``make worst-paths REVISION=compact`` on S17's
 extraction at 1 GHz, excerpts in runs/figures/compact/; the same at 900 MHz
