@@ -2,8 +2,8 @@ Runs
 ====
 
 Every run below is of the full-size base revision, but S7, S9, S12, G1 to
-G6, S14, S15, K1 to K3, S17, S18 and the restart halves of S10 and S13, which
-are of the restart revision. Timing is at SS (0.63 V,
+G6, S14, S15, K1 to K3, S17, S18 and the restart and compact parts of S10,
+S13, S16 and S19, which are of the restart revision. Timing is at SS (0.63 V,
 100 C) for setup and FF for hold, with the 5% derates and 33/8 ps of
 uncertainty of the constraints. Figures before routing use placement
 parasitics, routed figures the flow's OpenRCX extraction, and sign-off
@@ -52,6 +52,8 @@ K2  2026-12-21 41,953        sign-off   +14.5 ps       0              +7.8 ps  1
 K3  2026-12-21 41,953        sign-off   +24.2 ps       0              +5.6 ps  1 track        0          7,281         2026-12-21-k1-compact-layouts
 S17 2026-12-21 41,953        sign-off   +24.2 ps       0              +5.6 ps  1 track        0          7,281         2026-12-21-s17-compact-signoff
 S18 2026-12-21 41,953        sign-off   +63.2 ps       0              +5.6 ps  1 track        0          7,281         2026-12-21-s17-compact-signoff
+S19 2026-12-21 all three     release    as S11, S14,   0              as S11,  n.m.           0          as S11, S14,  2026-12-21-s19-release-1.3
+                                        S15, S17, S18                 S14, S17                           S17
 === ========== ============= ========== ============== ============== ======== ============== ========== ============= ==================================
 
 The cell areas of C2 to E4 are the layout's cells, taps and macros less the
@@ -61,7 +63,8 @@ taller outline, the runs before it three.
 
 S7 gives the last of its three restart layouts, judged with sign-off's timing
 checks only. S10, S13 and S16 are the release runs of both revisions from a
-clean checkout, of releases 1.0, 1.1 and 1.2.
+clean checkout, of releases 1.0, 1.1 and 1.2, and S19 that of release 1.3,
+the base, production and compact layouts.
 S11 and the runs after it carry spare cells. D1 is the ECO drill, a
 metal-only change of S11's layout that is never released, judged with
 sign-off's frozen, routing, electrical and timing checks only. D2 is the

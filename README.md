@@ -63,19 +63,27 @@ D2) came after 1.2, is not released, and gave SIGNOFF PASS. The compact
 layout gave SIGNOFF PASS at 1 GHz in run S17 and at 900 MHz in run S18 (30
 passed each, recorded, its pin order equal to the base's by its `[frozen]`
 check, die 57,197 um2 and aspect 1.977 within the derivative's goals), and
-the project's own checks passed on it. Nothing stands in signoff/pending.
+the project's own checks passed on it. **Release 1.3 is commit 382c8dc**:
+the same command from a clean checkout of it (run S19, 9,230 s) gave
+SIGNOFF PASS for the base at 900 MHz (30 passed), the production layout at
+900 MHz and 1 GHz (31 passed each) and the compact layout at 900 MHz and
+1 GHz (31 passed each, its pin order frozen to the base's), built all three
+layouts byte for byte as in S11, S14 and S17, and every own check,
+worst-path report and view passed. Nothing stands in signoff/pending.
 
 | release | commit | contents | release run |
 |---|---|---|---|
 | 1.0 | db5c948 | base and restart at 900 MHz, without spare cells | S10 |
 | 1.1 | 6647528 | base and restart at 900 MHz, with spare cells | S13 |
 | 1.2 | 67320ca | base at 900 MHz (1.1's layout); production layout at 1 GHz and 900 MHz | S16 |
+| 1.3 | 382c8dc | base at 900 MHz and production layout at 1 GHz and 900 MHz (1.2's layouts); compact layout at 1 GHz and 900 MHz | S19 |
 
 Each release is `make signoff SIGNOFF_FLAGS=--release THREADS=8` on a clean
 checkout of its commit; the tags `v1.0` and `v1.1` mark the same commits in
 the repository that made them, but a clone carries no tags, so the commits
 above name the releases. The figures below come from S11 (base), S14 and S15
-(production).
+(production) and S17 and S18 (compact), and the production layout's macro
+clock arrivals from S19, whose layouts are the same byte for byte.
 
 ## Targets and results
 
@@ -179,8 +187,8 @@ of the global route's guides over raw tracks, before straps
 | IR drop VDD, VSS at 1 GHz | 1.74%, 1.88% | 1.84%, 2.47% |
 | IR drop VDD, VSS at 900 MHz | 1.57%, 1.69% | 1.66%, 2.23% |
 | `clk` skew, insertion delay | 40.1 ps, 265.3 ps | 28.9 ps, 258.6 ps |
-| tag macros' clock against the registers' mean, same side, SS and FF | not reported | +4.0 to +5.5 ps, -0.8 to +0.9 ps |
-| tag macros' clock as a port's check takes it, SS and FF | -37.3 ps, +25.5 ps | -27.9 to -29.2 ps, +18.8 to +20.5 ps |
+| tag macros' late clock arrival against the registers' late mean, SS and FF | -5.1 to +3.7 ps, -7.1 to +5.4 ps (S19) | +4.0 to +5.5 ps, -0.8 to +0.9 ps |
+| tag macros' clock as a port's check takes it, SS and FF | -30.3 to -37.5 ps, +13.0 to +25.4 ps (S19) | -27.9 to -29.2 ps, +18.8 to +20.5 ps |
 | spares | 1,425 in 111 clusters, 2.87%; 35 in a bin, 3 away from logic | 1,442 in 113 clusters, 2.87%; 37 in a bin, 0 away from logic |
 | instances | 51,341 | 51,950 |
 | setup at SS, 1 GHz and 900 MHz | +4.4 ps, +43.4 ps | +24.2 ps, +63.2 ps |
