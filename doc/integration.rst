@@ -635,7 +635,13 @@ divided by two. The setup and hold arcs include the 5% derate of the
 functional constraints, and the clock-to-output arcs include none, which the
 chip's own derating of the block must take into account. The models are
 written in the functional mode, so ``scan_en`` has no arc and shift is timed
-on the netlist with the SPEF and the ``shift`` SDC.
+on the netlist with the SPEF and the ``shift`` SDC. Each corner's model is
+written by a timer session of its own that loads only that corner's
+libraries, from a copy of the functional constraints without
+``set_driving_cell``, so that no arc carries the other corner's delays or a
+driver of the clock port. In release run S19 the compact layout's fast model
+gives ``lsu_resp_valid`` a clock to output of 197 to 325 ps over its table,
+against 361 to 656 ps in the slow model.
 
 The arcs start and end at the ``clk`` pin and hold the block's clock tree,
 whose least and greatest delay the models also give. The models must be read
