@@ -2,8 +2,9 @@ Runs
 ====
 
 Every run below is of the full-size base revision, but S7, S9, S12, G1 to
-G6, S14, S15, K1 to K3, S17, S18 and the restart and compact parts of S10,
-S13, S16 and S19, which are of the restart revision. Timing is at SS (0.63 V,
+G6, S14, S15, K1 to K3, S17, S18, the restart parts of S10, S13 and S16 and
+the production and compact parts of S19, which are of the restart revision
+(the compact layout is its netlist in the smaller outline). Timing is at SS (0.63 V,
 100 C) for setup and FF for hold, with the 5% derates and 33/8 ps of
 uncertainty of the constraints. Figures before routing use placement
 parasitics, routed figures the flow's OpenRCX extraction, and sign-off
