@@ -72,7 +72,9 @@ module l1d_arbiter (
   assign flush_slot_grant = flush_slot_request & grant_allowed;
   assign miss_slot_grant = miss_slot_request & grant_allowed & ~flush_slot_request;
 
-  assign ready_next = ~hold_next & ~flush_slot_request & ~miss_slot_request & ~delay_next & ~dirty_next;
+  // ready drops once for a request newly delayed, and the delay stage empties while it is low
+  assign ready_next = ~hold_next & ~flush_slot_request & ~miss_slot_request & ~(delay_next & lsu_req_ready) &
+                      ~dirty_next;
   assign request_accept = lsu_req_valid & lsu_req_ready;
 
   always_ff @(posedge clk) begin
