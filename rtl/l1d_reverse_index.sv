@@ -44,7 +44,7 @@ module l1d_reverse_index (
   assign conflict = decide_allocate & ((decide_set == read_set) | (|line_conflict));
   assign port_free = ~clear_valid & ~write_valid;
   assign read_grant = read_request & port_free & ~conflict;
-  assign same_set_stall = read_request & port_free & conflict;
+  assign same_set_stall = read_request & conflict;
   assign write_accept = write_valid & ~clear_valid;
 
   always_comb begin
