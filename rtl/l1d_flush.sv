@@ -7,6 +7,7 @@ module l1d_flush (
   input  logic [3:0]   way_disable_request,
   output logic [3:0]   way_disable_applied,
   output logic         flush_busy,
+  output logic         flush_queued,
   output logic         init_busy,
   output logic         hold_next,
   input  logic         pipeline_idle,
@@ -117,6 +118,7 @@ module l1d_flush (
   end
 
   assign hold_next = state_next != IDLE;
+  assign flush_queued = flush_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

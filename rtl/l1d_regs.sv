@@ -31,6 +31,7 @@ module l1d_regs #(
   // clk registers, read directly
   input  logic [3:0]  way_disable_applied,
   input  logic        flush_busy,
+  input  logic        flush_queued,
   input  logic        init_busy,
   input  logic [31:0] alias_moves,
   input  logic [31:0] paired_evicts,
@@ -128,16 +129,21 @@ module l1d_regs #(
   logic [5:0]  read_register;
   logic [31:0] read_value;
   logic [1:0]  read_response;
+  logic        flush_status;
 
   assign read_accept = axi_arready & axi_arvalid;
   assign read_register = axi_araddr[7:2];
+
+  // a flush reads busy from its accepted write on, also while the command
+  // waits for clk or for a way-disable walk to end
+  assign flush_status = flush_busy | (flush_request & ~init_busy) | flush_queued;
 
   always_comb begin
     read_response = OKAY;
     case (read_register)
       INFO: read_value = INFO_VALUE;
       WAY_DISABLE: read_value = {28'd0, way_disable_applied};
-      FLUSH: read_value = {30'd0, init_busy, flush_busy};
+      FLUSH: read_value = {30'd0, init_busy, flush_status};
       ALIAS_MOVES: read_value = alias_moves;
       PAIRED_EVICTS: read_value = paired_evicts;
       SAME_SET_STALLS: read_value = same_set_stalls;

@@ -110,6 +110,7 @@ module wulfenite_l1d #(
   logic [3:0]  way_disable_applied;
   logic        flush_request;
   logic        flush_busy;
+  logic        flush_queued;
   logic        init_busy;
   logic [31:0] alias_moves;
   logic [31:0] paired_evicts;
@@ -142,6 +143,7 @@ module wulfenite_l1d #(
     .flush_request(flush_request),
     .way_disable_applied(way_disable_applied),
     .flush_busy(flush_busy),
+    .flush_queued(flush_queued),
     .init_busy(init_busy),
     .alias_moves(alias_moves),
     .paired_evicts(paired_evicts),
@@ -629,6 +631,7 @@ module wulfenite_l1d #(
     .way_disable_request(way_disable_request),
     .way_disable_applied(way_disable_applied),
     .flush_busy(flush_busy),
+    .flush_queued(flush_queued),
     .init_busy(init_busy),
     .hold_next(hold_next),
     .pipeline_idle(pipeline_idle),
