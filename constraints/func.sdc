@@ -39,11 +39,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# The flow sets SCAN_ENABLE_FREE to time scan_en both ways, so that the shift paths get their hold repair too.
-if {![info exists ::env(SCAN_ENABLE_FREE)]} {
-    # functional mode: scan shift is off, so every scan flop loads its data input and the clock gates follow their enables
-    set_case_analysis 0 [get_ports scan_en]
-}
+# functional mode: scan shift is off, so every scan flop loads its data input and the clock gates follow their enables
+set_case_analysis 0 [get_ports scan_en]
 
 # boundary
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
