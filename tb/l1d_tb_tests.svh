@@ -605,6 +605,56 @@
     lsu_random = 1'b0;
   endtask
 
+  // two misses to one physical set through two colors, one cycle apart, with one way enabled. In the first
+  // round a miss to another set goes one cycle ahead of them, so its reverse-index writes take the port when the
+  // second miss of the pair would read it. That miss is refused by the alias loop and counted all the same.
+  task automatic same_set_count();
+    flush_and_compare();
+    set_way_mask(4'b1011);
+    strict_order = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      bit        leader;
+      bit [5:0]  line;
+      bit [31:0] earlier;
+      bit [31:0] value;
+      int        requests [$];
+      string     what;
+      leader = round == 0;
+      line = 6'(12 + 4 * round);
+      what = leader ? "same-set pair behind a miss to another set" : "same-set pair";
+      requests.delete();
+      if (leader)
+        requests.push_back(load_op(page(3200 + 4 * round, 2'd0), 2'd0, 6'(line + 2), 6'd0, 2'd3, 1'b0));
+      requests.push_back(load_op(page(3201 + 4 * round, 2'd1), 2'd1, line, 6'd0, 2'd3, 1'b0));
+      requests.push_back(load_op(page(3202 + 4 * round, 2'd1), 2'd3, line, 6'd8, 2'd3, 1'b0));
+      for (int i = 1; i < requests.size(); i++) begin
+        ops[requests[i]].after = requests[i - 1];
+        ops[requests[i]].gap = 1;
+      end
+      read_register(REG_SAME_SET, earlier);
+      foreach (requests[i])
+        push_op(requests[i]);
+      wait_ops_done();
+      settle();
+      read_register(REG_SAME_SET, value);
+
+      foreach (requests[i]) begin
+        bit [1:0] expected;
+        expected = i == requests.size() - 1 ? STATUS_RETRY : STATUS_WAIT;
+        if (i > 0 && ops[requests[i]].first_accept_cycle != ops[requests[i - 1]].first_accept_cycle + 1)
+          fail($sformatf("%s: miss %0d accepted %0d cycles after the one before, expected 1", what, i,
+                         ops[requests[i]].first_accept_cycle - ops[requests[i - 1]].first_accept_cycle));
+        if (ops[requests[i]].status != expected)
+          fail($sformatf("%s: miss %0d to line %h answered %0d, expected %0d", what, i,
+                         line_of(ops[requests[i]].ppn, ops[requests[i]].vaddr), ops[requests[i]].status, expected));
+      end
+      if (value - earlier != 1)
+        fail($sformatf("%s: SAME_SET_STALLS rose by %0d for one refused miss, expected 1", what, value - earlier));
+    end
+    strict_order = 1'b0;
+    set_way_mask(4'b0000);
+  endtask
+
   task automatic test_registers();
     bit [7:0]  unmapped [13];
     bit [31:0] value;
@@ -776,6 +826,8 @@
     read_register(REG_ALIAS_MOVES, earlier);
     expect_write(REG_ALIAS_MOVES, 32'h0, 4'hf, SLVERR);
     expect_read(REG_ALIAS_MOVES, earlier, OKAY);
+
+    same_set_count();
   endtask
 
   // kinds: 0 plain, 1 mask written in the reset, 2 FLUSH written in the sweep,
@@ -1218,6 +1270,165 @@
     evict_ready_pct = 100;
   endtask
 
+  // a FLUSH write in the initialization sweep starts nothing, so bit 0 reads 0 in the sweep and after it
+  task automatic flush_in_sweep();
+    bit [31:0] status;
+    int        flush_txn;
+    int        read_txn;
+    int        done;
+    bit        written;
+    longint    start;
+    done = sweeps_done;
+    core_reset_request = 2;
+    while (!core_reset_prev)
+      tick();
+    while (core_reset_prev)
+      tick();
+    counter_last = '{0, 0, 0};
+    evict_log.delete();
+    expect_no_evictions = 1'b1;
+    flush_txn = axi_start(1'b1, REG_FLUSH, 32'h1, 4'hf);
+    start = cycle;
+    while (sweeps_done == done) begin
+      read_txn = axi_start(1'b0, REG_FLUSH, '0, '0);
+      axi_wait(read_txn);
+      written = axi_txns[flush_txn].accept_cycle >= 0
+                && axi_txns[read_txn].accept_cycle > axi_txns[flush_txn].accept_cycle;
+      if (written && axi_txns[read_txn].rdata[0])
+        fail($sformatf("FLUSH written in the sweep reads %h at cycle %0d, before the sweep ended",
+                       axi_txns[read_txn].rdata, axi_txns[read_txn].accept_cycle));
+      if (cycle - start > 2000) begin
+        fail("no sweep after the reset");
+        finish_bench();
+      end
+    end
+    axi_wait(flush_txn);
+    if (axi_txns[flush_txn].resp != OKAY || axi_txns[flush_txn].accept_cycle >= sweep_end)
+      fail($sformatf("FLUSH write answered %0d, accepted at cycle %0d, the sweep ended at %0d",
+                     axi_txns[flush_txn].resp, axi_txns[flush_txn].accept_cycle, sweep_end));
+    ready_watch_what = "FLUSH written in the sweep";
+    ready_watch = 1'b1;
+    start = cycle;
+    while (cycle - start < 100) begin
+      read_register(REG_FLUSH, status);
+      if (status != 32'h0)
+        fail($sformatf("FLUSH written in the sweep reads %h after it", status));
+    end
+    ready_watch = 1'b0;
+    expect_no_evictions = 1'b0;
+  endtask
+
+  // a FLUSH write offered during a way-disable walk, then FLUSH read back to back. An AXI reset in the walk
+  // abandons the WAY_DISABLE write, so the FLUSH write is accepted during the walk and its flush waits on the
+  // clk side until the walk ends. Without the reset the FLUSH write is accepted once the mask applies. Bit 0
+  // must read 1 from the accepted write until every dirty line is written back.
+  task automatic flush_busy_after_walk(bit [3:0] walked, bit axi_reset);
+    bit [31:0] dirty [8];
+    bit [31:0] status;
+    bit [5:0]  sets [2];
+    int        index;
+    int        mask_txn;
+    int        flush_txn;
+    int        read_txn;
+    int        pending;
+    int        early_reads;
+    int        early_pending;
+    longint    early_cycle;
+    longint    accepted;
+    longint    start;
+    bit        checked;
+    bit        ended;
+    string     what;
+    what = $sformatf("FLUSH written during the walk of ways %b%s", walked, axi_reset ? " and an AXI reset" : "");
+    sets = '{6'd5, 6'd60};
+
+    // two full sets of dirty lines, an early and a late one, each line in a reverse-index set of its own
+    expect_no_evictions = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      dirty[k] = page(3300 + 16 * int'(axi_reset) + k, 2'(k));
+      do_store(dirty[k], k < 4 ? 2'd0 : 2'd3, sets[k / 4], index);
+    end
+    settle();
+    expect_no_evictions = 1'b0;
+    evict_log.delete();
+
+    mask_txn = axi_start(1'b1, REG_WAY_DISABLE, {28'd0, walked}, 4'hf);
+    tick(200);
+    if (axi_reset) begin
+      axi_reset_request = 1;
+      while (!axi_reset_prev)
+        tick();
+      while (axi_reset_prev)
+        tick();
+      if (!axi_txns[mask_txn].abandoned)
+        fail($sformatf("%s: the WAY_DISABLE write was answered %0d at cycle %0d, before the AXI reset", what,
+                       axi_txns[mask_txn].resp, axi_txns[mask_txn].response_cycle));
+    end
+    flush_txn = axi_start(1'b1, REG_FLUSH, 32'h1, 4'hf);
+    if (axi_reset)
+      expect_read(REG_WAY_DISABLE, 32'h0, OKAY);
+
+    // reads from the accepted FLUSH write to the end of the flush
+    checked = 1'b0;
+    ended = 1'b0;
+    early_reads = 0;
+    start = cycle;
+    while (!ended) begin
+      if (cycle - start > 8000) begin
+        fail($sformatf("%s: the flush never ended", what));
+        finish_bench();
+      end
+      read_txn = axi_start(1'b0, REG_FLUSH, '0, '0);
+      axi_wait(read_txn);
+      status = axi_txns[read_txn].rdata;
+      accepted = axi_txns[flush_txn].accept_cycle;
+      if (accepted < 0 || axi_txns[read_txn].accept_cycle <= accepted)
+        continue;
+      pending = 0;
+      foreach (dirty[k])
+        if (evictions_of({dirty[k], sets[k / 4]}) == 0)
+          pending++;
+      if (axi_reset && !checked && pending <= 8 - 2 * $countones(walked))
+        fail($sformatf("%s: the walk had ended when the FLUSH write was accepted", what));
+      checked = 1'b1;
+      if (status[0])
+        continue;
+      if (pending == 0) begin
+        ended = 1'b1;
+      end else begin
+        if (early_reads == 0) begin
+          early_cycle = axi_txns[read_txn].accept_cycle;
+          early_pending = pending;
+        end
+        early_reads++;
+      end
+    end
+    if (early_reads > 0)
+      fail($sformatf("%s: FLUSH bit 0 read 0 in %0d reads before the flush ended, first at cycle %0d, %0d cycles after the FLUSH write was accepted, with %0d of 8 dirty lines not yet written back",
+                     what, early_reads, early_cycle, early_cycle - accepted, early_pending));
+    foreach (dirty[k])
+      if (evictions_of({dirty[k], sets[k / 4]}) != 1)
+        fail($sformatf("%s: dirty line %h written back %0d times, expected once", what, {dirty[k], sets[k / 4]},
+                       evictions_of({dirty[k], sets[k / 4]})));
+    axi_wait(flush_txn);
+    if (axi_txns[flush_txn].resp != OKAY)
+      fail($sformatf("%s: the FLUSH write answered %0d", what, axi_txns[flush_txn].resp));
+    for (int k = 0; k < 3; k++) begin
+      read_register(REG_FLUSH, status);
+      if (status != 32'h0)
+        fail($sformatf("%s: FLUSH reads %h after the flush ended", what, status));
+    end
+    settle();
+    flush_point();
+    if (!axi_reset) begin
+      axi_wait(mask_txn);
+      if (axi_txns[mask_txn].resp != OKAY)
+        fail($sformatf("%s: the WAY_DISABLE write answered %0d", what, axi_txns[mask_txn].resp));
+      expect_read(REG_WAY_DISABLE, {28'd0, walked}, OKAY);
+      expect_write(REG_WAY_DISABLE, 32'h0, 4'hf, OKAY);
+    end
+  endtask
+
   task automatic test_resets();
     setup_pool(16, 3);
     miss_ready_pct = 85;
@@ -1249,6 +1460,9 @@
       lone_reset_after_flushes(flushes, 1'b1);
     end
     one_edge_reset();
+    flush_in_sweep();
+    flush_busy_after_walk(4'b0110, 1'b1);
+    flush_busy_after_walk(4'b1001, 1'b0);
   endtask
 
   // O2: loads and stores to a line in every cycle around its fill
@@ -1744,6 +1958,96 @@
     end
   endtask
 
+  // a store to bank 0 one cycle ahead of a load of bank 0 delays the load by its merge, and a load of bank 1
+  // accepted next waits behind it. lsu_req_ready is low at the second edge after the delayed load only, and a
+  // load offered through that cycle is taken at the edge after it. The last round has no load behind.
+  task automatic bank_conflict_stall();
+    bit [31:0] pages [4];
+    string     names [4];
+    int        index;
+    names = '{"the store", "the delayed load", "the load behind it", "the load offered through the stall"};
+    for (int k = 0; k < 4; k++) begin
+      pages[k] = page(3100 + k, 2'(k));
+      do_store(pages[k], 2'(k), 6'(24 + k), index);
+    end
+    settle();
+    strict_order = 1'b1;
+    for (int round = 0; round < 3; round++) begin
+      bit     behind;
+      bit     ready_at [longint];
+      int     requests [4];
+      int     latency;
+      string  low;
+      longint start;
+      longint t;
+      string  what;
+      behind = round < 2;
+      what = $sformatf("bank conflict, round %0d", round);
+      requests[0] = store_op(pages[0], 2'd0, 6'd24, aligned_offset(2'd3, 6'd0, 6'd15), 2'd3, 1'b1);
+      if (round == 0)
+        requests[1] = load_op(pages[0], 2'd0, 6'd24, ops[requests[0]].vaddr[5:0], 2'd3, 1'b1);
+      else
+        requests[1] = load_op(pages[1], 2'd1, 6'd25, aligned_offset(2'd3, 6'd0, 6'd15), 2'd3, 1'b1);
+      requests[2] = behind ? load_op(pages[2], 2'd2, 6'd26, aligned_offset(2'd3, 6'd16, 6'd31), 2'd3, 1'b1) : -1;
+      requests[3] = load_op(pages[3], 2'd3, 6'd27, aligned_offset(2'd3, 6'd32, 6'd47), 2'd3, 1'b1);
+      ops[requests[1]].after = requests[0];
+      ops[requests[1]].gap = 1;
+      if (behind) begin
+        ops[requests[2]].after = requests[1];
+        ops[requests[2]].gap = 1;
+        ops[requests[3]].after = requests[2];
+        ops[requests[3]].gap = 1;
+      end else begin
+        ops[requests[3]].after = requests[1];
+        ops[requests[3]].gap = 2;
+      end
+      foreach (requests[i])
+        if (requests[i] >= 0)
+          push_op(requests[i]);
+
+      // ready as the next edge samples it
+      start = cycle;
+      while (ops[requests[3]].response_cycle < 0 || cycle < ops[requests[3]].first_accept_cycle + 8) begin
+        ready_at[cycle + 1] = lsu_req_ready === 1'b1;
+        tick();
+        if (cycle - start > 200) begin
+          fail($sformatf("%s: the loads were never answered", what));
+          break;
+        end
+      end
+      wait_ops_done();
+      settle();
+
+      t = ops[requests[1]].first_accept_cycle;
+      if (t != ops[requests[0]].first_accept_cycle + 1 || (behind && ops[requests[2]].first_accept_cycle != t + 1)) begin
+        fail($sformatf("%s: the store, the delayed load and the load behind it were not accepted back to back", what));
+        continue;
+      end
+      low = "";
+      for (longint e = t + 1; e <= t + 6; e++)
+        if (ready_at.exists(e) && !ready_at[e])
+          low = {low, low == "" ? "" : ", ", $sformatf("t + %0d", e - t)};
+      if (low != "t + 2")
+        fail($sformatf("%s: lsu_req_ready low at edges %s, expected at t + 2 only (t the edge of the delayed load)",
+                       what, low == "" ? "none" : low));
+      if (ops[requests[3]].first_accept_cycle != t + 3)
+        fail($sformatf("%s: the load offered through the stall was accepted at edge t + %0d, expected t + 3", what,
+                       ops[requests[3]].first_accept_cycle - t));
+      foreach (requests[i]) begin
+        if (requests[i] < 0)
+          continue;
+        latency = int'(ops[requests[i]].response_cycle - ops[requests[i]].accept_cycle) + 1;
+        if (ops[requests[i]].status != STATUS_DONE || ops[requests[i]].tries != 1)
+          fail($sformatf("%s: %s answered %0d after %0d tries, expected a hit", what, names[i],
+                         ops[requests[i]].status, ops[requests[i]].tries));
+        else if (latency != (i == 1 || i == 2 ? 6 : 5))
+          fail($sformatf("%s: %s answered %0d cycles after its request, expected %0d", what, names[i], latency,
+                         i == 1 || i == 2 ? 6 : 5));
+      end
+    end
+    strict_order = 1'b0;
+  endtask
+
   task automatic test_hazards();
     miss_ready_pct = 100;
     evict_ready_pct = 100;
@@ -1757,6 +2061,7 @@
     hazard_move_dirty();
     hazard_move_held();
     hazard_store_then_miss();
+    bank_conflict_stall();
   endtask
 
   // line buffers and the victim order
