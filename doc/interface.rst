@@ -323,7 +323,8 @@ address name                access contents
                                    ``EARLY_RESTART``
 0x04    ``WAY_DISABLE``     RW     bits 3:0, a 1 disables that way, reset 0
 0x08    ``FLUSH``           RW     write bit 0 = 1 to start a flush, reads bit 0
-                                   flush busy, bit 1 initialization sweep busy
+                                   flush busy (from the accepted write until the
+                                   flush ends), bit 1 initialization sweep busy
 0x10    ``ALIAS_MOVES``     RO     lines moved from an alias set
 0x14    ``PAIRED_EVICTS``   RO     lines evicted to free a reverse-index entry
 0x18    ``SAME_SET_STALLS`` RO     misses refused by the one-cycle alias loop

@@ -359,11 +359,16 @@ signal                   clock     function
                                    ``init_busy`` is seen high
 ``way_disable_applied``  clk       the mask in force; the write response waits until it equals the request
 ``flush_busy``           clk       high from the cycle after a flush starts until its last eviction
+``flush_queued``         clk       a flush command kept during a way-disable walk, until the flush
+                                   starts
 ``init_busy``            clk       high during ``rst_n`` and the sweep
 ``alias_moves``,         clk       32-bit event counters, one event a cycle at most
 ``paired_evicts``,
 ``same_set_stalls``
 ======================== ========= ========================================================================
+
+``FLUSH`` bit 0 reads ``flush_busy`` or ``flush_queued``, or ``flush_request``
+outside the sweep, so it is 1 from the accepted write until the flush ends.
 
 Early restart
 -------------
