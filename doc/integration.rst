@@ -684,8 +684,9 @@ rule                                         base                              r
 ============================================ ================================= =====================================
 responses to a load miss answered WAIT       none until it is issued again     a forwarded response before the
                                                                                wake-up, or none
-``lsu_req_id`` of a load answered WAIT       free once the WAIT is answered    kept for that load alone until its
-                                                                               forwarded response or the wake-up
+``lsu_req_id`` of a load answered WAIT       free once the WAIT is answered    kept for that load alone from its
+                                                                               acceptance until its forwarded
+                                                                               response or the wake-up
 responses in order of acceptance             all                               all but forwarded responses
 ============================================ ================================= =====================================
 

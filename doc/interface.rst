@@ -83,6 +83,9 @@ port                  dir  bits function
 ``lsu_wake_buffer``   out  4    the buffer woken
 ===================== ==== ==== ====================================================
 
+Data is little endian: the byte at the lowest address is in bits 7:0 of
+``lsu_req_wdata`` and ``lsu_resp_data``.
+
 An access must be naturally aligned to its size. Bits 11:0 of the virtual
 address are also bits 11:0 of the physical address. Bits 13:12 are the
 request's page color and, with bits 11:6, select one of 256 sets.
@@ -185,9 +188,9 @@ forwarded at edge *b* + 2 has its data used in cycle *b* - *t* + 4,
 counting the request cycle as 1.
 
 The LSU keeps the ``lsu_req_id`` of a load answered WAIT for that load alone
-until its forwarded response or the wake-up of its buffer, whichever is
-seen first. After a forwarded response the id may be used for a new
-request from the cycle in which the response is seen. The wake-up of the
+from the load's acceptance until its forwarded response or the wake-up of its
+buffer, whichever is seen first. After a forwarded response the id may be
+used for a new request from the cycle in which the response is seen. The wake-up of the
 buffer that follows does not concern that load. The LSU does not issue it
 again, while the wake-up still releases every other request waiting on the
 buffer. A load that sees the wake-up without a forwarded response is issued
@@ -332,7 +335,11 @@ address name                access contents
 
 The counters are 32 bits wide, wrap, count every event (one per ``clk``
 cycle at most), and clear on ``rst_n``. A read returns the count of the
-events before the ``clk_axi`` edge that accepts it.
+events before the ``clk_axi`` edge that accepts it. A move is counted at the
+edge at which its line write is granted, one edge before the write, a paired
+eviction at the edge at which its victim's data read is granted, and an
+alias-loop refusal at the edge that ends the refused miss's B cycle, one edge
+before its RETRY is registered.
 
 A write to ``WAY_DISABLE`` holds the LSU off, writes back and invalidates the
 lines of the ways being disabled, and then applies the new mask. Its write
@@ -353,7 +360,9 @@ case                                         outcome
 ============================================ ====================================
 load after a store to the same bytes         the load returns the store's data
                                              when the store was answered DONE
-two misses to one line                       both wait on one fill buffer
+two misses to one line                       both wait on one fill buffer, except
+                                             one in the cycle right after the
+                                             first, which the alias loop refuses
 miss to a line being evicted                 WAIT on the victim buffer
 miss in the cycle after a miss to the same   stalled or RETRY
 physical set
@@ -363,7 +372,10 @@ fill beats of different buffers              any order; no beat of another fill
                                              comes between a fill's two beats
 eviction and a miss to the same line         the eviction completes first
 AXI read and write of one register together  the read returns the old value
-``WAY_DISABLE`` write during a flush         applied after the flush
+``WAY_DISABLE`` write during a flush         ways enabled apply at once; ways
+                                             disabled apply after the flush and
+                                             their walk. The write is answered
+                                             once all its ways apply
 ``FLUSH`` write during a flush               joins the running flush
 ``FLUSH`` write during a way-disable walk    performed after the walk
 ``axi_aresetn`` after a ``WAY_DISABLE``      the mask reads 0000 at once, and the
@@ -388,7 +400,8 @@ After ``rst_n`` rises the cache clears the valid bits of all 256 tag and
 reverse-index sets, which takes 256 cycles, and holds
 ``lsu_req_ready`` low until the sweep ends. ``FLUSH`` reads bit 1 set from
 the first edge of the reset until the sweep ends, and ``WAY_DISABLE`` reads
-0000 meanwhile, since no mask is in force. The counters read zero. The
+0000 meanwhile, since no mask is in force, and the mask last written applies
+again when the sweep ends. The counters read zero. The
 AXI4-Lite slave keeps working. A
 ``WAY_DISABLE`` write accepted during the reset or the sweep applies when the
 sweep ends, and its response is sent then. A ``FLUSH`` write then has no

@@ -194,11 +194,12 @@ inside. The pipeline stalls in these cases only.
 * A request whose data bank is written in its A cycle by the merge of the
   store one ahead waits one cycle in a one-entry delay stage, and
   ``lsu_req_ready`` is low in the next cycle. Its response is one cycle late.
-* A store to a clean line writes its tag in B, the cycle after its compare,
-  and ``lsu_req_ready`` is low in that cycle. A stream of stores to clean lines
-  runs at 50%, and the workload reports it beside the hit throughput.
-* Line writes, eviction reads with invalidation, victim tag reads, move reads,
-  flush reads and sweep writes use the tag macros for one cycle, and
+* A store to a clean line writes its tag in the cycle after its compare (B,
+  or its cycle in the delay stage), and ``lsu_req_ready`` is low in that
+  cycle. A stream of stores to clean lines runs at 50%, and the workload
+  reports it beside the hit throughput.
+* Line writes, eviction reads with invalidation, victim and alias tag reads,
+  move reads, flush reads and sweep writes use the tag macros for one cycle, and
   ``lsu_req_ready`` is low in that cycle and the one before. They occur only
   while misses, evictions or a flush are in progress.
 
@@ -242,7 +243,8 @@ The decision takes the first of these outcomes that applies.
 ===================================================== =======================================================
 condition                                             outcome
 ===================================================== =======================================================
-the line is held by a fill or victim buffer           WAIT on that buffer
+the line is held by a fill or victim buffer (looked   WAIT on that buffer
+up in B)
 the buffer it matched in B was freed before F         RETRY
 the miss one cycle ahead was allocated, and this      RETRY, counted in ``SAME_SET_STALLS``
 miss's physical set equals that miss's physical set
@@ -265,7 +267,11 @@ otherwise                                             fetch from L2 into the cho
 Without an alias the way is chosen among enabled ways whose location and
 reverse-index entry are not held: fewest evictions first (the line in the set
 and, if different, the line whose reverse-index entry the new line takes),
-then the pseudo-LRU way if it is among them, else the lowest way.
+then the pseudo-LRU way if it is among them, else the lowest way. The three
+pseudo-LRU bits of a set form a tree: one bit names the pair of ways used
+last, and one bit in each pair the way used last in it. Every hit (in B) and
+every line write points the tree at its way, the sweep clears it, and the
+pseudo-LRU way is the way not used last in the pair not used last.
 
 A location (set and way) and a reverse-index entry (physical set and way) are
 *held* from the decision that takes them until three cycles after the last
@@ -303,8 +309,8 @@ miss       decision in F; two reverse-index writes; for each victim a tag read, 
            critical half; two fill beats, critical half first; line write of tag and four data
            banks in one cycle; wake-up
 move       decision in F; two reverse-index writes; the victim in way *k* of the request's set as
-           above; move read of all four banks of the alias with its tag invalidated; line write
-           into way *k* of the request's set; wake-up
+           above; a tag read of the alias, then move read of all four banks of the alias with its
+           tag invalidated; line write into way *k* of the request's set; wake-up
 eviction   two beats of 32 bytes, half 0 then half 1, with the line address; the buffer's wake-up
            follows the acceptance of the last beat
 ========== =======================================================================================
@@ -342,7 +348,8 @@ in the three other main sets of the same physical set, which the walk reaches
 only later, and without their entries a miss through another color would fetch
 a second copy of such a line. A flush
 command seen during a way-disable walk is kept on the ``clk`` side and runs
-after it.
+after it. Between the walk and that flush ``lsu_req_ready`` is high for one
+cycle, and a request accepted then is served before the flush starts.
 
 Register block
 --------------
