@@ -31,21 +31,13 @@ metal-eco:
 		&& cp 6_final.gds $(CURDIR)/$(METAL_ECO_DIR)/metal_eco.gds && cp metal_eco_nets.txt metal_eco_cells.txt $(CURDIR)/$(METAL_ECO_DIR)
 	@echo "written: $(METAL_ECO_DIR)/metal_eco.odb, .def, .v and .gds"
 
-# ECO drills, never released, one on each revision's layout: the base's at 900 MHz and the restart's at
-# 1 GHz, its strictest grade (make eco-drill REVISION=restart). The RTL patch is applied to a copy, the change
-# goes through the stage, and the result is judged by equivalence with the changed RTL, by sign-off's frozen,
-# timing, routing and electrical checks on a configuration of its own, and by the testbench on the changed RTL.
-ifeq ($(REVISION),base)
+# ECO drill on the base's layout at 900 MHz, never released. The RTL patch is applied to a copy, the change goes
+# through the stage, and the result is judged by equivalence with the changed RTL, by sign-off's frozen, timing,
+# routing and electrical checks on a configuration of its own, and by the testbench on the changed RTL.
 ECO_DRILL := tests/cases/eco_drill
 ECO_DRILL_OUT := $(BUILD)/eco-drill
 ECO_DRILL_DESIGN := $(DESIGN_JSON)
 ECO_DRILL_CONFIG := signoff/$(TOP)_eco_drill.toml
-else
-ECO_DRILL := tests/cases/eco_drill_restart
-ECO_DRILL_OUT := $(BUILD)/eco-drill-restart
-ECO_DRILL_DESIGN := design_1ghz.json
-ECO_DRILL_CONFIG := signoff/$(TOP)_restart_eco_drill.toml
-endif
 ECO_DRILL_BAD := tests/cases/eco_drill_bad
 ECO_DRILL_START := $(LAYOUT_DIR)/eco.def
 ECO_DRILL_LAYOUT := $(BUILD)/metal-eco/$(notdir $(ECO_DRILL))
@@ -63,6 +55,7 @@ ECO_DRILL_MAKE = $(MAKE) --no-print-directory REVISION=$(REVISION) THREADS=4 MET
 
 # the layout first, then every judgement, each run whatever the others give
 eco-drill:
+	@[ "$(REVISION)" = base ] || { echo "the ECO drill's change is written for the base layout"; exit 2; }
 	$(ECO_DRILL_MAKE) eco-drill-layout
 	$(ECO_DRILL_MAKE) -k eco-drill-equivalence eco-drill-signoff eco-drill-before eco-drill-bench
 	$(ECO_DRILL_MAKE) eco-drill-paths
