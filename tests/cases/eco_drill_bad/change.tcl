@@ -2,7 +2,7 @@
 # added where a spare one would serve. Neither fits in the metal layers, so the
 # stage must refuse the change and write no layout.
 
-set flop [find_instance spare_046_flop_0]
+set flop [find_instance spare_044_flop_0]
 lassign [$flop getLocation] x y
 $flop setPlacementStatus PLACED
 $flop setLocation [expr {$x - 4320}] $y
@@ -12,5 +12,5 @@ set inverter [odb::dbInst_create [ord::get_db_block] $master eco_mask_unsettled_
 $inverter setLocation $x [expr {$y - 2700}]
 $inverter setPlacementStatus PLACED
 create_net eco_mask_unsettled
-connect_pin eco_mask_unsettled_inverter A [pin_net _72873_ Y]
+connect_pin eco_mask_unsettled_inverter A [pin_net _72465_ Y]
 connect_pin eco_mask_unsettled_inverter Y eco_mask_unsettled
