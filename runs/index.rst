@@ -3,7 +3,7 @@ Runs
 
 Every run below is of the full-size base revision, but S7, S9, S12, G1 to
 G6, S14, S15, K1 to K3, S17, S18, the restart parts of S10, S13 and S16 and
-the production and compact parts of S19, which are of the restart revision
+the production and compact parts of S19 and S20, which are of the restart revision
 (the compact layout is its netlist in the smaller outline). Timing is at SS (0.63 V,
 100 C) for setup and FF for hold, with the 5% derates and 33/8 ps of
 uncertainty of the constraints. Figures before routing use placement
@@ -55,6 +55,10 @@ S17 2026-12-21 41,953        sign-off   +24.2 ps       0              +5.6 ps  1
 S18 2026-12-21 41,953        sign-off   +63.2 ps       0              +5.6 ps  1 track        0          7,281         2026-12-21-s17-compact-signoff
 S19 2026-12-21 all three     release    as S11, S14,   0              as S11,  n.m.           0          as S11, S14,  2026-12-21-s19-release-1.3
                                         S15, S17, S18                 S14, S17                           S17
+S20 2026-12-22 all three     sign-off   +32.2, +64.3,  0              +10.2,   1, 1, 2 tracks 0          6,898, 7,467, 2026-12-22-s20-rtl-fixes
+                                        +20.5, +53.3,                 +6.5,                                 7,410
+                                        +14.3 ps                      +10.4 ps
+D3  2026-12-21 39,314        metal ECO  +32.2 ps       0              +10.2 ps n.m.           0          6,898         2026-12-21-d3-eco-drill-new-base
 === ========== ============= ========== ============== ============== ======== ============== ========== ============= ==================================
 
 The cell areas of C2 to E4 are the layout's cells, taps and macros less the
@@ -81,3 +85,9 @@ compact layout, the restart revision's 1 GHz netlist in the smaller outline,
 judged at 1 GHz with sign-off's slack check (K3's figures from S17, the
 whole sign-off run of the same layout); S17 and S18 sign it off at 1 GHz and
 900 MHz.
+S20 builds the three layouts again from the RTL that mends three defects of
+release 1.3 and signs off the base at 900 MHz, the production layout at 900
+MHz and 1 GHz and the compact layout at 900 MHz and 1 GHz, in that order in
+its setup and hold columns (hold once a layout); its cell areas are the
+base's, the production layout's and the compact layout's. D3 is D1's drill
+on the base layout of S20.
