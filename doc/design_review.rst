@@ -464,10 +464,10 @@ F1   The interface lets ``clk_axi_en`` stay high in medium    The interface now 
      at 900 MHz), while every ``clk_axi`` path was                                                           stay silent on the legal pattern and in
      built for two cycles.                                                                                   reset. The locked testbench runs with it.
 F2   No reserve for a metal-only fix at 1 GHz. A    medium    The specification now says that a metal-only   Run D2, the drill on the production        open: the LSU
-     spare gate costs 24 to 66 ps, the plan closes            change of the production layout is released    layout, judged at 1 GHz.                   request path has
-     the failing classes to zero, and on the LSU              for the 1 GHz grade only when its own                                                     no reserve
-     request path the rule of taking a hold buffer            sign-off passes at 1 GHz, and for 900 MHz
-     out with each spare gate works to a few                  otherwise. In S14 the alias loop keeps
+     spare gate costs 24 to 66 ps, the plan closes            change of the production layout is released    layout, judged at 1 GHz; the worst paths   request path keeps
+     the failing classes to zero, and on the LSU              for the 1 GHz grade only when its own          of S20.                                    +25.3 ps (S20),
+     request path the rule of taking a hold buffer            sign-off passes at 1 GHz, and for 900 MHz                                                 less than most
+     out with each spare gate works to a few                  otherwise. In S14 the alias loop keeps                                                    spare gates
      picoseconds. A fix that passes at 900 MHz                +59.0 ps, enough for a ``nand2`` or an
      would fail at 1 GHz and the die would ship               ``ao22`` beside its net, the TLB page +36.5
      only at 900 MHz.                                         ps and the reset +41.1 ps, but the LSU
@@ -476,7 +476,10 @@ F2   No reserve for a metal-only fix at 1 GHz. A    medium    The specification 
                                                               hold at FF against the port's 0 ps hold
                                                               budget, and a reserve there would need the
                                                               request registered, a sixth load-to-use
-                                                              cycle that the requirements bar.
+                                                              cycle that the requirements bar. In S20 the
+                                                              production layout keeps +25.3 ps and +6.5
+                                                              ps on it and at least +20 ps and +5 ps in
+                                                              every class.
 F3   The starting point leaves out classes whose    low       ``make worst-paths`` adds every path into the  Runs G1, G2 and S14 (worst paths); hold    fixed
      budgets shrink as much: the AXI4-Lite ports,             macros, the store merge into the data macros,  at SS is in sign-off's slack check
      ``rst_n`` and ``clk_axi_en``, the two clock              ``rst_n`` and ``clk_axi_en``, and both clock   (hold/func/SS).
@@ -536,9 +539,9 @@ K1   Clocking the reverse-index macros with the     serious   None needed: the l
      57 ps in hand to keep +20 ps.                            counted, and the loop is the third class.
 K2   Sizing one buffer cannot move the LSU          serious   The report now gives each macro's arrival      K1, K2 and K3 (worst paths, each macro's   fixed; the
      request's window: hold padding costs about 2.3           late and early and as a port's check takes     arrival at SS and FF).                     target met in K3
-     ps at SS for each ps at FF, and a buffer of              it. Measured: the tag macros track the                                                    by +4.2 and
-     the same family moves both arrivals alike; the           registers within +4 to +13 ps at SS and -1 to                                             +0.6 ps only
-     metric also takes the arrivals that the checks           +4 ps at FF, so their remaining offset as the
+     ps at SS for each ps at FF, and a buffer of              it. Measured: the tag macros track the                                                    by +4.2 and +0.6
+     the same family moves both arrivals alike; the           registers within +4 to +13 ps at SS and -1 to                                             ps, missed in S20
+     metric also takes the arrivals that the checks           +4 ps at FF, so their remaining offset as the                                             by 5.7 ps
      do not use, and the real offset lies in the              checks take it (about -28 ps at SS and +20 ps
      branch's make-up.                                        at FF) is the 5% derates on each side, which
                                                               no branch of the same cells removes. The

@@ -18,21 +18,18 @@ The compact derivative).
 ========= =========== ================= =========== ========================= ======
 revision  stepping    ``EARLY_RESTART`` INFO bit 8  state                     run
 ========= =========== ================= =========== ========================= ======
-base      first       0                 0           signed off (SIGNOFF PASS) S11
-restart   production  1                 1           signed off (SIGNOFF PASS) S12
+base      first       0                 0           signed off (SIGNOFF PASS) S20
+restart   production  1                 1           signed off (SIGNOFF PASS) S20
 ========= =========== ================= =========== ========================= ======
 
 Every measured figure below names the run that gave it, from the project's run
-records. The base revision's figures come from its sign-off in run S11 and
-the restart revision's from its sign-off in run S12, the layouts of release
-1.1 with spare cells. The project's own checks of clock tree, utilization,
-scan and spares ran on the same two layouts. The SRAM macros
-have a typical timing and power view only, so figures of power, IR drop and
-timing through a macro pin are estimates and are marked so.
-
-The release runs of both revisions from a clean checkout are recorded in
-runs/ as S10 (release 1.0, without spare cells) and S13 (release 1.1). Their
-figures are not quoted here.
+records. The figures come from run S20, which built and signed off the
+base's layout at 900 MHz, the restart revision's production layout at
+900 MHz and 1 GHz and its compact layout at both grades. The project's own
+checks of clock tree, utilization, scan and spares ran on the same layouts.
+The SRAM macros have a typical timing and power view only, so figures of
+power, IR drop and timing through a macro pin are estimates and are marked
+so.
 
 Outline
 -------
@@ -44,13 +41,13 @@ reverse-index macros stand in the south half, centred on the clock pin.
 ============================ ================================================== ==========
 quantity                     value                                              from
 ============================ ================================================== ==========
-die                          359.856 x 183.060 um (1.97:1), 65,875.2 um2        S11, S12
-core                         inset 2.160 um on each side, 355.536 x 178.740 um, S11, S12
+die                          359.856 x 183.060 um (1.97:1), 65,875.2 um2        S20
+core                         inset 2.160 um on each side, 355.536 x 178.740 um, S20
                              63,548.5 um2
 standard-cell rows           662 rows of 0.270 um                               layout
 data macros                  16 of 16.72 x 84.0 um (fakeram_256x128)            layout
 tag and reverse-index macros 8 of 8.93 x 42.0 um (fakeram7_256x34)              layout
-signal layers                M2 to M7, M1 inside the cells                      S11, S12
+signal layers                M2 to M7, M1 inside the cells                      S20
 power layers                 M8 and M9                                          layout
 ============================ ================================================== ==========
 
@@ -60,14 +57,14 @@ and M9 carry its grid and the bumps, so no chip wiring crosses the block.
 ========= ================= ============ =========== =========== ======
 revision  synthesized cells utilization  instances   SLVT share  run
 ========= ================= ============ =========== =========== ======
-base      39,520            51.44%       48,779      1.1%        S11
-restart   41,674            52.00%       52,324      3.4%        S12
+base      39,314            51.37%       49,171      2.8%        S20
+restart   42,388            52.26%       53,109      2.9%        S20
 ========= ================= ============ =========== =========== ======
 
 Utilization counts standard cells, taps and macros over the core. Instances
 count placed standard cells and macros, without taps, fill and decap cells,
-and include the spare cells and their tie cells (1,964 in the base, 1,954 in
-the restart).
+and include the spare cells and their tie cells (2,008 in the base, 1,806 in
+the restart's production layout).
 Synthesized cells are the sign-off command's count of the synthesized netlist,
 and the SLVT share is that of the placed standard cells.
 
@@ -381,21 +378,23 @@ corner. The macros' share includes the specification's allowance of 4 mW for
 each data macro and 1.5 mW for each tag or reverse-index macro (76 mW in
 all), added at full rate to their typical-only model.
 
-========= ================= ================= ===================== =====
-revision  supply power      of it macros      static IR drop, worst run
-                                              rail
-========= ================= ================= ===================== =====
-base      160.25 mW         139.19 mW         1.70% (11.9 mV)       S11
-          (estimate)        (estimate)        (estimate)
-restart   161.17 mW         139.10 mW         1.70% (11.9 mV)       S12
-          (estimate)        (estimate)        (estimate)
-========= ================= ================= ===================== =====
+========== ================= ================= ===================== ============ =====
+layout     supply power      of it macros      static IR drop, worst left to the  run
+                                               rail                  chip
+========== ================= ================= ===================== ============ =====
+base,      160.26 mW         139.19 mW         1.70% (11.9 mV)       1.30 points  S20
+900 MHz    (estimate)        (estimate)        (estimate)
+restart,   161.27 mW         139.39 mW         1.69% (11.9 mV)       1.31 points  S20
+900 MHz    (estimate)        (estimate)        (estimate)
+restart,   178.83 mW         154.53 mW         1.88% (13.2 mV)       1.12 points  S20
+1 GHz      (estimate)        (estimate)        (estimate)
+========== ================= ================= ===================== ============ =====
 
-At the typical 0.7 V, either revision draws about 230 mA on each rail. The IR
-drop is counted from the pads down, and a drop above the pads, in the bumps
-and the package, adds to it. With a limit of 3% for the whole path, the base
-revision leaves 1.31 points to the chip above the pads and the restart
-revision 1.30 points.
+At the typical 0.7 V the block draws about 230 mA on each rail at 900 MHz
+and about 255 mA at 1 GHz. The IR drop is counted from the pads down, and a
+drop above the pads, in the bumps and the package, adds to it. With a limit
+of 3% for the whole path, the last column is what each layout and grade
+leaves to the chip above the pads.
 
 The drop depends on where the grid is fed. Run S6 rebuilt the S5 layout,
 which came out equal to the last digit, and measured its drop again with the
@@ -444,14 +443,14 @@ without derates, from the project's clock check.
 revision  ``clk``, latest   ``clk``      ``clk_axi``, from  ``clk_axi``   run
           arrival           skew         the gate, latest   skew
 ========= ================= ============ ================== ============= ======
-base      257.8 ps          29.3 ps      64.5 ps            4.4 ps        S11
-restart   260.9 ps          29.4 ps      61.7 ps            0.9 ps        S12
+base      255.3 ps          30.3 ps      66.9 ps            4.5 ps        S20
+restart   251.1 ps          28.4 ps      61.7 ps            1.4 ps        S20
 ========= ================= ============ ================== ============= ======
 
 The mean arrival of ``clk`` at the registers, from which the port budgets
-count, therefore lies between 219.3 ps (the latest arrival less the skew) and
-252.0 ps after the pin in the base revision, and between 238.1 ps and
-264.3 ps in the restart revision. Each revision has a clock tree of its own,
+count, therefore lies between 225.0 ps (the latest arrival less the skew) and
+255.3 ps after the pin in the base revision, and between 222.7 ps and
+251.1 ps in the restart revision's production layout. Each revision has a clock tree of its own,
 so the chip's clock tree is balanced with the views of the revision that it
 carries.
 
@@ -544,16 +543,18 @@ the ``clk`` pin and so include the insertion delay.
 layout       setup slack, setup slack, setup slack, hold slack,  hold slack,   run
              ``func``, SS ``func``, TT ``func``, FF ``func``, FF ``shift``, FF
 ============ ============ ============ ============ ============ ============= ======
-base         +33.5 ps     +115.1 ps    +160.3 ps    +12.4 ps     +12.4 ps      S11
-production,  +43.4 ps     +122.8 ps    +166.8 ps    +4.8 ps      +4.9 ps       S15
+base         +32.2 ps     +113.4 ps    +158.0 ps    +10.2 ps     +10.2 ps      S20
+production,  +64.3 ps     +133.7 ps    +173.0 ps    +6.5 ps      +6.4 ps       S20
 900 MHz
-production,  +4.4 ps      +83.8 ps     +127.8 ps    +4.8 ps      +4.9 ps       S14
+production,  +20.5 ps     +94.7 ps     +134.0 ps    +6.5 ps      +6.4 ps       S20
 1 GHz
 ============ ============ ============ ============ ============ ============= ======
 
-In both layouts the LSU request into the tag macros is the worst setup path
-at SS. The worst path of each class is listed in runs S11 and S14, with
-excerpts of each path in runs/figures/ and, at 1 GHz, runs/figures/restart/.
+At 900 MHz the LSU request into the tag macros is the worst setup path at SS
+in both layouts. At 1 GHz the carry of the ``SAME_SET_STALLS`` counter is,
+with the LSU request at +25.3 ps. The worst path of each class is listed in
+run S20, with excerpts of each path in runs/figures/ and, at 1 GHz,
+runs/figures/restart/.
 
 Scan
 ----
@@ -577,13 +578,13 @@ Shift runs on ``clk`` at 100 MHz (10 ns) in the mode ``shift``, with 5 ns of
 port budget in and out.
 
 ========================== ============================ ============================
-item                       base, S11                    restart, S12
+item                       base, S20                    restart, S20
 ========================== ============================ ============================
 scan flops                 7,980                        8,310
 chain length               four of 998 and four of 997  six of 1,039 and two of
                            flops                        1,038 flops
-setup slack in shift, SS   +4,422.4 ps                  +4,449.8 ps
-hold slack in shift, FF    +12.4 ps                     +9.3 ps
+setup slack in shift, SS   +4,456.9 ps                  +4,455.5 ps
+hold slack in shift, FF    +10.2 ps                     +6.4 ps
 shift simulation           all 8 chains, no bit wrong   all 8 chains, no bit wrong
 ========================== ============================ ============================
 
@@ -639,9 +640,9 @@ on the netlist with the SPEF and the ``shift`` SDC. Each corner's model is
 written by a timer session of its own that loads only that corner's
 libraries, from a copy of the functional constraints without
 ``set_driving_cell``, so that no arc carries the other corner's delays or a
-driver of the clock port. In release run S19 the compact layout's fast model
-gives ``lsu_resp_valid`` a clock to output of 197 to 325 ps over its table,
-against 361 to 656 ps in the slow model.
+driver of the clock port. In run S20 the compact layout's fast model gives
+``lsu_resp_valid`` a clock to output of 196 to 340 ps over its rise and fall
+tables, against 349 to 639 ps in the slow model.
 
 The arcs start and end at the ``clk`` pin and hold the block's clock tree,
 whose least and greatest delay the models also give. The models must be read
@@ -665,8 +666,8 @@ Revisions
 The two revisions have the same ports, the same outline and the same pin
 placement. ``lsu_resp_forward`` is a port of both and is always 0 in the
 base revision. The restart revision's sign-off configuration holds its
-outline, pins and pin order equal to those of the base layout signed off in
-S11, and S12 found them equal. The two LEF abstracts are therefore
+outline, pins and pin order equal to those of the base layout, and S20
+found them equal. The two LEF abstracts are therefore
 interchangeable. Software can tell the revisions apart by ``INFO`` bit 8.
 
 They differ in the LSU protocol. In the restart revision a load miss
@@ -696,7 +697,7 @@ with L2 taking the miss request at once and sending the critical half one
 cycle later.
 
 ========================================= ============ ============
-load                                      base, S11    restart, S12
+load                                      base, S20    restart, S20
 ========================================= ============ ============
 hit without bank conflict                 5 cycles     5 cycles
 miss answered by a forwarded response     not possible 10 cycles
@@ -710,8 +711,8 @@ revision is the one to integrate, although both revisions are signed off.
 Spare cells
 -----------
 
-Both revisions carry spare cells for metal-only changes after tape-out, 1,704
-in the base and 1,425 in the production layout, in clusters of gates, registers and
+Both revisions carry spare cells for metal-only changes after tape-out, 1,744
+in the base and 1,562 in the production layout, in clusters of gates, registers and
 clock gates spread over the core and weighted to the control logic (section
 Spare cells and metal-only changes of the specification). Every spare and its
 tie cells are named ``spare_*``. They are in the views' netlist, with every
@@ -736,8 +737,8 @@ The compact derivative
 The compact layout is the production revision's netlist, synthesized for
 1 GHz, in a smaller outline for an eight-core derivative: the same function,
 the same ports on the same edges in the same order, and the same two grades
-from one layout (signoff/wulfenite_l1d_compact_1ghz.toml at 1 GHz, run S17,
-and signoff/wulfenite_l1d_compact.toml at 900 MHz, run S18). It is built
+from one layout (signoff/wulfenite_l1d_compact_1ghz.toml at 1 GHz and
+signoff/wulfenite_l1d_compact.toml at 900 MHz, both in run S20). It is built
 with ``make eco REVISION=compact`` in build/compact/, and its views with
 ``make views REVISION=compact`` in build/views/compact/, written with the
 1 GHz constraints as the production layout's are. Its pin positions are in
@@ -746,19 +747,20 @@ the section Pins of the compact layout above.
 ============================ ================================================== ==========
 quantity                     value                                              from
 ============================ ================================================== ==========
-die                          336.258 x 170.100 um (1.977:1), 57,197.5 um2,      S17
+die                          336.258 x 170.100 um (1.977:1), 57,197.5 um2,      S20
                              8,677 um2 (13.2%) less than the base outline
-core                         inset 2.160 um on each side, 331.938 x 165.780 um, S17
+core                         inset 2.160 um on each side, 331.938 x 165.780 um, S20
                              55,029 um2
 standard-cell rows           614 rows of 0.270 um                               layout
 data row                     the 16 data macros along the north core edge, from layout
                              y 83.70 um, channels of 8.046 um
 tag and reverse-index        8 macros from x 116.317 um, y 14.04 to 56.04 um    layout
 macros
-utilization                  59.99% (cells and taps 7,539 um2, macros 25,472    own script
-                             um2)
-instances                    51,950, of which 1,668 spare and tie cells         own script
-signal and power layers      signals on M2 to M7, power on M8 and M9            S17
+utilization                  60.22% (cells and taps 7,668 um2, macros 25,472    S20, own
+                             um2)                                               script
+instances                    52,504, of which 1,733 spare and tie cells         S20, own
+                                                                                script
+signal and power layers      signals on M2 to M7, power on M8 and M9            S20
 ============================ ================================================== ==========
 
 The bump array follows the same rule as the full outline (a 16 um pad of
@@ -783,9 +785,11 @@ and 200 um in y, or on any other multiple of 50 um that clears the outline.
 A mirrored instance keeps the array, since it is symmetric about the die's
 centre lines.
 
-The drop at 1 GHz on the workload is 1.84% on VDD and 2.47% on VSS (S17),
-against 1.74% and 1.88% in the full outline (S14): the same power, 178.4 mW,
-comes through 24 VSS pads in place of 28.
+The drop at 1 GHz on the workload is 1.84% on VDD and 2.36% on VSS (S20),
+against 1.74% and 1.88% in the full outline: about the same power, 178.2 mW,
+comes through 24 VSS pads in place of 28. That leaves 0.64 points of the 3%
+to the chip above the pads at 1 GHz, and 0.87 points at 900 MHz (2.13% on
+VSS).
 
 Known limits
 ------------
@@ -794,7 +798,7 @@ Known limits
   such store rewrites its tag with the dirty bit and holds
   ``lsu_req_ready`` low for that cycle. Stores to dirty lines and loads run at
   one a cycle without bank conflict. The workload run measured 50% for clean
-  stores and 100% for hits in both revisions (S11, S12).
+  stores and 100% for hits in both revisions (S20).
 * A request to the data bank that the store one ahead is merging into waits
   one cycle, and its response is one cycle late.
 * A miss that cannot start now is answered RETRY and is not held in the

@@ -507,9 +507,9 @@ register. The only reset flops added are the eight ``waiting`` and
 ``ready`` bits, on the internal reset, so the reset pin keeps its load.
 Synthesis gives 41,698 cells for the restart revision against 39,544 for the
 base, 5.4% more. Without spare cells the routed restart had 49,740 instances
-against the base's 47,038 (runs S7 and S8), and with them it has 52,324
-against 48,779 (runs S12 and S11), of which 1,954 and 1,964 are spare and
-tie cells.
+against the base's 47,038 (runs S7 and S8), and with them its production
+layout has 53,109 against the base's 49,171 (run S20), of which 1,806 and
+2,008 are spare and tie cells.
 
 No port is added. ``lsu_resp_forward`` is a port of both revisions, tied to
 0 in the base, because the pin placement of the first stepping is kept for
@@ -573,7 +573,7 @@ uncertainty, corners and derates, the macros' powers scaled to 1 GHz for the
 drop), and every port budget keeps the 900 MHz grade's share of the cycle,
 rounded up to the picosecond. The functional constraints hold the period and
 every budget of both grades in one table, chosen by the variable
-``L1D_GRADE``. The base revision keeps its 900 MHz layout of release 1.1.
+``L1D_GRADE``. The base revision keeps its 900 MHz grade.
 
 =========================== ============= ============= =====================================
 port group                  900 MHz       1 GHz         share of the cycle at 900 MHz
@@ -671,6 +671,8 @@ G6     G5 with a 25 ps setup margin in the ECO      flow only  flow only  LSU re
        stage                                                              took the gain back
 S14    production layout: new spares (20 um test),  +4.4 ps    +4.8 ps    LSU request into the tag macros
        no delay cells, eight threads
+S20    the production layout of the RTL that mends  +20.5 ps   +6.5 ps    ``SAME_SET_STALLS`` carry; LSU
+       three defects, same scripts                                        request +25.3 ps, hold +6.5 ps
 ====== ============================================ ========== ========== =================================
 
 Hold repair does not take the delay cells (run G3): on the LSU request path,
@@ -683,7 +685,10 @@ the 5% derates included), so a request bit needs about 83 ps at FF and at
 most about 230 ps at SS, and its hold padding costs about 2.3 ps at SS for
 each picosecond at FF. Between runs the path's slack moves with the padding
 that the repair leaves on it after routing (2.5 ps of hold to spare in G2,
-14.0 ps in G5), by up to 27 ps, with no change in its cause.
+14.0 ps in G5), by up to 27 ps, with no change in its cause. In S20 its tag
+macros take their clock 34.6 to 36.4 ps before the registers' mean at SS and
+11.9 to 14.3 ps after it at FF, and every class keeps at least +20 ps of
+setup and +5 ps of hold.
 
 Spare cells of the 1 GHz layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -732,8 +737,7 @@ in a die of at most 57,200 um2 with an aspect ratio of 1.9 to 2.1. The limits
 are the specification's, one file for each grade (signoff/wulfenite_l1d_compact_1ghz.limits.toml
 and signoff/wulfenite_l1d_compact.limits.toml); everything but the outline is
 as for the production layout. The Makefile builds it as the revision
-``compact``, whose layout rules are named ``compact`` (``L1D_LAYOUT``). The
-base and production layouts are not laid out again.
+``compact``, whose layout rules are named ``compact`` (``L1D_LAYOUT``).
 
 Outline
 ~~~~~~~
@@ -874,8 +878,9 @@ through one BUFx12f from the net above the nearest register leaf, one strong
 stage driving one 25 fF pin. It arrives about 37 ps before the registers'
 mean at SS and about 25 ps after it at FF (S14), so the LSU request into the
 tag macros needs about 83 ps at FF, and the hold buffers that give it cost
-setup at SS: +4.4 ps of setup and +4.8 ps of hold at 1 GHz, and no reserve for
-a metal-only fix (design review F2). The compact layout keeps the branch's
+setup at SS: +4.4 ps of setup and +4.8 ps of hold at 1 GHz in S14, and no
+reserve for a metal-only fix (design review F2), and +25.3 ps and +6.5 ps in
+the production layout of S20. The compact layout keeps the branch's
 shape, one buffer on the net above the nearest leaf, the stage count of a
 register leaf, and sizes each macro's buffer among the BUFx2 to BUFx12f
 sizes that the register leaves use so that the macro's clock arrives with the
@@ -902,8 +907,10 @@ keeps release 1.1's.
 Results
 ~~~~~~~
 
-The runs K1 to K3 (records in runs/) built the layout; S17 and S18 sign it
-off at 1 GHz and 900 MHz.
+The runs K1 to K3 (records in runs/) built the layout on the netlist before
+the three RTL fixes of S20, and S17 and S18 signed it off. S20 built it again
+with K3's scripts from the RTL that mends those defects and signed it off at
+both grades.
 
 ====== ============================================ ========== ========== ============= =================================
 run    change                                       setup at   hold at    global route  binding path
@@ -915,38 +922,44 @@ K2     cluster 12 um above the core edge, ECO stage +14.5 ps   +7.8 ps    1 edge
        to +20 and +5 ps                                                                 repair took 11 ps of setup
 K3     ECO stage to +20 ps of setup, hold at its    +24.2 ps   +5.6 ps    1 edge        LSU request (setup), L2 fill in
        own 3 ps                                                                         (hold)
+S20    K3's scripts on the RTL that mends three     +14.3 ps   +10.4 ps   2 edges       LSU request (setup and hold)
+       defects
 ====== ============================================ ========== ========== ============= =================================
 
-K3 is the compact layout: every path class at 1 GHz has at least +24.2 ps
-of setup at SS and +5.6 ps of hold at FF (``make worst-paths``, run S17), so
-the project's target for a metal-only fix at 1 GHz (+20 ps and +5 ps) is met,
-by 4.2 ps and 0.6 ps. The tag and reverse-index macros' buffers came out
-between BUFx6f and BUFx12 at the clock tree, and the macros take their clock
-within -2.4 to +6.0 ps of the registers' late mean at SS and within -3.1 to
-+3.9 ps of their early mean at FF, where the production layout had them 37 ps
-early and 25 ps late as a port's check takes them. As the checks take them,
-with the 5% derates on each side, the tag macros stand 27.9 to 29.2 ps early
-at SS and 18.8 to 20.5 ps late at FF; that part is the derates' and no
-buffer of the register leaves' family removes it. What gave the LSU request
-its window was the hold padding: an ECO stage that repaired hold to 5 ps on
-the flow's extraction, which reads hold up to 3 ps worse than sign-off's,
-padded a 0.4 ps miss and took 10 ps of setup (K2); at the stage's own 3 ps
-margin the finished layout stays as routed.
+K3 met the project's target for a metal-only fix at 1 GHz (+20 ps and +5 ps)
+in every class, by 4.2 ps and 0.6 ps. The compact layout of S20 meets it in
+every class but the LSU request into the macro pins, which keeps +14.3 ps of
+setup at SS and +10.4 ps of hold at FF (``make worst-paths``). The flow's
+extraction read that path 7.6 ps better than sign-off's (+21.9 ps), so the
+ECO stage, which repairs setup to +20 ps on the flow's extraction, left it
+as routed. Repairing to +28 ps on the flow's extraction gave +17.3 ps of
+setup and +7.5 ps of hold, and was not taken.
 
-The remaining global-route overflow is one gcell edge one track over its
-adjusted capacity at the tag cluster's north-east corner, with free tracks
-(K2, K3); detailed routing ended with no violation. The busiest 2 um bins of
-the global route's guides in the data channels use 91% of the metal-3
-tracks, 86% of metal 5 and 85% of metal 7 (production layout: 90%, 84%,
-88%), and over the data macros 70% of metal 5, 79% of metal 6 and 83% of
-metal 7 (68%, 86%, 72%); those are raw tracks, before straps.
+The tag and reverse-index macros' buffers are sized at the clock tree among
+BUFx2 to BUFx12f, and in S20 the tag macros take their clock +4.7 to +5.9 ps
+from the registers' late mean at SS and -0.1 to +1.2 ps from it at FF,
+where the production layout has them 35 ps early at SS and 13 ps late at FF
+as a port's check takes them. As the checks take them, with the 5% derates
+on each side, the compact layout's tag macros stand 26.8 to 27.7 ps early at
+SS and 19.2 to 20.4 ps late at FF; that part is the derates' and no buffer of
+the register leaves' family removes it. What gives the LSU request its window
+is the hold padding: an ECO stage that repaired hold to 5 ps on the flow's
+extraction, which reads hold up to 4 ps worse than sign-off's, padded a
+0.4 ps miss and took 10 ps of setup (K2), so the stage keeps its own 3 ps
+margin.
 
-The static drop on the workload is 1.84% on VDD and 2.47% on VSS at 1 GHz
-(S17) and 1.66% and 2.23% at 900 MHz (S18), within the 3% limit; VSS came
-out above the plan's estimate of about 2.2% at 1 GHz, its worst point at the
-data macros' clock trunk beside the clock root (157.4, 47.5 um), amid the
-densest logic. Power on the workload is 178.35 mW at 1 GHz and 160.84 mW at
-900 MHz, as in the production layout.
+Global routing leaves two gcell edges one track over their adjusted capacity
+(S20); detailed routing ends with no violation. The busiest 2 um bins of the
+global route's guides in the data channels use 92% of the metal-3 tracks,
+82% of metal 5 and 91% of metal 7 (production layout: 89%, 72%, 80%), and
+over the data macros 71% of metal 5, 75% of metal 6 and 86% of metal 7 (69%,
+70%, 77%); those are raw tracks, before straps.
+
+The static drop on the workload is 1.84% on VDD and 2.36% on VSS at 1 GHz
+and 1.66% and 2.13% at 900 MHz (S20), within the 3% limit; VSS comes out
+above the plan's estimate of about 2.2% at 1 GHz, its worst point at the tag
+macros (172.6, 34.8 um). Power on the workload is 178.24 mW at 1 GHz and
+160.74 mW at 900 MHz, about as in the production layout.
 
 Floorplan
 ---------
@@ -985,8 +998,7 @@ macro area                   16 x 16.72 x 84.0 + 8 x 8.93 x 42.0    22,472 + 3,0
 cells and taps at 51%        0.51 x 63,548 - 25,472                 6,938 um2
 restart revision             the routed restart's cells and taps:   51.68% (run S7), against the base's
                              (25,472 + 7,370) / 63,548              51.07% (run S8)
-spare cells                  the routed layouts with spares         base 51.44% (run S11), restart 52.00%
-                                                                    (run S12)
+spare cells                  the routed layouts with spares         base 51.37%, restart 52.26% (run S20)
 ============================ ====================================== ========================================
 
 Utilization is standard cells, taps and macros over the core area, as the
@@ -1194,10 +1206,10 @@ request or the TLB page into the tag macros, goes ahead of the path's hold
 buffers and takes one of them out of the path in the same change, and is
 timed at SS and FF. A metal-only change of the production layout is released
 for the 1 GHz grade only when its own sign-off passes at 1 GHz, and otherwise
-for 900 MHz alone: at 1 GHz the LSU request path into the tag macros has a few
-picoseconds (run S14), less than any spare gate, and its window is set by the
-macros' address hold at FF against the port's 0 ps hold budget, not by
-logic that a fix could remove.
+for 900 MHz alone: at 1 GHz the LSU request path into the tag macros had a
+few picoseconds in run S14 and has +25.3 ps in run S20, less than most spare
+gates, and its window is set by the macros' address hold at FF against the
+port's 0 ps hold budget, not by logic that a fix could remove.
 The flow's metal-only ECO stage starts from the released routed layout and a
 change script, refuses any change to the cells, reroutes only the touched nets
 and writes a new layout. The equivalence checker compares its netlist with the
