@@ -59,8 +59,8 @@ run holds 0. The flow's scripts and settings are those of release 1.3.
 The record check had nothing to compare, since the run wrote the record
 (runs/signoff.csv). A first attempt with ``--release --record`` together was
 refused by the sign-off command (``CI and releases compare figures with the
-record; write it in a run of your own``) and stopped; no release run has been
-made of these layouts.
+record; write it in a run of your own``) and stopped. The release run of
+these layouts is S21.
 
 ====================================== =============== =============== =============== =============== ===============
 figure                                 base, 900 MHz   production,     production,     compact,        compact, 1 GHz

@@ -58,6 +58,7 @@ S19 2026-12-21 all three     release    as S11, S14,   0              as S11,  n
 S20 2026-12-22 all three     sign-off   +32.2, +64.3,  0              +10.2,   1, 1, 2 tracks 0          6,898, 7,467, 2026-12-22-s20-rtl-fixes
                                         +20.5, +53.3,                 +6.5,                                 7,410
                                         +14.3 ps                      +10.4 ps
+S21 2026-12-22 all three     release    as S20         0              as S20   n.m.           0          as S20        2026-12-22-s21-release-1.4
 D3  2026-12-21 39,314        metal ECO  +32.2 ps       0              +10.2 ps n.m.           0          6,898         2026-12-21-d3-eco-drill-new-base
 === ========== ============= ========== ============== ============== ======== ============== ========== ============= ==================================
 
@@ -90,4 +91,5 @@ release 1.3 and signs off the base at 900 MHz, the production layout at 900
 MHz and 1 GHz and the compact layout at 900 MHz and 1 GHz, in that order in
 its setup and hold columns (hold once a layout); its cell areas are the
 base's, the production layout's and the compact layout's. D3 is D1's drill
-on the base layout of S20.
+on the base layout of S20. S21 is the release run of release 1.4, which
+built the three layouts of S20 byte for byte.

@@ -60,9 +60,14 @@ passed each, its outline, pins and pin order equal to the base's by its
 `[frozen]` check) and for the compact layout at 900 MHz and 1 GHz
 (30 passed each, its pin order equal to the base's), and recorded
 its figures in runs/signoff.csv; every own check, worst-path report and view
-passed on all three layouts. No release run has been made of these layouts
-yet. The last release, 1.3 (commit 382c8dc, run S19), holds the earlier
-layouts and the three defects. Nothing stands in signoff/pending.
+passed on all three layouts. **Release 1.4 is commit 1f7aec1**: `make
+signoff SIGNOFF_FLAGS=--release THREADS=8 SIGNOFF_JOBS=14` from a clean
+checkout of it (run S21, 4,663 s) gave SIGNOFF PASS for the base at 900 MHz
+(30 passed), the production layout at 900 MHz and 1 GHz and the compact
+layout at 900 MHz and 1 GHz (31 passed each), built all three layouts byte
+for byte as in S20, and every own check, worst-path report and view passed.
+Releases 1.3 and earlier hold the three defects. Nothing stands in
+signoff/pending.
 
 | release | commit | contents | release run |
 |---|---|---|---|
@@ -70,11 +75,13 @@ layouts and the three defects. Nothing stands in signoff/pending.
 | 1.1 | 6647528 | base and restart at 900 MHz, with spare cells | S13 |
 | 1.2 | 67320ca | base at 900 MHz (1.1's layout); production layout at 1 GHz and 900 MHz | S16 |
 | 1.3 | 382c8dc | base at 900 MHz and production layout at 1 GHz and 900 MHz (1.2's layouts); compact layout at 1 GHz and 900 MHz | S19 |
+| 1.4 | 1f7aec1 | the three RTL fixes; base at 900 MHz, production and compact layouts at 1 GHz and 900 MHz, all built anew | S21 |
 
 Each release is `make signoff SIGNOFF_FLAGS=--release THREADS=8` on a clean
 checkout of its commit; the tags `v1.0` and `v1.1` mark the same commits in
 the repository that made them, but a clone carries no tags, so the commits
-above name the releases. The figures below come from S20.
+above name the releases. The figures below come from S20, whose layouts
+release 1.4 holds byte for byte.
 
 ## Targets and results
 
@@ -291,8 +298,6 @@ doc/integration.rst.
   take out a hold buffer in the same change (design review R13). No drill
   exercises that case, and no drill has been run on the production or
   compact layout of S20.
-- The layouts of S20 are signed off but not released; release 1.3 holds the
-  layouts before the three RTL fixes.
 - `clk_axi_en` must be high in every second cycle and never in two cycles
   running; no other pattern is timed. An assertion of the RTL fails in
   simulation when the enable is high two cycles running (`make
