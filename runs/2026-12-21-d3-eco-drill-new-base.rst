@@ -17,6 +17,11 @@ register block's registers; the next control cluster is 23.2 um away.
 ``make eco-drill`` ran on the base layout of S20 (DEF md5 0abd9341) and exited
 0; ``make eco-drill-bad`` exited 0.
 
+.. image:: images/s20_base_routed.png
+
+The picture is the base layout of S20 that the change started from; the
+change moves no cell and adds wires to nine nets only.
+
 ::
 
     [INFO FLW-0985] 6 cells rewired: _72471_ _72473_ spare_044_flop_0 spare_044_inv_0 spare_044_nor2_0 spare_044_nor2_1

@@ -11,6 +11,8 @@ the worst paths and the views of each revision. It took 4,663 s and exited
 ``release: true``. A CI run of the same commit (``.ci/run`` on a clean clone,
 with an empty HOME, sharing the machine with this run) passed in 723 s.
 
+.. image:: images/s20_production_routed.png
+
 ::
 
     PASS  record       21 of 21 items passed, 0 s
