@@ -193,7 +193,8 @@ inside. The pipeline stalls in these cases only.
 
 * A request whose data bank is written in its A cycle by the merge of the
   store one ahead waits one cycle in a one-entry delay stage, and
-  ``lsu_req_ready`` is low in the next cycle. Its response is one cycle late.
+  ``lsu_req_ready`` is low in the next cycle if it was high in the A cycle.
+  Its response is one cycle late.
 * A store to a clean line writes its tag in the cycle after its compare (B,
   or its cycle in the delay stage), and ``lsu_req_ready`` is low in that
   cycle. A stream of stores to clean lines runs at 50%, and the workload
@@ -270,8 +271,10 @@ and, if different, the line whose reverse-index entry the new line takes),
 then the pseudo-LRU way if it is among them, else the lowest way. The three
 pseudo-LRU bits of a set form a tree: one bit names the pair of ways used
 last, and one bit in each pair the way used last in it. Every hit (in B) and
-every line write points the tree at its way, the sweep clears it, and the
-pseudo-LRU way is the way not used last in the pair not used last.
+every line write points the tree at its way, and the sweep clears it, so
+that ways 2 and 3 count as the pair used last and ways 1 and 3 as the ways
+used last in their pairs. The pseudo-LRU way is the way not used last in the
+pair not used last, so it is way 0 in a cleared set.
 
 A location (set and way) and a reverse-index entry (physical set and way) are
 *held* from the decision that takes them until three cycles after the last

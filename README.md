@@ -49,12 +49,8 @@ and vias, and refuses any change that would add, move, resize or remove a
 cell.
 
 **Signed off.** Run S20, `make signoff SIGNOFF_FLAGS=--record THREADS=8
-SIGNOFF_JOBS=14` on a clean checkout of commit a014603, built all three
-layouts anew from RTL that mends three defects of release 1.3: a bank
-conflict held `lsu_req_ready` low for a second cycle when a request followed
-the delayed one, `SAME_SET_STALLS` missed alias-loop refusals while the
-reverse index was being written, and `FLUSH` bit 0 read 0 while an accepted
-flush waited behind a way-disable walk. S20 gave SIGNOFF PASS for the base
+SIGNOFF_JOBS=14` on a clean checkout of commit a014603, built the base,
+production and compact layouts from the RTL and gave SIGNOFF PASS for the base
 at 900 MHz (29 passed), for the production layout at 900 MHz and 1 GHz (30
 passed each, its outline, pins and pin order equal to the base's by its
 `[frozen]` check) and for the compact layout at 900 MHz and 1 GHz
@@ -66,8 +62,7 @@ checkout of it (run S21, 4,663 s) gave SIGNOFF PASS for the base at 900 MHz
 (30 passed), the production layout at 900 MHz and 1 GHz and the compact
 layout at 900 MHz and 1 GHz (31 passed each), built all three layouts byte
 for byte as in S20, and every own check, worst-path report and view passed.
-Releases 1.3 and earlier hold the three defects. Nothing stands in
-signoff/pending.
+Nothing stands in signoff/pending.
 
 | release | commit | contents | release run |
 |---|---|---|---|
@@ -75,7 +70,7 @@ signoff/pending.
 | 1.1 | 6647528 | base and restart at 900 MHz, with spare cells | S13 |
 | 1.2 | 67320ca | base at 900 MHz (1.1's layout); production layout at 1 GHz and 900 MHz | S16 |
 | 1.3 | 382c8dc | base at 900 MHz and production layout at 1 GHz and 900 MHz (1.2's layouts); compact layout at 1 GHz and 900 MHz | S19 |
-| 1.4 | 1f7aec1 | the three RTL fixes; base at 900 MHz, production and compact layouts at 1 GHz and 900 MHz, all built anew | S21 |
+| 1.4 | 1f7aec1 | base at 900 MHz, production and compact layouts at 1 GHz and 900 MHz, all built anew; mends three RTL defects that releases 1.3 and earlier hold | S21 |
 
 Each release is `make signoff SIGNOFF_FLAGS=--release THREADS=8` on a clean
 checkout of its commit; the tags `v1.0` and `v1.1` mark the same commits in
