@@ -62,7 +62,8 @@ checkout of it (run S21, 4,663 s) gave SIGNOFF PASS for the base at 900 MHz
 (30 passed), the production layout at 900 MHz and 1 GHz and the compact
 layout at 900 MHz and 1 GHz (31 passed each), built all three layouts byte
 for byte as in S20, and every own check, worst-path report and view passed.
-Nothing stands in signoff/pending.
+No sign-off check is open. signoff/pending holds one row of the project's
+own, the compact layout's margin for a metal-only fix (Open items below).
 
 | release | commit | contents | release run |
 |---|---|---|---|
@@ -271,14 +272,14 @@ doc/integration.rst.
 
 - The compact layout misses the project's target for a metal-only fix at
   1 GHz (+20 ps of setup in every class) on the LSU request into the tag
-  macros, with +14.3 ps of setup and +10.4 ps of hold (S20), where the same
-  flow gave +24.2 ps and +5.6 ps on the netlist before the three RTL fixes
-  (S17). An ECO stage repairing setup to +28 ps on the flow's extraction was
-  tried and gave +17.3 ps and +7.5 ps, and was not taken. The production
-  layout meets the target in every class (+25.3 ps and +6.5 ps on the LSU
-  request). A metal-only change of either layout is released for 1 GHz only
-  when its own sign-off passes at 1 GHz (design review F2 and K3), since a
-  spare gate costs 24 to 66 ps.
+  macros, with +14.3 ps of setup and +10.4 ps of hold (S20); the row
+  `compact_eco_margin` of signoff/pending holds it. The flow's extraction
+  reads that path 7.6 ps better than sign-off's, above the ECO stage's
+  +20 ps margin, so the stage leaves it; repairing to +28 ps on the flow's
+  extraction, tried once, gave +17.3 ps and +7.5 ps and was not taken. The
+  production layout meets the target in every class (+25.3 ps and +6.5 ps on
+  the LSU request). A metal-only change of either layout is released for
+  1 GHz only when its own sign-off passes at 1 GHz (design review F2 and K3).
 - The tag macros' clock tracks the registers' within a few picoseconds at
   both corners in the compact layout, but as a port's check takes it, with
   the 5% derates on each side, it stays about 27 ps early at SS and 20 ps
