@@ -450,9 +450,9 @@ restart   251.1 ps          28.4 ps      61.7 ps            1.4 ps        S20
 The mean arrival of ``clk`` at the registers, from which the port budgets
 count, therefore lies between 225.0 ps (the latest arrival less the skew) and
 255.3 ps after the pin in the base revision, and between 222.7 ps and
-251.1 ps in the restart revision's production layout. Each revision has a clock tree of its own,
-so the chip's clock tree is balanced with the views of the revision that it
-carries.
+251.1 ps in the restart revision's production layout. Each revision has a
+clock tree of its own, so the chip's clock tree is balanced with the views of
+the revision that it carries.
 
 Resets
 ------

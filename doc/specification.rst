@@ -881,9 +881,8 @@ through one BUFx12f from the net above the nearest register leaf, one strong
 stage driving one 25 fF pin. It arrives about 37 ps before the registers'
 mean at SS and about 25 ps after it at FF (S14), so the LSU request into the
 tag macros needs about 83 ps at FF, and the hold buffers that give it cost
-setup at SS: +4.4 ps of setup and +4.8 ps of hold at 1 GHz in S14, and no
-reserve for a metal-only fix (design review F2), and +25.3 ps and +6.5 ps in
-the production layout of S20. The compact layout keeps the branch's
+setup at SS. In S20 that path keeps +25.3 ps of setup and +6.5 ps of hold at
+1 GHz (design review F2). The compact layout keeps the branch's
 shape, one buffer on the net above the nearest leaf, the stage count of a
 register leaf, and sizes each macro's buffer among the BUFx2 to BUFx12f
 sizes that the register leaves use so that the macro's clock arrives with the
@@ -1209,9 +1208,8 @@ request or the TLB page into the tag macros, goes ahead of the path's hold
 buffers and takes one of them out of the path in the same change, and is
 timed at SS and FF. A metal-only change of the production layout is released
 for the 1 GHz grade only when its own sign-off passes at 1 GHz, and otherwise
-for 900 MHz alone: at 1 GHz the LSU request path into the tag macros had a
-few picoseconds in run S14 and has +25.3 ps in run S20, less than most spare
-gates, and its window is set by the macros' address hold at FF against the
+for 900 MHz alone: at 1 GHz the LSU request path into the tag macros has
++25.3 ps (run S20), less than most spare gates, and its window is set by the macros' address hold at FF against the
 port's 0 ps hold budget, not by logic that a fix could remove.
 The flow's metal-only ECO stage starts from the released routed layout and a
 change script, refuses any change to the cells, reroutes only the touched nets

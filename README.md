@@ -153,10 +153,9 @@ Sign-off's `[frozen]` check kept the base layers, pins, pin order and
 outline, its timing, routing and electrical checks passed with the block's
 worst setup and hold unchanged, the new netlist was proved equal to the
 changed RTL, and the testbench passed on it. A change that moves and adds a
-cell was refused with no layout written. A drill on the production layout
-(run D2, after release 1.2) took the `FLUSH` status fix through the same
-stage at 1 GHz; that fix is now part of the RTL, so D2 is its record and
-has no make target.
+cell was refused with no layout written. Run D2 records a drill on the
+production layout of release 1.2, whose fix the RTL now holds; it has no
+make target.
 
 The die is 65,875 um2 and the core 63,549 um2. The design has one level, so
 flat timing across a hierarchy does not apply.
