@@ -1246,7 +1246,9 @@ backpressure     every fill buffer taken, L2 channels throttled
 tlb              faulting and untranslated accesses, which must leave no trace
 flush            flushes with misses outstanding and traffic offered
 waydisable       mask writes, the refused mask 1111, disabling ways that hold dirty lines
-registers        register map, strobes, read beside write, counters, same-set refusals
+registers        register map, strobes, read beside write, counters, same-set refusals. A miss
+                 with nothing behind it and a miss with a hit to its physical set one cycle
+                 behind it are not counted in ``SAME_SET_STALLS``
 resets           each reset alone in mid-traffic, and an access in the first cycle after each.
                  Each reset alone after one, two and three flushes, which starts no flush
                  (``lsu_req_ready`` stays high, ``FLUSH`` bit 0 reads 0, no eviction, dirty lines

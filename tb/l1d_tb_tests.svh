@@ -651,8 +651,57 @@
       if (value - earlier != 1)
         fail($sformatf("%s: SAME_SET_STALLS rose by %0d for one refused miss, expected 1", what, value - earlier));
     end
+    not_counted();
     strict_order = 1'b0;
     set_way_mask(4'b0000);
+  endtask
+
+  // misses that the one-cycle alias loop refuses nothing behind: a miss with no request one cycle behind it,
+  // whose B stage is empty while it is allocated, and a miss with a hit to its physical set one cycle behind
+  // it. SAME_SET_STALLS counts refused misses only, so it stays where it was. Runs with one way enabled.
+  task automatic not_counted();
+    bit [31:0] earlier;
+    bit [31:0] value;
+    int        resident_op;
+    int        lone;
+    int        miss;
+    int        hit;
+    // main set {0, 20}, physical set {2, 20}
+    do_load(page(3210, 2'd2), 2'd0, 6'd20, resident_op);
+    settle();
+
+    read_register(REG_SAME_SET, earlier);
+    do_load(page(3211, 2'd1), 2'd1, 6'd24, lone);
+    settle();
+    read_register(REG_SAME_SET, value);
+    if (ops[lone].first_status != STATUS_WAIT)
+      fail($sformatf("a miss with nothing behind it answered %0d first, expected WAIT", ops[lone].first_status));
+    if (value != earlier)
+      fail($sformatf("SAME_SET_STALLS rose by %0d for a miss with nothing behind it, expected 0", value - earlier));
+
+    // main set {2, 20}, the same physical set {2, 20} as the resident line
+    earlier = value;
+    miss = load_op(page(3212, 2'd2), 2'd2, 6'd20, 6'd0, 2'd3, 1'b1);
+    hit = load_op(page(3210, 2'd2), 2'd0, 6'd20, 6'd8, 2'd3, 1'b1);
+    ops[hit].after = miss;
+    ops[hit].gap = 1;
+    push_op(miss);
+    push_op(hit);
+    wait_ops_done();
+    settle();
+    read_register(REG_SAME_SET, value);
+    if (ops[hit].first_accept_cycle != ops[miss].first_accept_cycle + 1)
+      fail($sformatf("the hit behind a miss to its physical set was accepted %0d cycles after it, expected 1",
+                     ops[hit].first_accept_cycle - ops[miss].first_accept_cycle));
+    if (ops[miss].first_status != STATUS_WAIT)
+      fail($sformatf("the miss ahead of a hit to its physical set answered %0d first, expected WAIT",
+                     ops[miss].first_status));
+    if (ops[hit].first_status != STATUS_DONE)
+      fail($sformatf("the hit behind a miss to its physical set answered %0d first, expected DONE",
+                     ops[hit].first_status));
+    if (value != earlier)
+      fail($sformatf("SAME_SET_STALLS rose by %0d for a miss with a hit to its physical set behind it, expected 0",
+                     value - earlier));
   endtask
 
   task automatic test_registers();
