@@ -62,6 +62,10 @@ checkout of it (run S21, 4,663 s) gave SIGNOFF PASS for the base at 900 MHz
 (30 passed), the production layout at 900 MHz and 1 GHz and the compact
 layout at 900 MHz and 1 GHz (31 passed each), built all three layouts byte
 for byte as in S20, and every own check, worst-path report and view passed.
+The commits after 1f7aec1 change documents, run records, signoff/pending and
+the testbench (a check that `SAME_SET_STALLS` counts only refused misses),
+not the RTL, constraints or flow, so these figures hold for main; no layout
+or sign-off run was made on them.
 No sign-off check is open. signoff/pending holds one row of the project's
 own, the compact layout's margin for a metal-only fix (Open items below).
 
