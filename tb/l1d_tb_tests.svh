@@ -656,9 +656,9 @@
     set_way_mask(4'b0000);
   endtask
 
-  // misses that the one-cycle alias loop refuses nothing behind: a miss with no request one cycle behind it,
-  // whose B stage is empty while it is allocated, and a miss with a hit to its physical set one cycle behind
-  // it. SAME_SET_STALLS counts refused misses only, so it stays where it was. Runs with one way enabled.
+  // two misses with nothing behind them for the one-cycle alias loop to refuse: one with no request a cycle
+  // behind it, so stage B is empty while it is allocated, and one with a hit to its physical set a cycle behind
+  // it. SAME_SET_STALLS counts refused misses only, so it must not move. Called with one way enabled.
   task automatic not_counted();
     bit [31:0] earlier;
     bit [31:0] value;
